@@ -1,0 +1,40 @@
+{
+  "top": "lzp_slice",
+  "files": [
+    "rtl/lzp_pkg.sv",
+    "rtl/lzp_sync.sv",
+    "rtl/lzp_reset_sync.sv",
+    "rtl/lzp_clock_gate.sv",
+    "rtl/lzp_sram_2p_128x64.sv",
+    "rtl/lzp_input_packer.sv",
+    "rtl/lzp_pricing.sv",
+    "rtl/lzp_cost_ring.sv",
+    "rtl/lzp_traceback.sv",
+    "rtl/lzp_token_emitter.sv",
+    "rtl/lzp_lane.sv",
+    "rtl/lzp_regs.sv",
+    "rtl/lzp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lzp_slice_tb",
+    "files": ["tb/lzp_slice_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lzp_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lzp_slice.func.sdc"]},
+  "goal": {"figure": "bench_positions_per_cycle", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,15 @@
+package lzp_pkg;
+
+  localparam int WINDOW = 32;
+
+  localparam int SLOTS = WINDOW + 1;
+
+  localparam logic [15:0] COST_EMPTY = 16'hFFFF;
+
+  localparam logic [15:0] LIT_BOUND = 16'(16'hFFFE / WINDOW);
+
+  localparam int LANES = 4;
+
+  localparam int SCAN_CHAINS = 8;
+
+endpackage
