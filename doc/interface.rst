@@ -1,5 +1,5 @@
-Interface of lzp_slice
-======================
+lzp_slice Interface
+===================
 
 The slice connects to the match finder through four candidate links, to the entropy coder through four token links, and to the fabric through an AHB-Lite slave. This document gives everything that is seen at the ports and in the registers. Parse rules and the derivation of sizes are in the *lzp_slice Specification*.
 
