@@ -27,8 +27,11 @@
     "files": ["tb/lzp_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=gaps", "+test=backpressure", "+test=pricebound", "+test=swap",
+                 "+test=tables", "+test=core_reset", "+test=fabric_reset", "+test=errors", "+test=ties +seed=1",
+                 "+test=random +seed=2", "+test=disable"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lzp_model.py",
