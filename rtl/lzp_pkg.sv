@@ -8,6 +8,8 @@ package lzp_pkg;
 
   localparam logic [15:0] LIT_BOUND = 16'(16'hFFFE / WINDOW);
 
+  localparam int MIN_MATCH_LENGTH = 4;
+
   localparam int LANES = 4;
 
   localparam int SCAN_CHAINS = 8;

@@ -12,6 +12,7 @@ module lzp_slice_tb;
   localparam int TOKEN_BOUND = 3 * WINDOW + 32;
   localparam int BACKLOG_LIMIT = 128;
   localparam int BACKLOG_SLACK = 8;
+  localparam int EMITTER_HELD = 3;
   localparam int RESET_SETTLE = 5;
   localparam int ACCEPT_GRACE = 4;
   localparam int AHB_TIMEOUT = 4000;
@@ -106,42 +107,71 @@ module lzp_slice_tb;
   wire hresp;
   wire [7:0] scan_out;
 
+  // inputs reach the design at the falling edge, so that flops behind clock gates and tree buffers
+  // take them at the next rising edge in zero-delay simulation
+  logic [3:0] cand_valid_pin;
+  logic [LANES-1:0][63:0] cand_data_pin;
+  logic [3:0] tok_ready_pin;
+  logic hsel_pin;
+  logic [15:0] haddr_pin;
+  logic [1:0] htrans_pin;
+  logic hwrite_pin;
+  logic [2:0] hsize_pin;
+  logic [31:0] hwdata_pin;
+  logic hready_pin;
+
+  always @(negedge clk) begin
+    cand_valid_pin <= cand_valid;
+    cand_data_pin <= cand_data;
+    tok_ready_pin <= tok_ready;
+  end
+
+  always @(negedge hclk) begin
+    hsel_pin <= hsel;
+    haddr_pin <= haddr;
+    htrans_pin <= htrans;
+    hwrite_pin <= hwrite;
+    hsize_pin <= hsize;
+    hwdata_pin <= hwdata;
+    hready_pin <= hready;
+  end
+
   lzp_slice dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
     .hresetn     (hresetn),
-    .cand0_valid (cand_valid[0]),
-    .cand0_data  (cand_data[0]),
+    .cand0_valid (cand_valid_pin[0]),
+    .cand0_data  (cand_data_pin[0]),
     .cand0_ready (cand_ready[0]),
     .tok0_valid  (tok_valid[0]),
     .tok0_data   (tok_data[0]),
-    .tok0_ready  (tok_ready[0]),
-    .cand1_valid (cand_valid[1]),
-    .cand1_data  (cand_data[1]),
+    .tok0_ready  (tok_ready_pin[0]),
+    .cand1_valid (cand_valid_pin[1]),
+    .cand1_data  (cand_data_pin[1]),
     .cand1_ready (cand_ready[1]),
     .tok1_valid  (tok_valid[1]),
     .tok1_data   (tok_data[1]),
-    .tok1_ready  (tok_ready[1]),
-    .cand2_valid (cand_valid[2]),
-    .cand2_data  (cand_data[2]),
+    .tok1_ready  (tok_ready_pin[1]),
+    .cand2_valid (cand_valid_pin[2]),
+    .cand2_data  (cand_data_pin[2]),
     .cand2_ready (cand_ready[2]),
     .tok2_valid  (tok_valid[2]),
     .tok2_data   (tok_data[2]),
-    .tok2_ready  (tok_ready[2]),
-    .cand3_valid (cand_valid[3]),
-    .cand3_data  (cand_data[3]),
+    .tok2_ready  (tok_ready_pin[2]),
+    .cand3_valid (cand_valid_pin[3]),
+    .cand3_data  (cand_data_pin[3]),
     .cand3_ready (cand_ready[3]),
     .tok3_valid  (tok_valid[3]),
     .tok3_data   (tok_data[3]),
-    .tok3_ready  (tok_ready[3]),
-    .hsel        (hsel),
-    .haddr       (haddr),
-    .htrans      (htrans),
-    .hwrite      (hwrite),
-    .hsize       (hsize),
-    .hwdata      (hwdata),
-    .hready      (hready),
+    .tok3_ready  (tok_ready_pin[3]),
+    .hsel        (hsel_pin),
+    .haddr       (haddr_pin),
+    .htrans      (htrans_pin),
+    .hwrite      (hwrite_pin),
+    .hsize       (hsize_pin),
+    .hwdata      (hwdata_pin),
+    .hready      (hready_pin),
     .hreadyout   (hreadyout),
     .hrdata      (hrdata),
     .hresp       (hresp),
@@ -282,14 +312,29 @@ module lzp_slice_tb;
   // the interconnect passes the slave's hreadyout only while the slave owns the data phase
   assign hready = dut_data_phase ? hreadyout : 1'b1;
 
+  // outputs as the design holds them at the next rising edge, for the processes that act on that edge
+  logic [3:0] cand_ready_seen;
+  logic hreadyout_seen;
+  logic hresp_seen;
+  logic [31:0] hrdata_seen;
+  wire hready_seen = dut_data_phase ? hreadyout_seen : 1'b1;
+
+  always @(negedge clk) cand_ready_seen <= cand_ready;
+
+  always @(negedge hclk) begin
+    hreadyout_seen <= hreadyout;
+    hresp_seen <= hresp;
+    hrdata_seen <= hrdata;
+  end
+
   always @(posedge hclk) begin
     bit in_reset;
     in_reset = master_raw_reset ? !hresetn : !master_sync[1];
     master_sync <= {master_sync[0], hresetn};
 
-    if (data_busy && hready) begin
-      ahb_resp[data_request.tag] = hresp ? RESP_ERROR : RESP_OKAY;
-      ahb_rdata[data_request.tag] = hrdata;
+    if (data_busy && hready_seen) begin
+      ahb_resp[data_request.tag] = hresp_seen ? RESP_ERROR : RESP_OKAY;
+      ahb_rdata[data_request.tag] = hrdata_seen;
       ahb_end_time[data_request.tag] = $realtime;
       data_busy = 1'b0;
     end
@@ -307,7 +352,7 @@ module lzp_slice_tb;
       haddr <= 16'($urandom);
       hsize <= 3'd2;
       hwdata <= $urandom;
-    end else if (hready) begin
+    end else if (hready_seen) begin
       dut_data_phase <= hsel;
       dut_phase_kind <= !htrans[1] ? KIND_IDLE : hwrite ? KIND_WRITE : KIND_READ;
       if (address_busy) begin
@@ -483,7 +528,8 @@ module lzp_slice_tb;
   bit fabric_checks_on;
   bit error_first_seen;
 
-  always @(posedge hclk) begin
+  // monitors look at the falling edge, where inputs and outputs hold what the next rising edge takes
+  always @(negedge hclk) begin
     bit selected;
     if (!hresetn) begin
       hresetn_low_edges++;
@@ -546,6 +592,8 @@ module lzp_slice_tb;
     do ahb_transfer(1'b1, SWAP_ADDR, 32'(1 << lane), 3'd2, resp, rdata);
     while (resp == RESP_ABORTED);
     if (resp != RESP_OKAY) fail($sformatf("lane %0d: swap marker write to SWAP got %s", lane, response_name(resp)));
+    // the write ends on an hclk edge: offer the next word from a clk edge
+    @(posedge clk);
   endtask
 
   task automatic drive_lane(input int lane);
@@ -580,7 +628,7 @@ module lzp_slice_tb;
       cand_valid[lane] <= 1'b1;
       cand_data[lane] <= entry[63:0];
       do @(posedge clk);
-      while (!cand_ready[lane] && !driver_abort[lane]);
+      while (!cand_ready_seen[lane] && !driver_abort[lane]);
       word_index++;
     end
     cand_valid[lane] <= 1'b0;
@@ -714,6 +762,22 @@ module lzp_slice_tb;
     end
   endfunction
 
+  // positions covered by the tokens that the emitter may hold past its store
+  function automatic int held_positions(input int lane);
+    int index;
+    int total;
+    logic [31:0] token;
+    total = 0;
+    for (int held = 0; held < EMITTER_HELD; held++) begin
+      index = expect_index[lane] + held;
+      if (index >= EXPECT_DEPTH) break;
+      token = expect_mem[lane * EXPECT_DEPTH + index];
+      if (token == END_OF_TOKENS || token == NO_TOKEN) break;
+      total += token[31] ? int'(token[21:16]) : 1;
+    end
+    return total;
+  endfunction
+
   function automatic void check_lane(input int lane);
     bit take;
     bit token;
@@ -755,9 +819,9 @@ module lzp_slice_tb;
 
     backlog = words_taken[lane] - positions_sent[lane];
     if (backlog > max_backlog[lane]) max_backlog[lane] = backlog;
-    if (backlog > BACKLOG_LIMIT + BACKLOG_SLACK)
-      fail_once(lane, 3, $sformatf("lane %0d: %0d positions taken ahead of the oldest unsent token (limit %0d)", lane,
-                                   backlog, BACKLOG_LIMIT));
+    if (backlog > BACKLOG_LIMIT + BACKLOG_SLACK + held_positions(lane))
+      fail_once(lane, 3, $sformatf("lane %0d: %0d positions taken ahead of the oldest unsent token (limit %0d plus %0d in the output stages)",
+                                   lane, backlog, BACKLOG_LIMIT, held_positions(lane)));
     if (backlog < 0 && !lane_broken[lane]) begin
       fail($sformatf("lane %0d: tokens cover %0d positions more than the words taken", lane, -backlog));
       lane_broken[lane] = 1'b1;
@@ -770,7 +834,7 @@ module lzp_slice_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     cycle++;
     if (!rst_n) begin
       rst_low_edges++;
@@ -1585,7 +1649,7 @@ module lzp_slice_tb;
         accept_state[3] = ACCEPT_CHANGING;
         ahb_issue(1'b1, CTRL_ADDR, 32'h0000_000F, 3'd2, tag);
         do @(posedge clk);
-        while (!cand_ready[3]);
+        while (!cand_ready_seen[3]);
         cand_valid[3] <= 1'b0;
         cand_data[3] <= {$urandom, $urandom};
         ahb_wait_accepted(tag);
