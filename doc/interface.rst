@@ -11,7 +11,7 @@ Parameters
 =========== ========= ===========================================
 Name        Value     Derived values
 =========== ========= ===========================================
-WINDOW      32        literal price bound 0xFFFE / WINDOW = 2047
+WINDOW      28        literal price bound 0xFFFE / WINDOW = 2340
 =========== ========= ===========================================
 
 Ports
@@ -122,7 +122,7 @@ Each lane has two literal price tables (banks) in its price SRAM. ``STATUS.BANK`
 - A low-half write is held for its lane, together with its word index, and replaces any half held before.
 - A high-half write (k odd) whose lane holds the low half of the same word writes the whole 64-bit word to the SRAM and clears the held half.
 - A high-half write without a matching held low half gets ERROR. The SRAM and the held half are left as they were.
-- A write with either price above 0xFFFE / WINDOW (2047 at WINDOW 32) gets ERROR and changes nothing.
+- A write with either price above 0xFFFE / WINDOW (2340 at WINDOW 28) gets ERROR and changes nothing.
 - A write while a swap is armed for the lane gets ERROR and changes nothing.
 
 Because halves are held for each lane, writes to different lanes may be interleaved freely.

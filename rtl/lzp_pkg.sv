@@ -1,6 +1,6 @@
 package lzp_pkg;
 
-  localparam int WINDOW = 32;
+  localparam int WINDOW = 28;
 
   localparam int SLOTS = WINDOW + 1;
 
