@@ -1,0 +1,142 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 8
+LZP_SCAN ?= 1
+
+BUILD := build
+WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(WORK)/results/asap7/lzp_slice/base
+LOGS := $(WORK)/logs/asap7/lzp_slice/base
+REPORTS := $(WORK)/reports/asap7/lzp_slice/base
+STAMPS := $(BUILD)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK) RESTRICTED_LIB_DIR=$(abspath $(BUILD)/lib) NUM_CORES=$(NUM_CORES) LZP_SCAN=$(LZP_SCAN)
+
+# inputs of each stage, by content
+LIB_INPUTS := flow/make_restricted_lib.py flow/synth.mk
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl outline.tcl post_floorplan.tcl \
+  macro_place.tcl lane_regions.tcl tapcell.tcl pdn.tcl power_sources.tcl) \
+  $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_swap.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl pre_global_place.tcl post_global_place.tcl \
+  pre_detail_place.tcl post_detail_place.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_stitch.tcl)
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv) flow/synth.mk $(wildcard constraints/*.sdc) \
+  $(wildcard flow/synth* flow/scripts/synth*))
+FLOORPLAN_INPUTS := flow/config.mk $(FLOORPLAN_SCRIPTS)
+PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
+CTS_INPUTS := flow/config.mk flow/scripts/pre_cts.tcl $(wildcard flow/scripts/cts*.tcl)
+ROUTE_INPUTS := flow/config.mk $(wildcard flow/scripts/route*.tcl)
+FINAL_INPUTS := flow/config.mk $(wildcard flow/scripts/final*.tcl)
+
+.PHONY: all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks clean FORCE
+all: place check-floorplan
+
+# a stage's stamp changes only when the content of its inputs, or of the stage before, changes
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $(STAMPS)
+	@for file in $(2); do test -f $$$$file || { echo "missing input $$$$file" >&2; exit 1; }; done
+	@{ sha256sum $(2); cat $(3) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_hash,lib,$(LIB_INPUTS),))
+$(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(STAMPS)/lib.hash))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth.hash))
+$(eval $(call stage_hash,place,$(PLACE_INPUTS),$(STAMPS)/floorplan.hash))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(STAMPS)/cts.hash))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
+
+$(STAMPS)/synth.hash: $(STAMPS)/lib.hash
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash
+$(STAMPS)/final.hash: $(STAMPS)/route.hash
+
+lib: $(STAMPS)/lib.done
+# synth.mk builds the restricted Liberty set as an include of the flow's make
+$(STAMPS)/lib.done: $(STAMPS)/lib.hash
+	rm -f $(BUILD)/lib/dont_use.mk
+	$(ORFS) $(abspath $(BUILD)/lib/dont_use.mk)
+	touch $@
+
+cases:
+	python3 model/gen_cases.py
+
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/lib.done
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+# global route only, detailed routing belongs to the final stage
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-grt
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-finish
+	touch $@
+
+# the floorplan check reads the placed database with the flow's own settings
+# misses listed in the pending file by a key without a colon are reported as open
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_PENDING ?= $(wildcard signoff/pending)
+check-floorplan: $(if $(filter $(RESULTS)/3_place.odb,$(CHECK_ODB)),$(STAMPS)/place.done)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  LZP_CHECK_ODB=$(abspath $(CHECK_ODB)) LZP_CHECK_PENDING=$(if $(CHECK_PENDING),$(abspath $(CHECK_PENDING)))
+
+# layout picture for the README, from the placed database
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture: runs/layout_placed.png
+runs/layout_placed.png: $(PICTURE_ODB) flow/layout_picture.py flow/scripts/picture_dump.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/picture_dump.tcl) RUN_LOG_NAME_STEM=picture_dump \
+	  LZP_PICTURE_ODB=$(abspath $<) LZP_PICTURE_DATA=$(abspath $(BUILD)/picture_shapes.txt)
+	$(PYTHON_EXE) flow/layout_picture.py --data $(BUILD)/picture_shapes.txt --out $@
+
+# continuous integration: a clean build through global placement, the checks on the placed
+# database, the early sign-off run and the floorplan check
+CI_BUILD := $(BUILD)/ci
+CI_RESULTS := $(CI_BUILD)/orfs/results/asap7/lzp_slice/base
+ci-flow:
+	rm -rf $(CI_BUILD) $(BUILD)/signoff_early
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-place
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-checks
+	signoff run signoff/lzp_slice.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early \
+	  | tee $(CI_BUILD)/signoff_early.log
+	grep -q 'SIGNOFF PARTIAL' $(CI_BUILD)/signoff_early.log
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-floorplan CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+
+ci-place: $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-checks:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
+	  LZP_CHECK_ODB=$(abspath $(RESULTS)/3_3_place_gp.odb) \
+	  LZP_CHECK_SDC="$(abspath $(wildcard constraints/lzp_slice.*.sdc))"
+
+clean:
+	rm -rf $(WORK) $(STAMPS) $(BUILD)/picture_shapes.txt

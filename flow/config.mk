@@ -1,0 +1,55 @@
+export DESIGN_NAME = lzp_slice
+export DESIGN_NICKNAME = lzp_slice
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SYNTH_MK ?= $(FLOW_DIR)/synth.mk
+include $(SYNTH_MK)
+
+export SDC_FILE ?= $(abspath $(FLOW_DIR)/../constraints/lzp_slice.func.sdc)
+
+# floorplan
+# the stock initialization only seeds the block; outline.tcl replaces it by the L outline
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.5
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/outline.tcl
+export LZP_UTILIZATION = 0.53
+export LZP_UTILIZATION_TOLERANCE = 0.06
+export LZP_NOTCH_WIDTH = 0.40
+export LZP_NOTCH_HEIGHT = 0.45
+export LZP_CORE_MARGIN = 1.08
+export LZP_SCAN ?= 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macros, lanes and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/lane_regions.tcl
+export LZP_SRAM_CHANNEL = 5.0
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export LZP_TAP_DISTANCE = 25
+export LZP_SHORT_ROW = 14
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/power_sources.tcl
+export LZP_MESH_PITCH = 10.8
+export LZP_BUMP_PITCH = 40.0
+export LZP_BUMP_PAD = 16.0
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

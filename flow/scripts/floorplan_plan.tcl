@@ -1,0 +1,285 @@
+proc plan_um {dbu_value} {
+  expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc plan_dbu {micron_value} {
+  expr {round($micron_value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc plan_property {name} {
+  set property [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+  if {$property == "NULL"} {
+    utl::error FLW 801 "The block has no floorplan property $name, run the floorplan stage first."
+  }
+  return [plan_um [plan_dbu [$property getValue]]]
+}
+
+proc plan_set_property {name value} {
+  set block [ord::get_db_block]
+  set property [odb::dbDoubleProperty_find $block $name]
+  if {$property == "NULL"} {
+    odb::dbDoubleProperty_create $block $name $value
+  } else {
+    $property setValue $value
+  }
+}
+
+# lane of an instance: 0 to 3, regs, or empty for top-level cells
+proc plan_owner {name} {
+  if {[regexp {^\\?u_lane([0-9]+)[./]} $name -> lane]} {
+    return $lane
+  }
+  if {[regexp {^\\?u_regs[./]} $name]} {
+    return regs
+  }
+  return ""
+}
+
+# outline in microns: die box, notch corner and core margin
+proc plan_outline {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  dict set outline width [plan_um [$die xMax]]
+  dict set outline height [plan_um [$die yMax]]
+  dict set outline notch_x [plan_property lzp_notch_x]
+  dict set outline notch_y [plan_property lzp_notch_y]
+  dict set outline margin [plan_um [$core xMin]]
+  return $outline
+}
+
+# core rectangles of the L in microns: the south band and the north-west arm
+proc plan_core_boxes {outline} {
+  dict with outline {
+    return [list \
+      [list $margin $margin [expr {$width - $margin}] [expr {$notch_y - $margin}]] \
+      [list $margin [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {$height - $margin}]]]
+  }
+}
+
+# the two SRAM rows: four upright macros each, pins to the west, a channel in front of every pin edge
+proc plan_sram_slots {outline} {
+  set master [[ord::get_db] findMaster fakeregfile_128x64]
+  if {$master == "NULL"} {
+    utl::error FLW 802 "The SRAM master fakeregfile_128x64 is not loaded."
+  }
+  set sram_width [plan_um [$master getWidth]]
+  set sram_height [plan_um [$master getHeight]]
+  set channel $::env(LZP_SRAM_CHANNEL)
+  set slots {}
+  dict with outline {
+    # lanes 0 and 1 against the notch's west edge, level with its inner corner
+    set row_a_y [expr {$notch_y - $margin}]
+    set row_a_east [expr {$notch_x - $margin}]
+    # lanes 2 and 3 under the notch, against the east edge, the bottom on a row boundary
+    set row_b_y [expr {$margin + floor(($notch_y - 2 * $margin - $sram_height) / 0.27 + 1e-6) * 0.27}]
+    set row_b_east [expr {$width - $margin}]
+  }
+  foreach {row east y lanes} [list a $row_a_east $row_a_y {0 1} b $row_b_east $row_b_y {2 3}] {
+    set kinds [list [list cand [lindex $lanes 0]] [list cand [lindex $lanes 1]] \
+      [list price [lindex $lanes 0]] [list price [lindex $lanes 1]]]
+    for {set column 0} {$column < 4} {incr column} {
+      set x [expr {$east - (4 - $column) * $sram_width - (3 - $column) * $channel}]
+      lassign [lindex $kinds $column] kind lane
+      lappend slots [dict create row $row column $column lane $lane kind $kind \
+        x $x y $y width $sram_width height $sram_height \
+        channel [list [expr {$x - $channel}] $y $x [expr {$y + $sram_height}]]]
+    }
+  }
+  return $slots
+}
+
+# footprint of one SRAM row including the channels
+proc plan_row_box {slots row} {
+  set boxes {}
+  foreach slot $slots {
+    if {[dict get $slot row] == $row} {
+      lappend boxes [list [lindex [dict get $slot channel] 0] [dict get $slot y] \
+        [expr {[dict get $slot x] + [dict get $slot width]}] [expr {[dict get $slot y] + [dict get $slot height]}]]
+    }
+  }
+  set x0 [::tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set x1 [::tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set box [lindex $boxes 0]
+  return [list $x0 [lindex $box 1] $x1 [lindex $box 3]]
+}
+
+proc plan_overlap {a b} {
+  set width [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set height [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  if {$width <= 1e-6 || $height <= 1e-6} {
+    return 0.0
+  }
+  return [expr {$width * $height}]
+}
+
+# register block under the lanes 2 and 3 SRAM row, at the south edge
+proc plan_regs_box {outline slots regs_area} {
+  set row [plan_row_box $slots b]
+  set margin [dict get $outline margin]
+  set width [expr {[lindex $row 2] - [lindex $row 0]}]
+  set room [expr {[lindex $row 1] - $margin}]
+  set height [expr {$regs_area / $::env(LZP_UTILIZATION) / $width}]
+  if {$height > $room} {
+    set height $room
+    set width [expr {$regs_area / $::env(LZP_UTILIZATION) / $height}]
+  }
+  set height [expr {ceil($height / 0.27) * 0.27}]
+  return [list [expr {[lindex $row 2] - $width}] $margin [lindex $row 2] [expr {$margin + $height}]]
+}
+
+# placeable area of a box: the L core less the SRAM rows, their channels and the register block
+proc plan_free_area {box blocked} {
+  set area 0.0
+  foreach core [plan_core_boxes [plan_outline]] {
+    set area [expr {$area + [plan_overlap $box $core]}]
+  }
+  foreach obstacle $blocked {
+    set area [expr {$area - [plan_overlap $box $obstacle]}]
+  }
+  return $area
+}
+
+# east-west lane stripes, lane 0 at the north, each sized by its share of the cell area
+proc plan_stripes {lane_areas blocked} {
+  set outline [plan_outline]
+  set margin [dict get $outline margin]
+  set width [dict get $outline width]
+  set top [expr {[dict get $outline height] - $margin}]
+  set row_height 0.27
+  set total_area [::tcl::mathop::+ {*}$lane_areas]
+  set free [plan_free_area [list 0 0 $width $top] $blocked]
+  set boundaries [list $top]
+  set y $top
+  foreach area [lrange $lane_areas 0 end-1] {
+    set share [expr {$free * $area / $total_area}]
+    set taken 0.0
+    while {$taken < $share && $y > $margin} {
+      set taken [expr {$taken + [plan_free_area [list 0 [expr {$y - $row_height}] $width $y] $blocked]}]
+      set y [expr {$y - $row_height}]
+    }
+    lappend boundaries $y
+  }
+  lappend boundaries $margin
+  return $boundaries
+}
+
+# region boxes of a stripe: its slices of the L core, less the register block
+proc plan_stripe_boxes {y_top y_bottom regs_box} {
+  set boxes {}
+  foreach core [plan_core_boxes [plan_outline]] {
+    lassign $core x0 y0 x1 y1
+    set y0 [expr {max($y0, $y_bottom)}]
+    set y1 [expr {min($y1, $y_top)}]
+    if {$y1 <= $y0} {
+      continue
+    }
+    set box [list $x0 $y0 $x1 $y1]
+    if {[plan_overlap $box $regs_box] > 0} {
+      lassign $regs_box rx0 ry0 rx1 ry1
+      if {$ry1 < $y1} {
+        lappend boxes [list $x0 $ry1 $x1 $y1]
+      }
+      lappend boxes [list $x0 $y0 $rx0 [expr {min($y1, $ry1)}]]
+      continue
+    }
+    lappend boxes $box
+  }
+  return $boxes
+}
+
+# owner of every standard cell: by hierarchical name, else by the nearest named cell along its nets
+proc plan_owners {} {
+  set block [ord::get_db_block]
+  set owners [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set owner [plan_owner [$inst getName]]
+    if {$owner != ""} {
+      dict set owners [$inst getName] $owner
+      lappend queue $inst
+    }
+  }
+  # clock, reset and other wide nets would join every lane, so they carry no ownership
+  set fanout_limit 40
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      set owner [dict get $owners [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL"} {
+          continue
+        }
+        set terms [$net getITerms]
+        if {[llength $terms] > $fanout_limit} {
+          continue
+        }
+        foreach other $terms {
+          set neighbour [$other getInst]
+          set name [$neighbour getName]
+          if {[dict exists $owners $name] || [[$neighbour getMaster] isBlock]} {
+            continue
+          }
+          dict set owners $name $owner
+          lappend next $neighbour
+        }
+      }
+    }
+    set queue $next
+  }
+  return $owners
+}
+
+# standard cell area of each owner: lanes 0 to 3, then regs, then top-level cells
+proc plan_owner_areas {owners} {
+  set areas [dict create 0 0.0 1 0.0 2 0.0 3 0.0 regs 0.0 top 0.0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set owner top
+    if {[dict exists $owners [$inst getName]]} {
+      set owner [dict get $owners [$inst getName]]
+    }
+    dict set areas $owner [expr {[dict get $areas $owner] + [$master getArea] / double($dbu * $dbu)}]
+  }
+  return $areas
+}
+
+# placement blockages over the channels in front of the SRAM pin edges
+proc plan_channel_blockages {} {
+  set channels [lmap slot [plan_sram_slots [plan_outline]] {
+    lmap value [dict get $slot channel] {plan_dbu $value}
+  }]
+  set found {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[lsearch -exact $channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] >= 0} {
+      lappend found $blockage
+    }
+  }
+  if {[llength $found] != [llength $channels]} {
+    utl::error FLW 803 "Found [llength $found] channel blockages, the floorplan has [llength $channels] channels."
+  }
+  return $found
+}
+
+# replace a channel blockage by a soft or a hard one over the same box
+proc plan_set_channel_blockages {soft} {
+  set block [ord::get_db_block]
+  foreach blockage [plan_channel_blockages] {
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    set blockage [odb::dbBlockage_create $block {*}$corners]
+    if {$soft} {
+      $blockage setSoft
+    }
+  }
+}

@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
+# channels open again for the clock tree and the hold buffers on SRAM pins
+plan_set_channel_blockages 1
+utl::info FLW 851 "SRAM channels released"

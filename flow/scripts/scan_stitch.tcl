@@ -1,0 +1,302 @@
+# stitch the scan chains by placement
+# chains 0 to 6 take the flops on clk and chain 7 those on hclk, so no chain
+# crosses a domain and none needs a lockup latch. A synchronizer's first stage
+# is always followed by its own second stage, so it never ends a chain and
+# feeds no other flop.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set band [expr {3 * $microns}]
+set port_buffer BUFx2_ASAP7_75t_L
+set domain_chains {clk {0 1 2 3 4 5 6} hclk {7}}
+set first_stage_pattern {*first_stage*}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_clock_port {net cache_name} {
+  upvar 1 $cache_name cache
+  set visited {}
+  while { $net != "NULL" } {
+    if { [dict exists $cache $net] } {
+      set port [dict get $cache $net]
+      break
+    }
+    lappend visited $net
+    set port ""
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+    }
+    if { $port != "" } {
+      break
+    }
+    set driver [scan_driver $net]
+    if { $driver == "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  foreach seen $visited {
+    dict set cache $seen $port
+  }
+  return $port
+}
+
+proc scan_output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_second_stage {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDF* $master] && $pin == "D" } {
+        lappend found $load
+      } elseif { [regexp {^(BUF|INV)} $master] && [llength $nets] == 1 } {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        utl::error FLW 911 "synchronizer stage [$inst getName] also drives [$load getName]"
+      }
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 912 "synchronizer stage [$inst getName] drives [llength $found] flops, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# U-shaped order over a group of units {x y flops}: up the west half in bands,
+# then down the east half, so the chain starts and ends at the south edge
+proc scan_u_order {units band} {
+  set units [lsort -integer -index 0 $units]
+  set half [expr {([llength $units] + 1) / 2}]
+  set order {}
+  foreach side {west east} part [list [lrange $units 0 $half-1] [lrange $units $half end]] {
+    set rows [dict create]
+    foreach unit $part {
+      dict lappend rows [expr {[lindex $unit 1] / $band}] $unit
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if { $side == "east" } {
+      set keys [lreverse $keys]
+    }
+    set reverse 0
+    foreach key $keys {
+      set row [lsort -integer -index 0 [dict get $rows $key]]
+      if { $reverse } {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      set reverse [expr {!$reverse}]
+    }
+  }
+  return $order
+}
+
+proc scan_port_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# remove what drove a port before: buffers and tie cells left without loads
+proc scan_remove_dangling {net} {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      return
+    }
+    set driver [scan_driver $net]
+    set next "NULL"
+    if { $driver != "" } {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(BUF|TIE)} $master] } {
+        return
+      }
+      if { [string match BUF* $master] } {
+        set next [[$inst findITerm A] getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc scan_drive_port {block bterm from buffer_master} {
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$bterm getName]_scan"]
+    $bterm connect $net
+  }
+  set driver [scan_driver $net]
+  if { $driver != "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $from
+    scan_remove_dangling $old
+    return
+  }
+  if { $driver != "" } {
+    set old [$driver getInst]
+    $driver disconnect
+    if { [string match TIE* [[$old getMaster] getName]] } {
+      odb::dbInst_destroy $old
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  set buffer [odb::dbInst_create $block $master "[$bterm getName]_scan_buffer"]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# scan flops by clock domain
+set clock_cache [dict create]
+set flops [dict create]
+set first_stages {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match SDF* $master] } {
+    continue
+  }
+  if { [string match SDFL* $master] } {
+    utl::error FLW 913 "[$inst getName] is clocked on the falling edge and would need a lockup latch"
+  }
+  if { ![$inst isPlaced] } {
+    utl::error FLW 914 "[$inst getName] is not placed"
+  }
+  set port [scan_clock_port [[$inst findITerm CLK] getNet] clock_cache]
+  if { ![dict exists $domain_chains $port] } {
+    utl::error FLW 915 "[$inst getName] is clocked from '$port', which has no chain"
+  }
+  dict lappend flops $port $inst
+  if { [string match $first_stage_pattern [$inst getName]] } {
+    lappend first_stages $inst
+  }
+}
+
+# synchronizer pairs as one unit, placed at the first stage
+set paired [dict create]
+set units [dict create]
+foreach inst $first_stages {
+  set second [scan_second_stage $inst]
+  dict set paired $second 1
+  dict set paired $inst 1
+  dict lappend units [scan_clock_port [[$inst findITerm CLK] getNet] clock_cache] [list {*}[scan_center $inst] [list $inst $second]]
+}
+dict for {port insts} $flops {
+  foreach inst $insts {
+    if { ![dict exists $paired $inst] } {
+      dict lappend units $port [list {*}[scan_center $inst] [list $inst]]
+    }
+  }
+}
+
+# cut each domain into strips of equal count and order each strip
+set chains [dict create]
+dict for {port chain_ids} $domain_chains {
+  if { ![dict exists $units $port] } {
+    utl::error FLW 916 "no scan flop is clocked by $port"
+  }
+  set sorted [lsort -integer -index 0 [dict get $units $port]]
+  set count [llength $chain_ids]
+  set placed_ids {}
+  foreach id $chain_ids {
+    set bterm [$block findBTerm "scan_in\[$id\]"]
+    if { $bterm == "NULL" } {
+      utl::error FLW 917 "no port scan_in\[$id\]"
+    }
+    set placed [expr {[$bterm getFirstPinPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
+    lappend placed_ids [list $id [expr {$placed ? [scan_port_x $bterm] : $id}]]
+  }
+  set strip 0
+  foreach entry [lsort -integer -index 1 $placed_ids] {
+    set first [expr {$strip * [llength $sorted] / $count}]
+    set last [expr {($strip + 1) * [llength $sorted] / $count - 1}]
+    set order {}
+    foreach unit [scan_u_order [lrange $sorted $first $last] $band] {
+      lappend order {*}[lindex $unit 2]
+    }
+    dict set chains [lindex $entry 0] $order
+    incr strip
+  }
+}
+
+# connect scan_in, the chain and scan_out
+set report {}
+foreach id [lsort -integer [dict keys $chains]] {
+  set order [dict get $chains $id]
+  if { ![llength $order] } {
+    utl::error FLW 918 "scan chain $id is empty"
+  }
+  set input [[$block findBTerm "scan_in\[$id\]"] getNet]
+  if { $input == "NULL" } {
+    set input [odb::dbNet_create $block "scan_in_$id"]
+    [$block findBTerm "scan_in\[$id\]"] connect $input
+  }
+  set previous $input
+  set length 0
+  set last_center {}
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [scan_output_net $block $inst]
+    set center [scan_center $inst]
+    if { [llength $last_center] } {
+      incr length [expr {abs([lindex $center 0] - [lindex $last_center 0]) + abs([lindex $center 1] - [lindex $last_center 1])}]
+    }
+    set last_center $center
+  }
+  scan_drive_port $block [$block findBTerm "scan_out\[$id\]"] $previous $port_buffer
+  utl::info FLW 919 [format "scan chain %d: %d flops, %.0f um between flops" $id [llength $order] [expr {double($length) / $microns}]]
+  lappend report "chain $id" {*}[lmap inst $order { $inst getName }]
+}
+
+if { [info exists ::env(REPORTS_DIR)] } {
+  set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  puts $file [join $report "\n"]
+  close $file
+}
