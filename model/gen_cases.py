@@ -28,6 +28,7 @@ CASE_SEEDS = {
     "errors": 505,
     "ties": 606,
     "random": 707,
+    "backpressure": 808,
 }
 
 COMMON_BYTES = b" etaoinshrdlucmfwypvbgkjqxz.,\n"
@@ -395,6 +396,33 @@ def case_random(rng, lane_index, window, bound):
     return lane, tables
 
 
+def case_backpressure(rng, lane_index, window, bound):
+    # cheap matches, most of them in candidate 1, so that many words that wait in the input
+    # skid buffer start a candidate 1 match token
+    tables = quantized_tables(rng, window, bound, 64)
+    lane = Lane()
+
+    def block(size):
+        words = legal_block(rng, size, 0.9, 0.15, 0.0, length=lambda r: r.randint(4, 7))
+        for index, word in enumerate(words):
+            candidates = unpack_word(word)[1]
+            if candidates[1] == (0, 0) and rng.random() < 0.95:
+                words[index] = with_candidate(with_candidate(word, 0, (0, 0)), 1, candidates[0])
+        lane.add_block(words)
+
+    block(3 * window)
+    while len(lane.words) < 900:
+        pick = rng.random()
+        if pick < 0.1:
+            for _ in range(rng.randint(3, 10)):
+                block(1)
+        elif pick < 0.25:
+            block(rng.randint(4 * window, 6 * window))
+        else:
+            block(rng.randint(2, 3 * window))
+    return lane, tables
+
+
 def check_tables(tables, window, bound):
     for literal in (tables.literal_a, tables.literal_b):
         if max(literal) > bound:
@@ -441,7 +469,7 @@ def generate(root, name, builder, window, bound):
 
     write_hex(folder / "tables.hex", table_lines)
     write_hex(folder / "errors.hex", error_lines)
-    return f"{name:<11}" + "   ".join(summary)
+    return f"{name:<13}" + "   ".join(summary)
 
 
 def write_cases(root, window):
@@ -454,6 +482,7 @@ def write_cases(root, window):
         "errors": case_errors,
         "ties": case_ties,
         "random": case_random,
+        "backpressure": case_backpressure,
     }
     return [generate(root, name, builder, window, bound) for name, builder in builders.items()]
 

@@ -13,6 +13,8 @@ module lzp_slice_tb;
   localparam int BACKLOG_LIMIT = 128;
   localparam int BACKLOG_SLACK = 8;
   localparam int EMITTER_HELD = 3;
+  localparam int TRICKLE_PERCENT = 8;
+  localparam int TRICKLE_CYCLES = 800;
   localparam int RESET_SETTLE = 5;
   localparam int ACCEPT_GRACE = 4;
   localparam int AHB_TIMEOUT = 4000;
@@ -1227,13 +1229,14 @@ module lzp_slice_tb;
       finish_lanes(4'hF);
     endtask
 
-    // backpressure: tok_ready held low for 500 cycles, then random
+    // backpressure: tok_ready held low for 500 cycles, then a token now and then, then random
 
     static task test_backpressure();
-      load_case("workload");
+      load_case("backpressure");
       setup_tables(4'hF, LOAD_PLAIN);
       set_ctrl(4'hF);
       driver_repeat = 1'b1;
+      ready_percent = TRICKLE_PERCENT;
       start_lanes(4'hF);
       clk_cycles(200);
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1247,6 +1250,11 @@ module lzp_slice_tb;
             clk_cycles(37 * index);
             ready_mode[index] = READY_LOW;
             clk_cycles(500);
+
+            // a token now and then keeps the lane at the backlog limit, so every token taken lets
+            // one word through the second entry of the input skid buffer
+            ready_mode[index] = READY_RANDOM;
+            clk_cycles(TRICKLE_CYCLES);
             ready_mode[index] = READY_HIGH;
           end
         join_none
@@ -1259,7 +1267,7 @@ module lzp_slice_tb;
       end
       $display("backpressure: largest backlog %0d %0d %0d %0d positions", max_backlog[0], max_backlog[1],
                max_backlog[2], max_backlog[3]);
-      clk_cycles(200);
+      clk_cycles(TRICKLE_CYCLES + 200);
       ready_percent = 50;
       for (int lane = 0; lane < LANES; lane++) ready_mode[lane] = READY_RANDOM;
       clk_cycles(1500);
@@ -1725,6 +1733,8 @@ module lzp_slice_tb;
         int length;
         int delay;
         int count;
+        logic [15:0] first_addr;
+        logic [31:0] first_value;
         logic [15:0] value;
         logic [1:0] resp;
         logic [31:0] rdata;
@@ -1742,8 +1752,10 @@ module lzp_slice_tb;
           wait_ns(0.1);
         end
         count = 0;
-        if (step % 2 == 1) begin
-          ahb_issue(1'b0, CTRL_ADDR, 32'd0, 3'd2, tags[0]);
+        first_addr = step % 4 == 1 ? CTRL_ADDR : ID_ADDR;
+        first_value = step % 4 == 1 ? 32'h0000_0007 : ID_VALUE;
+        if (step % 2 == 1 || step == 8) begin
+          ahb_issue(1'b0, first_addr, 32'd0, 3'd2, tags[0]);
           count = 1;
         end
         ahb_issue(1'b1, length_addr(3, length), {16'd0, value}, 3'd2, tags[count]);
@@ -1752,8 +1764,9 @@ module lzp_slice_tb;
           ahb_wait(tags[index], resp, rdata);
           if (resp != RESP_OKAY)
             fail($sformatf("access %0d issued %0d cycles after hresetn rose: %s", index, delay, response_name(resp)));
-          else if (index == 0 && count == 1 && rdata != 32'h0000_0007)
-            fail($sformatf("CTRL read issued %0d cycles after hresetn rose: %08h, expected 00000007", delay, rdata));
+          else if (index == 0 && count == 1 && rdata != first_value)
+            fail($sformatf("%s read issued %0d cycles after hresetn rose: %08h, expected %08h", register_name(first_addr),
+                           delay, rdata, first_value));
           else if (index == count + 1 && rdata != {16'd0, value})
             fail($sformatf("LENPRICE written %0d cycles after hresetn rose reads %08h, expected %08h", delay, rdata,
                            {16'd0, value}));
