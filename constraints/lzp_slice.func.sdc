@@ -71,8 +71,17 @@ set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.first_stage*/D]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_fabric_reset_sync.first_stage*/D]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_crossing_reset_sync.first_stage*/D]
 set_false_path -hold -from [get_ports hresetn]
+
+# crossing reset hand-off
+# the fabric side's reset request enters the core half's reset synchronizer,
+# whose first stage gets one clk period and no hold check
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_crossing_reset_sync.first_stage*/D]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins u_crossing_reset_sync.first_stage*/D]
+# the core half's reset is echoed back through a two-flop synchronizer on
+# hclk, whose first stage gets one hclk period and no hold check
+set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_regs.u_reset_echo_sync.first_stage*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_regs.u_reset_echo_sync.first_stage*/D]
 
 # register block crossing, hclk to clk
 # the request enters a two-flop synchronizer, whose first stage gets one clk

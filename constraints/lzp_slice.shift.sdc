@@ -69,8 +69,16 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.first_stage*/D]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_fabric_reset_sync.first_stage*/D u_crossing_reset_sync.first_stage*/D}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_fabric_reset_sync.first_stage*/D]
 set_false_path -hold -from [get_ports hresetn]
+
+# crossing reset hand-off
+# the fabric side's reset request and its echo enter two-flop synchronizers,
+# bounded as in functional mode with the shift period
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_crossing_reset_sync.first_stage*/D]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins u_crossing_reset_sync.first_stage*/D]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_regs.u_reset_echo_sync.first_stage*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_regs.u_reset_echo_sync.first_stage*/D]
 
 # register block crossing, hclk to clk
 # the functional crossing keeps its synchronizers in this mode, so its bounds

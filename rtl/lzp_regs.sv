@@ -1,43 +1,46 @@
-module lzp_regs
-  import lzp_pkg::*;
-(
-  input  logic                   hclk,
-  input  logic                   fabric_reset,
-  input  logic                   hsel,
-  input  logic [15:0]            haddr,
-  input  logic [1:0]             htrans,
-  input  logic                   hwrite,
-  input  logic [2:0]             hsize,
-  input  logic [31:0]            hwdata,
-  input  logic                   hready,
-  output logic                   hreadyout,
-  output logic [31:0]            hrdata,
-  output logic                   hresp,
+module lzp_regs (
+  input  logic                           hclk,
+  input  logic                           fabric_reset,
+  input  logic                           hsel,
+  input  logic [15:0]                    haddr,
+  input  logic [1:0]                     htrans,
+  input  logic                           hwrite,
+  input  logic [2:0]                     hsize,
+  input  logic [31:0]                    hwdata,
+  input  logic                           hready,
+  output logic                           hreadyout,
+  output logic [31:0]                    hrdata,
+  output logic                           hresp,
 
-  input  logic                   clk,
-  input  logic                   core_reset,
-  input  logic                   crossing_reset,
-  input  logic                   test_mode,
+  input  logic                           clk,
+  input  logic                           core_reset,
+  input  logic                           crossing_reset,
+  output logic                           crossing_reset_request,
+  input  logic                           test_mode,
 
-  output logic [LANES-1:0]       enable,
-  output logic [LANES-1:0]       swap_arm,
-  output logic [LANES-1:0]       lit_write,
-  output logic [5:0]             lit_word,
-  output logic [63:0]            lit_data,
-  output logic [LANES-1:0]       len_write,
-  output logic [5:0]             len_index,
-  output logic [LANES-1:0]       bkt_write,
-  output logic [3:0]             bkt_index,
-  output logic [15:0]            price_data,
-  output logic [5:0]             len_read_index,
-  input  logic [LANES-1:0][15:0] len_read_data,
-  output logic [3:0]             bkt_read_index,
-  input  logic [LANES-1:0][15:0] bkt_read_data,
-  input  logic [LANES-1:0]       idle,
-  input  logic [LANES-1:0]       bank,
-  input  logic [LANES-1:0]       armed,
-  input  logic [LANES-1:0]       input_error
+  output logic [lzp_pkg::LANES-1:0]      enable,
+  output logic [lzp_pkg::LANES-1:0]      swap_arm,
+  output logic [lzp_pkg::LANES-1:0]      lit_write,
+  output logic [5:0]                     lit_word,
+  output logic [63:0]                    lit_data,
+  output logic [lzp_pkg::LANES-1:0]      len_write,
+  output logic [5:0]                     len_index,
+  output logic [lzp_pkg::LANES-1:0]      bkt_write,
+  output logic [3:0]                     bkt_index,
+  output logic [15:0]                    price_data,
+  output logic [5:0]                     len_read_index,
+  input  logic [lzp_pkg::LANES-1:0][15:0] len_read_data,
+  output logic [3:0]                     bkt_read_index,
+  input  logic [lzp_pkg::LANES-1:0][15:0] bkt_read_data,
+  input  logic [lzp_pkg::LANES-1:0]      idle,
+  input  logic [lzp_pkg::LANES-1:0]      bank,
+  input  logic [lzp_pkg::LANES-1:0]      armed,
+  input  logic [lzp_pkg::LANES-1:0]      input_error
 );
+
+  localparam int LANES = lzp_pkg::LANES;
+  localparam int WINDOW = lzp_pkg::WINDOW;
+  localparam logic [15:0] LIT_BOUND = lzp_pkg::LIT_BOUND;
 
   localparam logic [31:0] ID_VALUE = {16'h4C5A, 8'h01, 8'(WINDOW)};
 
@@ -85,6 +88,8 @@ module lzp_regs
   logic [6:0]  access_index;
 
   logic        request;
+  logic        reset_echo;
+  logic        core_ready;
   logic        load_held;
   logic [2:0]  held_kind;
   logic [1:0]  held_lane;
@@ -225,7 +230,7 @@ module lzp_regs
           end
         end
         BUS_REQUEST: begin
-          if (~request & ~ack_sync) begin
+          if (core_ready & ~request & ~ack_sync) begin
             bus_state <= BUS_LAUNCH;
           end
         end
@@ -264,7 +269,30 @@ module lzp_regs
   end
 
   // request and held access
-  assign load_held = (bus_state == BUS_REQUEST) & ~request & ~ack_sync & ~fabric_reset;
+  // a fabric reset holds the core half of the crossing in reset until that
+  // reset has been seen back on hclk, and no request is raised until it
+  // has ended, so the acknowledge that the core half raises in its reset
+  // is never taken for an answer and a short pulse on either clock is not lost
+  lzp_sync u_reset_echo_sync (
+    .clk      (hclk),
+    .async_in (crossing_reset),
+    .sync_out (reset_echo)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      crossing_reset_request <= 1'b1;
+      core_ready <= 1'b0;
+    end else if (crossing_reset_request) begin
+      if (reset_echo) begin
+        crossing_reset_request <= 1'b0;
+      end
+    end else if (~reset_echo) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign load_held = (bus_state == BUS_REQUEST) & core_ready & ~request & ~ack_sync & ~fabric_reset;
 
   always_ff @(posedge hclk) begin
     if (load_held) begin

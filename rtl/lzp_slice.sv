@@ -1,6 +1,4 @@
-module lzp_slice
-  import lzp_pkg::*;
-(
+module lzp_slice (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -51,9 +49,12 @@ module lzp_slice
   output logic [7:0]  scan_out
 );
 
+  localparam int LANES = lzp_pkg::LANES;
+
   logic core_reset;
   logic fabric_reset;
   logic crossing_reset;
+  logic crossing_reset_request;
 
   logic [LANES-1:0]       enable;
   logic [LANES-1:0]       swap_arm;
@@ -90,52 +91,51 @@ module lzp_slice
     .reset_out  (fabric_reset)
   );
 
-  // the core half of the crossing takes the fabric reset after it has been
-  // synchronized to hclk, so it is reset whenever the fabric half is, and
-  // only then, and a request raised just before that reset still reaches
-  // it while it is held
+  // the core half of the crossing is reset from the fabric side, which
+  // holds the request until it sees the reset back on hclk
   lzp_reset_sync u_crossing_reset_sync (
     .clk        (clk),
-    .reset_n_in (~fabric_reset),
+    .reset_n_in (~crossing_reset_request),
     .reset_out  (crossing_reset)
   );
 
   // register block
   lzp_regs u_regs (
-    .hclk           (hclk),
-    .fabric_reset   (fabric_reset),
-    .hsel           (hsel),
-    .haddr          (haddr),
-    .htrans         (htrans),
-    .hwrite         (hwrite),
-    .hsize          (hsize),
-    .hwdata         (hwdata),
-    .hready         (hready),
-    .hreadyout      (hreadyout),
-    .hrdata         (hrdata),
-    .hresp          (hresp),
-    .clk            (clk),
-    .core_reset     (core_reset),
-    .crossing_reset (crossing_reset),
-    .test_mode      (test_mode),
-    .enable         (enable),
-    .swap_arm       (swap_arm),
-    .lit_write      (lit_write),
-    .lit_word       (lit_word),
-    .lit_data       (lit_data),
-    .len_write      (len_write),
-    .len_index      (len_index),
-    .bkt_write      (bkt_write),
-    .bkt_index      (bkt_index),
-    .price_data     (price_data),
-    .len_read_index (len_read_index),
-    .len_read_data  (len_read_data),
-    .bkt_read_index (bkt_read_index),
-    .bkt_read_data  (bkt_read_data),
-    .idle           (idle),
-    .bank           (bank),
-    .armed          (armed),
-    .input_error    (input_error)
+    .hclk                   (hclk),
+    .fabric_reset           (fabric_reset),
+    .hsel                   (hsel),
+    .haddr                  (haddr),
+    .htrans                 (htrans),
+    .hwrite                 (hwrite),
+    .hsize                  (hsize),
+    .hwdata                 (hwdata),
+    .hready                 (hready),
+    .hreadyout              (hreadyout),
+    .hrdata                 (hrdata),
+    .hresp                  (hresp),
+    .clk                    (clk),
+    .core_reset             (core_reset),
+    .crossing_reset         (crossing_reset),
+    .crossing_reset_request (crossing_reset_request),
+    .test_mode              (test_mode),
+    .enable                 (enable),
+    .swap_arm               (swap_arm),
+    .lit_write              (lit_write),
+    .lit_word               (lit_word),
+    .lit_data               (lit_data),
+    .len_write              (len_write),
+    .len_index              (len_index),
+    .bkt_write              (bkt_write),
+    .bkt_index              (bkt_index),
+    .price_data             (price_data),
+    .len_read_index         (len_read_index),
+    .len_read_data          (len_read_data),
+    .bkt_read_index         (bkt_read_index),
+    .bkt_read_data          (bkt_read_data),
+    .idle                   (idle),
+    .bank                   (bank),
+    .armed                  (armed),
+    .input_error            (input_error)
   );
 
   // lane 0
