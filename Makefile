@@ -31,7 +31,7 @@ CTS_INPUTS := flow/config.mk flow/scripts/pre_cts.tcl $(wildcard flow/scripts/ct
 ROUTE_INPUTS := flow/config.mk $(wildcard flow/scripts/route*.tcl)
 FINAL_INPUTS := flow/config.mk $(wildcard flow/scripts/final*.tcl)
 
-.PHONY: all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks clean FORCE
+.PHONY: all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
 all: place check-floorplan
 
 # a stage's stamp changes only when the content of its inputs, or of the stage before, changes
@@ -102,12 +102,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	touch $@
 
 # the floorplan check reads the placed database with the flow's own settings
-# misses listed in the pending file by a key without a colon are reported as open
+# misses listed in the pending file by a key without a colon are reported as open, and
+# CHECK_LEGAL=0 leaves out where cells lie, for a database from global placement
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_PENDING ?= $(wildcard signoff/pending)
+CHECK_LEGAL ?= 1
 check-floorplan: $(if $(filter $(RESULTS)/3_place.odb,$(CHECK_ODB)),$(STAMPS)/place.done)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
-	  LZP_CHECK_ODB=$(abspath $(CHECK_ODB)) LZP_CHECK_PENDING=$(if $(CHECK_PENDING),$(abspath $(CHECK_PENDING)))
+	  LZP_CHECK_ODB=$(abspath $(CHECK_ODB)) LZP_CHECK_PENDING=$(if $(CHECK_PENDING),$(abspath $(CHECK_PENDING))) \
+	  LZP_CHECK_LEGAL=$(CHECK_LEGAL)
 
 # layout picture for the README, from the placed database
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
@@ -117,26 +120,31 @@ runs/layout_placed.png: $(PICTURE_ODB) flow/layout_picture.py flow/scripts/pictu
 	  LZP_PICTURE_ODB=$(abspath $<) LZP_PICTURE_DATA=$(abspath $(BUILD)/picture_shapes.txt)
 	$(PYTHON_EXE) flow/layout_picture.py --data $(BUILD)/picture_shapes.txt --out $@
 
-# continuous integration: a clean build through global placement, the checks on the placed
-# database, the early sign-off run and the floorplan check
+# continuous integration: a clean build through global placement, then the checks on the placed
+# database, the early sign-off run and the floorplan check side by side
 CI_BUILD := $(BUILD)/ci
-CI_RESULTS := $(CI_BUILD)/orfs/results/asap7/lzp_slice/base
+SIGNOFF_EARLY := $(BUILD)/signoff_early
+PLACED_GP := $(BUILD)/orfs/results/asap7/lzp_slice/base/3_3_place_gp.odb
 ci-flow:
-	rm -rf $(CI_BUILD) $(BUILD)/signoff_early
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-place
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-checks
-	signoff run signoff/lzp_slice.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early \
-	  | tee $(CI_BUILD)/signoff_early.log
-	grep -q 'SIGNOFF PARTIAL' $(CI_BUILD)/signoff_early.log
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-floorplan CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	rm -rf $(CI_BUILD) $(SIGNOFF_EARLY)
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) SKIP_REPORT_METRICS=1 ci-place
+	$(MAKE) --no-print-directory -k -j3 BUILD=$(CI_BUILD) SIGNOFF_EARLY=$(SIGNOFF_EARLY) \
+	  ci-checks ci-signoff ci-floorplan
 
 ci-place: $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ci-checks:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
-	  LZP_CHECK_ODB=$(abspath $(RESULTS)/3_3_place_gp.odb) \
-	  LZP_CHECK_SDC="$(abspath $(wildcard constraints/lzp_slice.*.sdc))"
+	  LZP_CHECK_ODB=$(abspath $(PLACED_GP)) LZP_CHECK_SDC="$(abspath $(wildcard constraints/lzp_slice.*.sdc))"
+
+# the early run's best verdict is PARTIAL
+ci-signoff:
+	signoff run signoff/lzp_slice.toml --early $(PLACED_GP) --out $(SIGNOFF_EARLY) | tee $(BUILD)/signoff_early.log
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff_early.log
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_GP) CHECK_LEGAL=0
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(BUILD)/picture_shapes.txt

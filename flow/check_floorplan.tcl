@@ -18,6 +18,14 @@ set tech [[ord::get_db] getTech]
 set passed 0
 set failed 0
 set open 0
+set skipped 0
+
+# after global placement the cells are not legal yet, so where they lie is not judged
+set legal [expr {![info exists ::env(LZP_CHECK_LEGAL)] || $::env(LZP_CHECK_LEGAL) != 0}]
+proc skip {key message} {
+  incr ::skipped
+  puts "skip  $key  $message"
+}
 
 # misses listed in the pending file by a key without a colon are reported as open
 set pending {}
@@ -87,7 +95,7 @@ result floorplan_outline_size [expr {abs($width - 2.0 * $height) < 0.6 && abs($n
 # notch holds nothing: cells, pins, rows, supply or signal wires
 set intruders {}
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [plan_overlap [box_um [$inst getBBox]] $notch] > 0} {
+  if {($legal || [$inst isFixed]) && [$inst isPlaced] && [plan_overlap [box_um [$inst getBBox]] $notch] > 0} {
     lappend intruders [$inst getName]
   }
 }
@@ -122,7 +130,8 @@ foreach net [$block getNets] {
     }
   }
 }
-result floorplan_notch_empty [expr {[llength $intruders] == 0}] "notch is empty ([llength $intruders] objects: [lrange $intruders 0 4])"
+result floorplan_notch_empty [expr {[llength $intruders] == 0}] \
+  "notch is empty ([llength $intruders] objects: [lrange $intruders 0 4])[expr {$legal ? "" : ", movable cells not judged"}]"
 
 # SRAMs: upright, pins to the west, inside the core, channel in front, flush or clear of core edges
 set core_boxes [plan_core_boxes $outline]
@@ -172,10 +181,12 @@ foreach inst $macros {
     }
   }
   set covered [expr {[inside $front [lindex $core_boxes 0]] || [inside $front [lindex $core_boxes 1]]}]
+  # a soft blockage covers the whole channel, a hard one the part between the end caps
   set covering none
   foreach blockage $blockages {
-    if {[inside $front [lindex $blockage 0]]} {
-      set covering [lindex $blockage 1]
+    lassign [lindex $blockage 0] bx0 by0 bx1 by1
+    if {abs($by0 - $y0) < 1e-6 && abs($by1 - $y1) < 1e-6 && $bx0 >= $x0 - $channel - 1e-6 && $bx1 <= $x0 + 1e-6} {
+      set covering [format "%s %.2f um wide" [lindex $blockage 1] [expr {$bx1 - $bx0}]]
     }
   }
   set sram_nets {}
@@ -186,7 +197,7 @@ foreach inst $macros {
   }
   set strangers 0
   foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock] || [[$cell getMaster] getType] == "CORE_WELLTAP" || ![$cell isPlaced]} {
+    if {!$legal || [[$cell getMaster] isBlock] || [[$cell getMaster] getType] == "CORE_WELLTAP" || ![$cell isPlaced]} {
       continue
     }
     if {[plan_overlap [box_um [$cell getBBox]] $front] <= 0} {
@@ -203,8 +214,8 @@ foreach inst $macros {
     }
   }
   result ${key}_channel [expr {[llength $clash] == 0 && $covered && $covering != "none" && $strangers == 0}] \
-    [format "%s channel of %.2f um: macros %s, in core %d, blockage %s, unrelated cells %d" \
-      $name $channel [expr {[llength $clash] ? $clash : "none"}] $covered $covering $strangers]
+    [format "%s channel of %.2f um: macros %s, in core %d, blockage %s, unrelated cells %s" \
+      $name $channel [expr {[llength $clash] ? $clash : "none"}] $covered $covering [expr {$legal ? $strangers : "not judged"}]]
 
   # the back edge is flush with the core or another row member's channel, never a short row
   set east_gap 1e9
@@ -225,17 +236,21 @@ foreach inst $macros {
 }
 
 # keep-outs: no standard cell within the row halo of a macro
-set halo_hits 0
-foreach inst $macros {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set keepout [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
-  foreach cell [$block getInsts] {
-    if {![[$cell getMaster] isBlock] && [$cell isPlaced] && [plan_overlap [box_um [$cell getBBox]] $keepout] > 0} {
-      incr halo_hits
+if {$legal} {
+  set halo_hits 0
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set keepout [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+    foreach cell [$block getInsts] {
+      if {![[$cell getMaster] isBlock] && [$cell isPlaced] && [plan_overlap [box_um [$cell getBBox]] $keepout] > 0} {
+        incr halo_hits
+      }
     }
   }
+  result floorplan_keepout [expr {$halo_hits == 0}] "no cell inside a macro keep-out ($halo_hits found)"
+} else {
+  skip floorplan_keepout "cells inside a macro keep-out are not judged before legalization"
 }
-result floorplan_keepout [expr {$halo_hits == 0}] "no cell inside a macro keep-out ($halo_hits found)"
 
 # pins: sides, order and layers
 proc pin_box {name} {
@@ -454,17 +469,17 @@ foreach name {lane0 lane1 lane2 lane3 regs} {
   } elseif {$utilization > $ceiling} {
     set verdict [format "above the ceiling of %.0f%%" [expr {100 * $ceiling}]]
   } elseif {$utilization < $target - $tolerance} {
-    set verdict [format "missed, below the target of %.0f%% by more than %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
+    set verdict [format "missed: below the target of %.0f%% by more than %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
   } else {
     set verdict [format "within %.0f to %.0f%%" [expr {100 * ($target - $tolerance)}] [expr {100 * $ceiling}]]
   }
   result $key [expr {$members > 0 && $utilization <= $ceiling && $utilization >= $target - $tolerance}] \
-    [format "stripe %s: %.0f um2 of cells on %.0f um2 free, utilization %.1f%% %s; holds %d of its %d cells (%.0f%%), its own cells are %.0f%% of its cell area" \
+    [format "stripe %s: %.0f um2 of cells on %.0f um2 free, utilization %.1f%%, %s; holds %d of its %d cells (%.0f%%), its own cells are %.0f%% of its cell area" \
       $name $area $free [expr {100 * $utilization}] $verdict $inside $members \
       [expr {$members ? 100.0 * $inside / $members : 0}] [expr {$area > 0 ? 100 * $own_area / $area : 0}]]
 }
 
-puts "$passed passed, $open open, $failed failed"
+puts "$passed passed, $skipped not judged, $open open, $failed failed"
 if {$failed > 0} {
   exit 1
 }

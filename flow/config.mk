@@ -43,8 +43,14 @@ export LZP_BUMP_PAD = 16.0
 
 # placement
 export PLACE_DENSITY = 0.62
+# the routability passes never improved on their first snapshot (top 0.5% of tiles at 1.05
+# throughout), so global routing judges congestion instead
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+# a cell that global placement leaves over an SRAM of the row under the notch can only leave it
+# downwards, past the fenced channels, which is farther than the legalizer's default of 27 um
+export DETAIL_PLACEMENT_ARGS = -max_displacement {30 60}
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 

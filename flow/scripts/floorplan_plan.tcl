@@ -203,22 +203,24 @@ proc plan_owners {} {
       lappend queue $inst
     }
   }
-  # clock, reset and other wide nets would join every lane, so they carry no ownership
+  # clock, reset, scan enable and other wide nets would join every lane, so they carry no
+  # ownership, and every net is followed once
   set fanout_limit 40
+  set seen [dict create]
   while {[llength $queue] > 0} {
     set next {}
     foreach inst $queue {
       set owner [dict get $owners [$inst getName]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL"} {
+        if {$net == "NULL" || [dict exists $seen $net]} {
           continue
         }
-        set terms [$net getITerms]
-        if {[llength $terms] > $fanout_limit} {
+        dict set seen $net 1
+        if {[$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getITermCount] > $fanout_limit} {
           continue
         }
-        foreach other $terms {
+        foreach other [$net getITerms] {
           set neighbour [$other getInst]
           set name [$neighbour getName]
           if {[dict exists $owners $name] || [[$neighbour getMaster] isBlock]} {
@@ -252,34 +254,60 @@ proc plan_owner_areas {owners} {
   return $areas
 }
 
-# placement blockages over the channels in front of the SRAM pin edges
-proc plan_channel_blockages {} {
-  set channels [lmap slot [plan_sram_slots [plan_outline]] {
-    lmap value [dict get $slot channel] {plan_dbu $value}
-  }]
-  set found {}
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[lsearch -exact $channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] >= 0} {
-      lappend found $blockage
+# channels in front of the SRAM pin edges in database units, and the blockage over each
+proc plan_channels {} {
+  set channels {}
+  foreach slot [plan_sram_slots [plan_outline]] {
+    set box [lmap value [dict get $slot channel] {plan_dbu $value}]
+    set found {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[$bbox yMin] == [lindex $box 1] && [$bbox yMax] == [lindex $box 3] &&
+          [$bbox xMin] >= [lindex $box 0] && [$bbox xMax] <= [lindex $box 2]} {
+        lappend found $blockage
+      }
     }
+    if {[llength $found] != 1} {
+      utl::error FLW 803 "Found [llength $found] blockages over the SRAM channel at ($box), expected one."
+    }
+    lappend channels [list $box [lindex $found 0]]
   }
-  if {[llength $found] != [llength $channels]} {
-    utl::error FLW 803 "Found [llength $found] channel blockages, the floorplan has [llength $channels] channels."
-  }
-  return $found
+  return $channels
 }
 
-# replace a channel blockage by a soft or a hard one over the same box
+# part of a channel between the end caps of its row segments, which must stay inside placeable rows
+proc plan_channel_hard_box {box} {
+  lassign $box x0 y0 x1 y1
+  set middle [expr {($x0 + $x1) / 2}]
+  set left $x0
+  set right $x1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] != "CORE_WELLTAP"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} {
+      continue
+    }
+    if {[$cell xMin] < $middle} {
+      set left [expr {max($left, [$cell xMax])}]
+    } else {
+      set right [expr {min($right, [$cell xMin])}]
+    }
+  }
+  return [list $left $y0 $right $y1]
+}
+
+# replace each channel blockage by a soft one over the whole channel or a hard one between its end caps
 proc plan_set_channel_blockages {soft} {
   set block [ord::get_db_block]
-  foreach blockage [plan_channel_blockages] {
-    set box [$blockage getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach channel [plan_channels] {
+    lassign $channel box blockage
     odb::dbBlockage_destroy $blockage
-    set blockage [odb::dbBlockage_create $block {*}$corners]
     if {$soft} {
-      $blockage setSoft
+      [odb::dbBlockage_create $block {*}$box] setSoft
+    } else {
+      odb::dbBlockage_create $block {*}[plan_channel_hard_box $box]
     }
   }
 }

@@ -14,8 +14,10 @@ set regs_box [plan_regs_box $outline $slots [dict get $areas regs]]
 set blocked [list [plan_row_box $slots a] [plan_row_box $slots b] $regs_box]
 set stripes [plan_stripes [lmap lane {0 1 2 3} {dict get $areas $lane}] $blocked]
 
-# global placement fails on grouped regions beside fixed macros (it takes every fixed cell off
-# each region's area and diverges), so the regions carry the lane plan as guides without groups
+# the placers cannot hold these regions as fences: global placement bounds a group by the box
+# around its region, which takes in the notch and the SRAM rows, and counts every blockage in
+# the core against it, and legalizing into fences stalled or could not place cells once 40% of
+# them had to move, so the regions carry the lane plan as guides without groups
 proc make_region {name boxes} {
   set block [ord::get_db_block]
   set region [$block findRegion $name]

@@ -1,18 +1,13 @@
-# fences off again, the regions stay as guides
+# channel fences off again, the soft blockages stay
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region != "NULL"} {
-    foreach inst [$group getInsts] {
-      if {[$inst getRegion] == "NULL"} {
-        $region addInst $inst
-      }
+foreach region [$block getRegions] {
+  if {[string match sram_channel_* [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
     }
-    $region setRegionType SUGGESTED
+    odb::dbRegion_destroy $region
   }
-  odb::dbGroup_destroy $group
 }
-utl::info FLW 862 "lane fences released"
 
 # supplies of the buffers that repair added
 global_connect

@@ -1,55 +1,67 @@
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 
-# the global placer treats the lane regions as guides only, so legalization fences every
-# cell into the region of its owner, and the fences go again once the cells are legal
+# repair leaves buffers on the SRAM pins inside the channels, so for legalization each channel
+# becomes an exclusive region that holds only the cells there on that SRAM's own nets
 set block [ord::get_db_block]
-set owners [plan_owners]
-set regions [dict create]
-foreach owner {0 1 2 3 regs} name {lane0 lane1 lane2 lane3 regs} {
-  set region [$block findRegion $name]
-  if {$region == "NULL"} {
-    utl::error FLW 860 "The floorplan has no region $name."
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set srams [[$inst getBBox] xMin] $inst
   }
-  $region setRegionType EXCLUSIVE
-  dict set regions $owner [odb::dbGroup_create $region $name]
 }
 
-# cells without an owner, such as buffers on wide nets, stay in the region they lie in
-proc nearest_owner {inst} {
-  set box [$inst getBBox]
-  set x [plan_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [plan_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set best ""
-  set best_distance 1e9
-  foreach owner {0 1 2 3 regs} name {lane0 lane1 lane2 lane3 regs} {
-    foreach region_box [[[ord::get_db_block] findRegion $name] getBoundaries] {
-      lassign [list [plan_um [$region_box xMin]] [plan_um [$region_box yMin]] \
-        [plan_um [$region_box xMax]] [plan_um [$region_box yMax]]] x0 y0 x1 y1
-      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-      if {$distance < $best_distance} {
-        set best $owner
-        set best_distance $distance
+# each fence starts on a site boundary, or the legalizer leaves the site cut by the channel edge
+# open to other cells
+set site [[lindex [$block getRows] 0] getSpacing]
+set core_x [[$block getCoreArea] xMin]
+
+plan_set_channel_blockages 1
+set held 0
+set index 0
+foreach channel [plan_channels] {
+  lassign [lindex $channel 0] x0 y0 x1 y1
+  if {![dict exists $srams $x1]} {
+    utl::error FLW 853 "No SRAM has its pin edge at x [plan_um $x1] um."
+  }
+  set nets {}
+  foreach iterm [[dict get $srams $x1] getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+      dict set nets $net 1
+    }
+  }
+
+  set fence_x [expr {$core_x + (($x0 - $core_x) / $site) * $site}]
+  set region [odb::dbRegion_create $block sram_channel_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $fence_x $y0 $x1 $y1
+  set group [odb::dbGroup_create $region sram_channel_$index]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $nets [$iterm getNet]]} {
+        $group addInst $inst
+        incr count
+        break
       }
     }
   }
-  return $best
-}
 
-set counts [dict create 0 0 1 0 2 0 3 0 regs 0]
-set by_place 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed] || ![$master isCoreAutoPlaceable]} {
-    continue
+  # the legalizer reserves a region only for the cells of its group, so an empty channel stays blocked
+  if {$count == 0} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    odb::dbBlockage_destroy [lindex $channel 1]
+    odb::dbBlockage_create $block {*}[plan_channel_hard_box [lindex $channel 0]]
   }
-  set name [$inst getName]
-  if {[dict exists $owners $name]} {
-    set owner [dict get $owners $name]
-  } else {
-    set owner [nearest_owner $inst]
-    incr by_place
-  }
-  [dict get $regions $owner] addInst $inst
-  dict incr counts $owner
+  incr held $count
+  incr index
 }
-utl::info FLW 861 "cells fenced: lanes [lmap lane {0 1 2 3} {dict get $counts $lane}], regs [dict get $counts regs], $by_place of them by place"
+utl::info FLW 852 "SRAM channels fenced for legalization, $held pin cells kept in them"

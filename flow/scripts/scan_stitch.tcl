@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set band [expr {3 * $microns}]
 set port_buffer BUFx2_ASAP7_75t_L
+set enable_buffer BUFx4_ASAP7_75t_L
+set enable_group 32
 set domain_chains {clk {0 1 2 3 4 5 6} hclk {7}}
 set first_stage_pattern {*first_stage*}
 
@@ -124,6 +126,30 @@ proc scan_u_order {units band} {
   return $order
 }
 
+# buffer for a group of loads, placed at their centre
+proc scan_buffer {block master name loads input} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [scan_center [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
 proc scan_port_x {bterm} {
   set box [$bterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -159,10 +185,10 @@ proc scan_remove_dangling {net} {
   }
 }
 
-proc scan_drive_port {block bterm from buffer_master} {
+proc scan_drive_port {block bterm from buffer_master name} {
   set net [$bterm getNet]
   if { $net == "NULL" } {
-    set net [odb::dbNet_create $block "[$bterm getName]_scan"]
+    set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
   set driver [scan_driver $net]
@@ -182,7 +208,7 @@ proc scan_drive_port {block bterm from buffer_master} {
     }
   }
   set master [[ord::get_db] findMaster $buffer_master]
-  set buffer [odb::dbInst_create $block $master "[$bterm getName]_scan_buffer"]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   [$buffer findITerm A] connect $from
   [$buffer findITerm Y] connect $net
   set box [$bterm getBBox]
@@ -290,9 +316,41 @@ foreach id [lsort -integer [dict keys $chains]] {
     }
     set last_center $center
   }
-  scan_drive_port $block [$block findBTerm "scan_out\[$id\]"] $previous $port_buffer
+  scan_drive_port $block [$block findBTerm "scan_out\[$id\]"] $previous $port_buffer scan_out_$id
   utl::info FLW 919 [format "scan chain %d: %d flops, %.0f um between flops" $id [llength $order] [expr {double($length) / $microns}]]
   lappend report "chain $id" {*}[lmap inst $order { $inst getName }]
+}
+
+# scan enable tree
+# one buffer drives each run of flops along the chains and one drives each
+# run of those buffers, so repair never meets the whole fanout on one net
+set enable_master [[ord::get_db] findMaster $enable_buffer]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if { $scan_enable == "NULL" } {
+  utl::error FLW 920 "scan_en has no net"
+}
+set loads {}
+foreach id [lsort -integer [dict keys $chains]] {
+  foreach inst [dict get $chains $id] {
+    lappend loads [$inst findITerm SE]
+  }
+}
+set level 1
+while { [llength $loads] > $enable_group } {
+  set inputs {}
+  for {set first 0} {$first < [llength $loads]} {incr first $enable_group} {
+    set group [lrange $loads $first [expr {$first + $enable_group - 1}]]
+    lappend inputs [scan_buffer $block $enable_master "scan_enable_${level}_[llength $inputs]" $group $scan_enable]
+  }
+  utl::info FLW 921 "scan enable level $level: [llength $inputs] buffers"
+  set loads $inputs
+  incr level
+}
+foreach iterm $loads {
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $scan_enable
 }
 
 if { [info exists ::env(REPORTS_DIR)] } {

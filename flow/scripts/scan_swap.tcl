@@ -1,14 +1,11 @@
 # swap every plain flop for its muxed-D scan twin
 # scan_replace stops on ASAP7, so the masters are exchanged by odb. The scan
 # flops have two more pins than the plain ones, which swapMaster refuses, so
-# each flop is rebuilt under its own name.
+# each flop is rebuilt under its own name. SE and SI stay open until the
+# chains are stitched after placement, because a scan enable with the whole
+# fanout on one net stalls timing-driven placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-set scan_enable [[$block findBTerm scan_en] getNet]
-if { $scan_enable == "NULL" } {
-  utl::error FLW 901 "scan_en has no net"
-}
 
 # rebuilding a flop takes it out of every exception that names it, and an
 # exception left without its -from or -to widens to a whole clock, so the
@@ -52,7 +49,6 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
-  [$scan_inst findITerm SE] connect $scan_enable
   $scan_inst setOrient $orient
   $scan_inst setLocation {*}$location
   $scan_inst setPlacementStatus $status
