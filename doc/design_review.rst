@@ -127,3 +127,23 @@ A second reading of the plan gave five more cases. Each is settled in the *lzp_s
      - high
      - After its reset the core half accepts a request only after it has seen the synchronized request low.
      - ``+test=fabric_reset`` (short ``hresetn`` pulse during a swap request, ``BANK`` flips once)
+
+Changes after the review
+------------------------
+
+The reset of the crossing's core half was changed during implementation, and the change was worked through in the same way. It replaces the part of R7 and S5 in which the core half was reset by ``hresetn`` synchronized into ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A one-cycle ``hresetn`` pulse with ``clk`` and ``hclk`` both at 2.5 ns. A request raised just before the fabric reset reached the core half after that half had left its own reset, so it ran as a new access, and its acknowledge answered the next access. A pulse seen by only one of the two synchronizers reset the core half alone, and an access that had been done got ERROR.
+     - high
+     - The fabric reset sets a crossing reset request, which is synchronized into ``clk`` as the core half's reset. The fabric side holds the request until it sees that reset back on ``hclk``, and raises no new access request until the echo reads low again. The access request has no reset and falls only on the acknowledge, which the core half holds high during its reset and until it sees the request low. Address phases are captured whenever the fabric reset is held. Two ``hresetn`` pulses closer together than one round trip (about 2 ``clk`` + 2 ``hclk`` cycles), the second very short, remain open in theory.
+     - ``+test=fabric_reset`` (short ``hresetn`` pulses around a ``SWAP``, pulses after the core acted, address phases during the reset)

@@ -20,16 +20,18 @@ The AHB ports are timed to ``hclk`` at the boundary. If the chip makes the fabri
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the fabric side of the register block together with the core half of the clock-domain crossing. Both are active low and may be asserted and released at any time, in any order and each alone, because each is synchronized inside the slice. The slice resets synchronously and needs its clocks running while a reset is held. Each reset must be held low for at least three cycles of every clock that it is synchronized to, which is three ``clk`` cycles for ``rst_n`` and three ``hclk`` cycles (7.5 ns) for ``hresetn``. A shorter pulse does no harm to the crossing, but it is not a defined reset.
+``rst_n`` resets the core domain and ``hresetn`` the fabric side of the register block. The fabric side then resets the core half of the clock-domain crossing itself, by a request that it holds until it sees that reset echoed back on ``hclk``. Both pins are active low and may be asserted and released at any time, in any order and each alone, because each is synchronized inside the slice. The slice resets synchronously and needs its clocks running while a reset is held. After ``hresetn`` both clocks must run until the hand-off of the crossing reset is complete, a few cycles of each after the pin rises.
+
+``rst_n`` must be held low for at least three ``clk`` cycles and ``hresetn`` for at least three ``hclk`` cycles (7.5 ns). A shorter pulse is not a defined reset. An ``hresetn`` pulse that the fabric side sees still resets the core half of the crossing through the hand-off, and one that it does not see changes nothing. Two ``hresetn`` pulses closer together than one round trip of the hand-off (about 2 ``clk`` + 2 ``hclk`` cycles), the second of them very short, are not covered: the access that follows them can be answered ERROR although it was done. The chip's reset control must not produce such a pair.
 
 While ``rst_n`` is held, ``cand<i>_ready`` and ``tok<i>_valid`` are low, and the match finder and the entropy coder see links that are not ready. After ``rst_n`` the literal price tables must be loaded again before a lane is enabled.
 
-While the fabric-side reset is held, ``hreadyout`` is low. This lasts until about two ``hclk`` cycles after ``hresetn`` rises. AHB-Lite usually expects a slave to drive HREADYOUT high in reset. This slave holds it low on purpose, because its fabric side is still in reset for those two cycles after the pin rises, and a master that starts a transfer at once would otherwise see it completed with OKAY and lost. An address phase that completes in that time is recorded and served once the reset ends. The interconnect must therefore not require ``hreadyout`` high from this slave during reset. In normal use the slave is not selected while the bus is in reset, and the first transfer simply waits.
+While the fabric-side reset is held, ``hreadyout`` is low. This lasts until about two ``hclk`` cycles after ``hresetn`` rises. AHB-Lite usually expects a slave to drive HREADYOUT high in reset. This slave holds it low on purpose, because its fabric side is still in reset for those two cycles after the pin rises, and a master that starts a transfer at once would otherwise see it completed with OKAY and lost. An address phase that completes in that time is recorded and served once the reset and the hand-off have ended, with a few more wait states than usual. The interconnect must therefore not require ``hreadyout`` high from this slave during reset. In normal use the slave is not selected while the bus is in reset, and the first transfer simply waits.
 
 Port timing
 -----------
 
-The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk`` or 2,500 ps ``hclk`` period that the chip top and the neighbouring block may use. The slice's own part assumes every input driven by ``BUFx2_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget.
+The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk`` or 2,500 ps ``hclk`` period that the chip top and the neighbouring block may use. The slice's own part assumes every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,7 @@ After ``rst_n`` every lane is disabled and idle, ``BANK`` is 0 and the literal p
 #. Write the first literal table into the other bank (bank 1), 64 words of two ``LITPRICE`` writes each, low half first.
 #. Write bit i of ``SWAP``. The lane is disabled and idle, so the swap takes effect before the write completes, and ``STATUS.BANK`` bit i reads 1. The first table is now the current one.
 #. Write the second literal table into the now free bank 0. If the stream needs only one table, the same table is written again, so that no bank holds unknown data.
-#. Write ``LENPRICE`` for lengths 4 to ``WINDOW`` and ``BKTPRICE`` for buckets 0 to 15.
+#. Write ``LENPRICE`` for lengths 4 to ``WINDOW`` (28) and ``BKTPRICE`` for buckets 0 to 15.
 #. Clear ``ERRORS<i>`` if a count from before is not wanted.
 #. Set bit i of ``CTRL.ENABLE``.
 
@@ -100,7 +102,7 @@ The slice is supplied through the M9 straps of its mesh, at the feed points give
 
 The IR limit of 2% per rail is shared between the levels of the chip, because their drops add. The slice is flat and takes the whole 2% at its own level, measured from its M9 supply pins. The chip top must therefore budget and check the drop of its own grid, from the bumps to the slice's supply pins, separately and in addition to the slice's 2%.
 
-For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are analysed at the activity of the bench's workload run.
+For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are to be analysed at the activity of the bench's workload run. Neither the power nor the static IR drop has been analysed yet.
 
 Hand-off views
 --------------
@@ -116,4 +118,4 @@ SPEF         extracted parasitics of the routed slice                 not built 
 SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
 ============ ======================================================== ===================================
 
-At present the flow reaches placement only. The synthesized netlist is produced by make as a step of that flow, and it serves for early checks but is not a hand-off view. GDS, LEF, Liberty, the final netlist and SPEF all come from the routed database, which the flow does not reach yet. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+Only synthesis and placement exist so far. The synthesized and placed netlists are produced by make as steps of the flow and serve for early checks, but they are not hand-off views. There is no routed layout yet, so there is no GDS, LEF, Liberty or SPEF, and no final netlist. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.

@@ -63,7 +63,7 @@ Bits    Field
 63:53   reserved, ignored
 ======= ======================================================
 
-A candidate is present when its length is 4 or more and its offset is not zero. Any other value of the pair means no candidate. The match finder must not report a candidate that runs past the last byte of its block. If it does, the candidate is dropped and counted in ``ERRORS<i>`` (see the specification, section Parse).
+A candidate is present when its length is 4 or more and its offset is not zero. Any other value of the pair means no candidate. The match finder must not report a candidate that runs past the last byte of its block. If it does, the candidate is dropped and counted in ``ERRORS<i>`` (see the specification, section Dropped candidates).
 
 Token word
 ----------
@@ -132,7 +132,7 @@ Swaps
 
 Writing a 1 to ``SWAP`` bit i arms a swap for lane i. Arming a lane that is already armed changes nothing. An armed swap takes effect, flipping ``BANK`` and clearing ``ARMED``, at the first of these events:
 
-- The lane's next word with the last-byte flag issues its price read. The new table then applies from the first byte of the following block.
+- The first word with the last-byte flag that the lane takes after the swap is armed issues its price read. The new table then applies from the first byte of the following block.
 - The lane is disabled and idle. This also covers a swap armed while the lane was enabled that is still pending when the lane becomes idle, and a swap armed on a lane that is already disabled and idle, which takes effect before the ``SWAP`` write completes.
 
 A swap armed before a word of a block is taken, with the write completed, applies from the block after that block.

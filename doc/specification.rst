@@ -29,14 +29,14 @@ A literal steps from p to p + 1 at the literal price of byte p. A candidate step
 
 The cost at a forced position is set to zero. This renormalizes the metric without changing the parse, because every path passes through that position, and it keeps all costs relative to the start of their window.
 
-Every literal price must be at most 0xFFFE / ``WINDOW``, rounded down (2,047 at ``WINDOW`` 32 and 1,638 at 40). A larger write is refused (see the *lzp_slice Interface*, section Literal price tables). The all-literal path from s then reaches any position p of the window at a cost of at most ``WINDOW`` x 2,047 = 65,504 at ``WINDOW`` 32, and in general at most 0xFFFE. The optimal cost of any position is therefore at most 0xFFFE, and no optimal cost saturates. A sum that saturates belongs to a path that is already worse than the all-literal path. Saturation therefore cannot change the chosen parse, and a reference model may use unbounded integers. Length and bucket prices need no bound for the same reason.
+Every literal price must be at most 0xFFFE / ``WINDOW``, rounded down, which is 2,340 at ``WINDOW`` 28. A larger write is refused (see the *lzp_slice Interface*, section Literal price tables). The all-literal path from s then reaches any position of the window at a cost of at most 28 x 2,340 = 65,520, and for any ``WINDOW`` at most 0xFFFE. The optimal cost of any position is therefore at most 0xFFFE, and no optimal cost saturates. A sum that saturates belongs to a path that is already worse than the all-literal path. Saturation therefore cannot change the chosen parse, and a reference model may use unbounded integers. Length and bucket prices need no bound for the same reason.
 
-Without the bound the parse can go wrong. With ``WINDOW`` 32 and every literal price 0x0900, C(29) saturates, a length-4 match at 28 saturates too and cannot replace the empty slot, and 32 literals (73,728) would win over 28 literals and the match (67,584).
+Without the bound the parse can go wrong. With every literal price 0x0A00 (2,560) and a length-4 match at position 24 of a window priced 0x1000 (4,096), C(26) saturates and so does the match's push (65,536). The push cannot replace the empty slot at 28, and 28 literals (71,680) would win over 24 literals and the match.
 
 Ties and arrival order
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tentative cost is replaced only by a strictly lower one. Among equal costs the value that arrived first wins. Pushes into a slot arrive in the order of their source positions, because each lands two cycles after its source becomes final. The literal step from q - 1 into q comes last, since all pushes into q have landed before q - 1 becomes the head (a push spans at least 4 positions). For a reference model this gives the following rule. The predecessor of q is the one with the lowest cost. Among equal costs the earliest source position wins, which means that a match wins a tie against the literal step.
+A tentative cost is replaced only by a strictly lower one. Among equal costs the value that arrived first wins. Pushes into a slot arrive in the order of their source positions, because each lands two cycles after its source word was at H. The literal step from q - 1 into q comes last, since all pushes into q have landed by the time the word of q - 1 is at H (a push spans at least 4 positions). For a reference model this gives the following rule. The predecessor of q is the one with the lowest cost. Among equal costs the earliest source position wins, which means that a match wins a tie against the literal step.
 
 Two candidates of one position that reach the same slot are merged in pricing. The lower match price is kept, and candidate 0 wins a tie.
 
@@ -48,7 +48,7 @@ When a forced position becomes final, its window is traced from the forced posit
 Dropped candidates
 ~~~~~~~~~~~~~~~~~~
 
-The match finder must not report a candidate that runs past the last byte of its block. If one does (p + L' > n for a block ending at n), it is dropped when the block's end becomes final, whether its cost has already landed in a slot beyond n or is still in flight. ``ERRORS<i>`` counts the blocks at whose end at least one candidate was dropped in this way, at most once a block. The tokens are then those of the parse without the dropped candidates. A candidate whose truncated length is below 4 is dropped before this check and is not counted.
+The match finder must not report a candidate that runs past the last byte of its block. If one does (p + L' > n for a block ending at n), it is dropped when the block's end becomes final, whether its cost has already landed in a slot beyond n or is still in flight. ``ERRORS<i>`` counts the blocks that contain at least one such candidate, at most once a block. Every candidate with p + L' > n counts, whatever its cost, including one whose cost would never have replaced a slot. The tokens are then those of the parse without the dropped candidates. A candidate whose truncated length is below 4 is dropped before this check and is not counted.
 
 Lane pipeline
 -------------
@@ -65,7 +65,7 @@ Units
      - Work
    * - Input packer
      - ``lzp_input_packer``
-     - two-entry skid buffer on the candidate link, unpacking, window and block position, truncation, write of the word to the candidate SRAM, the stall rule
+     - two-entry skid buffer on the candidate link, unpacking, window and block position, truncation, write of the word to the candidate SRAM, the stall rule, the price bank and swap, the block-end check
    * - Pricing
      - ``lzp_pricing``
      - literal price from the price SRAM, length and bucket prices from flops, match price sums, merge of equal targets
@@ -74,7 +74,7 @@ Units
      - head loop, candidate pushes, survivors, forced positions
    * - Traceback
      - ``lzp_traceback``
-     - survivor store, two steps a cycle, token store
+     - survivor store, window links, two steps a cycle, token store
    * - Token emitter
      - ``lzp_token_emitter``
      - forward walk of the tokens, candidate SRAM read, token formatting, output skid buffer
@@ -104,7 +104,7 @@ Each stage register carries a valid bit. A cycle without an input word enters P0
    * - P3
      - match prices summed with saturation, equal targets merged
    * - H
-     - p is the head and C(p) is final. The head loop forms C(p + 1) = min(T(p + 1), C(p) + literal price), and the push costs C(p) + match price are formed
+     - p is the head and C(p) is final. The head loop forms C(p + 1) = min(T(p + 1), C(p) + literal price), the push costs C(p) + match price are formed, and the ring steps to p + 1
    * - H+1
      - push costs and their one-hot targets are registered and driven to the ring
    * - H+2
@@ -113,47 +113,54 @@ Each stage register carries a valid bit. A cycle without an input word enters P0
 Ring steps
 ~~~~~~~~~~
 
-The ring has ``WINDOW`` + 1 slots, each of a 16-bit cost and an 8-bit survivor (kind, which is literal, candidate 0 or candidate 1, and length). The slot at the head holds the final cost, and the slots beyond it hold tentative costs T. The ring steps, moving the head from p to p + 1, only when the next position is complete. That is the case when the word of p + 1 is at H, or when p + 1 is the forced position n that follows a block's last byte. Position n becomes the head in the cycle after the last-byte word was at H, without waiting for the next block's first word, and a block's last tokens do not wait for more input. When the word of n arrives later, it finds n already at the head and does not step the ring again.
+The ring has ``WINDOW`` slots. The head holds the final cost C(p), and each of the ``WINDOW`` - 1 slots beyond it holds a tentative cost T of 16 bits and a survivor of 7 bits (the candidate that won and the step length, where length 1 is the literal step). The ring steps once for every word at H and at no other time. The word of p finds C(p) at the head, forms C(p + 1) and moves the head to p + 1. A block's forced position n therefore becomes the head in the cycle after the last-byte word was at H, without waiting for the next block's first word, and a block's last tokens do not wait for more input.
 
 The head loop is the only single-cycle loop of the lane. It is a 16-bit add and a 16-bit compare and select from the head back into the head.
 
 Pushes
 ~~~~~~
 
-A push lands two cycles after its source becomes final, at H+2. Its target is a one-hot vector of ``WINDOW`` + 1 bits, registered at H+1, that shifts by one slot each time the ring steps. It therefore selects the slot of p + L' whether the ring has stepped zero, one or two times in between. At most one position's pushes land in a cycle, and merging in pricing leaves them with different targets. A slot's comparator therefore sees at most one push a cycle. Because a candidate spans at least 4 positions, its target is at least two slots beyond the head when it lands, and a push cannot meet the literal step in one slot.
+A push lands at H+2, two cycles after its source word was at H. Because the word at H always steps the ring, the target p + L' is counted from the new head p + 1 and is never more than ``WINDOW`` - 1 slots beyond it (L' is at most f - p, which is at most ``WINDOW``). The one-hot target of ``WINDOW`` bits is registered at H+1 and shifts by one slot when the ring steps in H+1, so it selects the slot of p + L' whether or not a word followed. At most one position's pushes land in a cycle, and merging in pricing leaves them with different targets. A slot's comparator therefore sees at most one push a cycle. Because a candidate spans at least 4 positions, its target is at least two slots beyond the head when it lands, and a push cannot meet the literal step in one slot.
 
 Forced positions
 ~~~~~~~~~~~~~~~~
 
-When a forced position becomes the head, its survivor is written to the survivor store with the forced mark, its cost is set to zero, all slots beyond it are reset to empty and the pushes still in flight from positions before it are dropped. At a window end f = s + ``WINDOW`` there is nothing to discard, because truncation keeps all targets at or before f. At a block's end n, a non-empty slot beyond n or a push in flight is a candidate that ran past the block, and the lane counts the block once in ``ERRORS<i>``.
+When a forced position becomes the head, its cost is set to zero and every slot beyond it is reset to empty. The word before it sends no push, and pushes registered at H+1 are dropped, so no push from before a forced position lands after it. At a window end f = s + ``WINDOW`` there is nothing to discard, because truncation keeps all targets at or before f. At a block's end n, the pushes and slots discarded in this way belong to candidates that ran past the block. They are counted by the packer, not by the ring.
+
+Block-end check
+~~~~~~~~~~~~~~~
+
+The packer keeps the furthest match target of the open block, counted from the current word, over the truncated lengths of the candidates that are present. When the last-byte word passes P2, the furthest target is compared with the block's end n, the last-byte word's own candidates included. If any target lies beyond n, ``input_error`` pulses once, two cycles after the last-byte word's P1, and the register block counts the block in ``ERRORS<i>``. The check comes before pricing, so a candidate counts whatever its cost.
 
 Survivor store
 ~~~~~~~~~~~~~~
 
-The survivor of each position is written into the survivor store when the position becomes final. An entry holds the 8-bit survivor and two marks, one for a forced position and one for the end of a block. Window ends then need no separate queue. The store has 64 entries, held in flops and indexed by position modulo 64.
+The survivor of each position is written into the survivor store in the cycle after the position becomes the head. The store has 64 entries in flops, indexed by position modulo 64. An entry has 8 bits: the candidate that won, the position of the predecessor modulo 64 (6 bits, the entry's position less the step length) and a block-end bit.
+
+Window ends are found without a search. Each entry also has a link bit and a 6-bit link distance. When a forced position becomes final, the entry of the previous forced position gets a valid link and the distance to the new one. One register holds the end of the next window to be traced. A trace starts from that register, which is then reloaded from the link of the new window end, or from the link being written in the same cycle.
 
 The store must hold the window being traced, from s to f, plus the positions that become final while it is traced. With the traceback idle, the first read of a window follows its forced position becoming final by d cycles, and the trace takes at most ``WINDOW`` / 2 cycles at two steps a cycle, during which one position a cycle becomes final. The store therefore needs
 
    (``WINDOW`` + 1) + d + ``WINDOW`` / 2 = 1.5 x ``WINDOW`` + d + 1 entries.
 
-That is 52 at ``WINDOW`` 32 with d = 3, and at ``WINDOW`` 40 it fits in 64 only with d of 3 or less. An assertion in the RTL checks that d never exceeds 3 when a window's trace starts with the traceback idle. A trace that has to wait for the previous one needs fewer entries, because the previous window's entries are free by the time it starts. The margin beyond the window follows the register-held survivor memory with extra stages for the traceback delay in *A Study on the Cost-effective Architecture Design of High-speed Soft-decision Viterbi Decoder for Multi-band OFDM Systems*, section III.2.
+That is 46 at ``WINDOW`` 28 with d = 3, and at ``WINDOW`` 40 it fits in 64 only with d of 3 or less. Assertions in the RTL check that d never exceeds 3 when a trace starts with the traceback idle, and that no survivor is written more than 64 positions beyond the start of the window being traced. A trace that has to wait for the previous one needs fewer entries, because the previous window's entries are free by the time it starts. The margin beyond the window follows the register-held survivor memory with extra stages for the traceback delay in *A Study on the Cost-effective Architecture Design of High-speed Soft-decision Viterbi Decoder for Multi-band OFDM Systems*, section III.2.
 
 Traceback
 ~~~~~~~~~
 
-Traceback starts at a forced position and takes two steps a cycle. Each step reads one survivor entry and moves back by the survivor's length, and the second step of a cycle reads the entry that the first one pointed at. This is the several-steps-a-cycle traceback of the reference named above. The trace of a window ends when it reaches the window's start, which carries the forced mark. The next window's end is the first forced entry after the previous one, and its trace can start in the cycle after the previous trace ends. A window of m positions then takes at most m cycles (one cycle for a single position, about m / 2 otherwise), and traceback keeps up with one position a cycle for any mix of block lengths.
+Traceback starts at a window's end and takes two steps a cycle. Each step reads one survivor entry and moves to its predecessor, and the second step of a cycle reads the entry that the first one pointed at. This is the several-steps-a-cycle traceback of the reference named above. The trace of a window ends when a step reaches the window's start, which is held in a register. The next trace can start in the cycle after the previous one ends. A window of m positions then takes at most m cycles (one cycle for a single position, about m / 2 otherwise), and traceback keeps up with one position a cycle for any mix of block lengths.
 
-Each token (kind, length and last of block) is written at its start position into the token store, which has 128 entries in flops, indexed by position modulo 128 like the candidate SRAM.
+Each step gives one token, which is written at its start position into the token store. The store has 128 entries in flops, indexed by position modulo 128 like the candidate SRAM. An entry has 8 bits: the candidate, the length (6 bits, where 1 means a literal) and the last-of-block bit. Only the token that ends at a block's end has the last-of-block bit set.
 
 Emitter
 ~~~~~~~
 
-The emitter walks the traced positions forward from the oldest unsent one at one token a cycle, with no bubble between windows. For each token it reads the token store and the candidate SRAM word of the token's start position, and forms the token word from the literal byte or from the length and the offset of the winning candidate. The token word and ``tok<i>_valid`` leave from a two-entry output skid buffer, and ``tok<i>_ready`` goes only into its flops.
+The emitter walks the traced positions forward from the oldest unsent one at one token a cycle, with no bubble between windows. For each token it reads the token store and the candidate SRAM word of the token's start position, and forms the token word from the literal byte or from the length and the offset of the winning candidate. The token passes a fetch register and leaves from a two-entry output skid buffer, and ``tok<i>_ready`` goes only into the skid buffer's flops.
 
 Stall rule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It lowers ``cand<i>_ready`` when its next position would reach the oldest unsent position plus 128, which protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's read pointer into the token store. A token that the emitter has read no longer needs its store entry or its SRAM word, even while it waits in the output stages. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (93 at ``WINDOW`` 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
+Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It lowers ``cand<i>_ready`` when its next position would reach the oldest unsent position plus 128, which protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's read pointer into the token store. A token that the emitter has read no longer needs its store entry or its SRAM word, and up to three such tokens wait beyond the pointer, in the fetch register and the two entries of the output skid buffer. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (69 at ``WINDOW`` 28, 93 at 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
 
 The slice sustains 4 positions per cycle, which is 3.6 G positions/s and 28.8 Gb/s at 900 MHz. The bench's workload run measures it.
 
@@ -173,7 +180,7 @@ emitter read, token format and output register              4
 total                                                       2 x ``WINDOW`` + 12
 =========================================================== ====================
 
-The total is 76 cycles at ``WINDOW`` 32 and 92 at 40. The bound of 3 x ``WINDOW`` + 32 cycles leaves ``WINDOW`` + 20 cycles for the RTL's own choice of stages.
+The total is 68 cycles at ``WINDOW`` 28 and 92 at 40. The bound of 3 x ``WINDOW`` + 32 cycles, 116 at ``WINDOW`` 28, leaves ``WINDOW`` + 20 cycles for the RTL's own choice of stages.
 
 Memories
 --------
@@ -183,7 +190,7 @@ Memory                          Per lane Contents
 =============================== ======== ===========================================================
 candidate SRAM, 128 x 64        1        the candidate words of the positions in flight
 literal price SRAM, 128 x 64    1        two banks of 64 words, four 16-bit prices a word
-length prices, flops            1        ``WINDOW`` - 3 prices of 16 bits, lengths 4 to ``WINDOW``
+length prices, flops            1        ``WINDOW`` - 3 prices of 16 bits (25), lengths 4 to ``WINDOW``
 bucket prices, flops            1        16 prices of 16 bits, buckets 0 to 15
 =============================== ======== ===========================================================
 
@@ -191,7 +198,7 @@ Both SRAMs are the kit's two-port 128 x 64 macro (``fakeregfile_128x64``) behind
 
 The candidate SRAM is written by the packer at P1 at address p modulo 128 and read by the emitter at the start position of each token. It holds the windows in flight (filling, tracing and emitting). The stall rule keeps the written position fewer than 128 ahead of the oldest unsent one, which keeps a read and a write off one address.
 
-The literal price SRAM holds two tables. Pricing reads the current bank at {``BANK``, byte[7:2]} and selects the price with byte[1:0], lowest byte in bits 15:0. The register block writes whole 64-bit words into the other bank at {not ``BANK``, word}. An armed swap flips the bank in the cycle in which the next word with the last-byte flag issues its price read at P1. That word still reads the old table, and the new table applies from the first byte of the following block. An armed swap also takes effect as soon as the lane is disabled and idle. A write while a swap is armed is refused. The bank being written then cannot become the read bank in the middle of a load, and a read and a write do not meet on one address. The wrapper has an assertion that no read and write meet on one address in a cycle, for both SRAMs.
+The literal price SRAM holds two tables. Pricing reads the current bank at {``BANK``, byte[7:2]} and selects the price with byte[1:0], lowest byte in bits 15:0. The register block writes whole 64-bit words into the other bank at {not ``BANK``, word}. An armed swap is attached to the first word with the last-byte flag that the lane takes on its link after the swap is armed. The bank flips after that word's price read at P1, so the word still reads the old table, and the new table applies from the first byte of the following block. A last-byte word already taken when the swap is armed, and still waiting in the skid buffer, does not carry it. An armed swap also takes effect as soon as the lane is disabled and idle. A write while a swap is armed is refused. The bank being written then cannot become the read bank in the middle of a load, and a read and a write do not meet on one address. The wrapper has an assertion that no read and write meet on one address in a cycle, for both SRAMs.
 
 Length prices are kept only for lengths 4 to ``WINDOW``, since a truncated length never exceeds ``WINDOW``. Length and bucket prices are written only while the lane is disabled and idle, and pricing does not see them change within a stream. They reset to zero with ``rst_n``. The literal price SRAM is not reset.
 
@@ -211,9 +218,23 @@ A core-side access uses a four-phase request and acknowledge through two-flop sy
 #. The AHB side sees the synchronized acknowledge, ends the access with OKAY or ERROR and lowers the request.
 #. The core half lowers the acknowledge when it sees the request fall.
 
-The held address and data have no reset, because a fabric reset in the middle of an access must not change what the core half is about to act on. The core half is clocked by ``clk`` but reset by ``hresetn`` synchronized into ``clk``, not by ``rst_n``. It answers each request exactly once, even across a core reset. After its own reset it accepts a request only after it has seen the synchronized request low. This covers a short ``hresetn`` pulse, after which the AHB side's request flop can still be high from a request that the core half had already served. The AHB side never ends an access on its own.
+The held address and data have no reset, because a fabric reset in the middle of an access must not change what the core half is about to act on. The request flop has no reset either and falls only on the acknowledge. The core half is clocked by ``clk`` and is reset from the fabric side as described below, not by ``rst_n``. It answers each request exactly once, even across a core reset. The AHB side never ends an access on its own.
 
 The core half answers with the error bit set when the core reset keeps the access from happening or when the access rules refuse it, and the AHB side then gives an ERROR response. The write of a core-side register or table word happens in one ``clk`` cycle, and an access is done whole or not at all.
+
+Crossing reset
+~~~~~~~~~~~~~~
+
+The fabric side hands the reset of the core half over with a request and an echo:
+
+#. ``fabric_reset`` sets the crossing reset request (``crossing_reset_request``).
+#. ``u_crossing_reset_sync`` synchronizes the request into ``clk`` as ``crossing_reset``, which resets the core half.
+#. ``u_reset_echo_sync`` brings ``crossing_reset`` back to ``hclk``. The fabric side holds the request until it sees this echo high, and at least until ``fabric_reset`` ends.
+#. The fabric side raises no new access request until the echo reads low again, when the core half has left its reset.
+
+During its own reset the core half holds the acknowledge high with the error bit set, and it keeps the acknowledge high until it sees the synchronized access request low. An access request that was high when the fabric reset came is thus answered and falls, and the core half cannot take it for a new access. The acknowledge raised during the reset cannot end a later access either, because no access is launched before the echo has gone low. Address phases are captured whenever ``fabric_reset`` is held, and the last one is served once the hand-off is complete.
+
+One case remains open in theory: two ``hresetn`` pulses closer together than one round trip of the hand-off (about 2 ``clk`` + 2 ``hclk`` cycles), the second of them very short. The fabric side can then take the echo of the first reset for that of the second and launch an access while the core half is being reset again, and that access can be answered ERROR although it was done. The bench does not produce this case.
 
 Resets
 ~~~~~~
@@ -224,15 +245,15 @@ Each reset is asserted asynchronously at its pin and synchronized by ``lzp_reset
 Pin         Synchronized on Internal reset          Resets
 =========== =============== ======================= ====================================================
 ``rst_n``   ``clk``         ``core_reset``          the lanes and every core-side register, except the core half of the crossing
-``hresetn`` ``hclk``        ``fabric_reset``        the AHB side, except the held address and data
-``hresetn`` ``clk``         ``crossing_reset``      the core half of the crossing
+``hresetn`` ``hclk``        ``fabric_reset``        the AHB side, except the held access, the request and the capture flops
+(request)   ``clk``         ``crossing_reset``      the core half of the crossing, from ``crossing_reset_request``
 =========== =============== ======================= ====================================================
 
 ``rst_n`` alone flushes all lanes. All valid bits clear, the ring and the stores empty, pushes in flight are lost, and the skid buffers empty. ``cand<i>_ready`` and ``tok<i>_valid`` are low, and no token or push from before the reset appears after it. ``ENABLE``, ``BANK``, ``ARMED``, the held low halves, ``ERRORS`` and the length and bucket prices return to their reset values. The core half of the crossing keeps running and answers an access that reaches it during the reset with ERROR, without a hang. In the first cycle after ``core_reset`` ends, the core half serves a waiting access normally. The lanes stay idle until software sets ``ENABLE``, after loading both literal banks again.
 
-``hresetn`` alone returns the AHB side to idle and resets the core half of the crossing, while the lanes keep running and the core-side registers keep their values. ``hreadyout`` is low while ``fabric_reset`` is held, to avoid accepting a transfer while the AHB side is in reset. An address phase that completes in that time (possible only after ``hresetn`` has risen, while the synchronizer still holds the reset) is recorded by flops without reset and served when ``fabric_reset`` ends, which also serves an access in the first cycle after the reset. A core-side access in flight is done whole or not at all, and never twice.
+``hresetn`` alone returns the AHB side to idle and resets the core half of the crossing through the hand-off above, while the lanes keep running and the core-side registers keep their values. ``hreadyout`` is low while ``fabric_reset`` is held, to avoid accepting a transfer while the AHB side is in reset. An address phase that completes in that time (possible only after ``hresetn`` has risen, while the synchronizer still holds the reset) is recorded by flops without reset and served after the hand-off, which also serves an access in the first cycle after the reset. A core-side access in flight is done whole or not at all, and never twice.
 
-Both resets together combine the two. A pulse too short for every synchronizer may be seen by one of them and not by another, and the crossing rules above still serve each access once.
+Both resets together combine the two. ``hresetn`` enters only the fabric-side synchronizer, so a short pulse resets either the fabric side and, through the hand-off, the core half, or neither of them.
 
 Clock gates
 ~~~~~~~~~~~
@@ -240,12 +261,15 @@ Clock gates
 Each gate is an ``lzp_clock_gate`` around the kit's integrated clock gate. Its enable is ORed with its domain's synchronized reset. The gated registers then see the synchronous reset, and no enable is unknown after power-up. ``test_mode`` drives the test enable of all gates and opens them.
 
 =================================== =========== =================================================================
-Gated registers (per lane)          Clock       Enable, besides reset and ``test_mode``
+Gated registers                     Clock       Enable, besides reset and ``test_mode``
 =================================== =========== =================================================================
-length prices                       ``clk``     a length price write
-bucket prices                       ``clk``     a bucket price write
-pricing and cost ring               ``clk``     a word in any of P1 to H+2, or a forced position waiting to become the head
-emitter                             ``clk``     a traced token not yet sent, or a word in the output skid buffer
+each length price entry             ``clk``     a write to that entry
+each bucket price entry             ``clk``     a write to that entry
+pricing stages                      ``clk``     a word in P2, P3 or at H
+cost ring                           ``clk``     a word at H, a push in flight, or a survivor being written
+emitter                             ``clk``     a traced token not yet read, or a token in the emitter's stages
+crossing capture and response       ``clk``     the core half taking or answering an access
+held low half, error count          ``clk``     a low-half write, or a count or clear, of that lane
 =================================== =========== =================================================================
 
 Any further gate follows the same rules.
@@ -253,20 +277,21 @@ Any further gate follows the same rules.
 DFT
 ---
 
-Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched by placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The core domain holds about 15,000 flops, which gives chains 0 to 6 about 2,100 flops each, and chain 7 holds the few hundred flops of the AHB side. These counts are estimates to be recomputed from the first synthesis.
+Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched by placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The placed design at ``WINDOW`` 28 has 16,304 flops. Chains 0 to 6 hold 2,315 to 2,318 flops each, and chain 7 holds the 96 flops of the ``hclk`` domain.
 
 Size
 ----
 
-``WINDOW`` is planned at 32 and may be set anywhere from 28 to 40 once the first synthesis gives the area. It changes the ring, the one-hot targets and the length price table, but not the stores, the SRAMs or the throughput. The slice is estimated at about 54,000 cells plus 8 SRAMs.
+``WINDOW`` is 28. The requirements planned 32 and accepted 28 to 40 once the first synthesis gave the area. At 32 that synthesis gave about 108,000 cells against the estimate of about 54,000. About 68,000 cells do not depend on ``WINDOW``, most of them the traceback's token and survivor stores in flops with their write decoders and read multiplexers, and each position of the window adds about 1,250 cells. No value from 28 to 40 comes near the estimate, so ``WINDOW`` was set to 28, the value nearest to it. The figures are given in the run records. ``WINDOW`` changes the ring, the one-hot targets and the length price table, but not the stores, the SRAMs or the throughput.
 
 =============================== ============================= ==================
-Flop array (per lane)           Bits                          At ``WINDOW`` 32
+Flop array (per lane)           Bits                          At ``WINDOW`` 28
 =============================== ============================= ==================
-cost ring                       (``WINDOW`` + 1) x 24         792
-survivor store                  64 x 10                       640
-token store                     128 x 9                       1,152
-length prices                   (``WINDOW`` - 3) x 16         464
+cost ring                       16 + (``WINDOW`` - 1) x 23    637
+survivor store                  64 x 8                        512
+window links                    64 x 7                        448
+token store                     128 x 8                       1,024
+length prices                   (``WINDOW`` - 3) x 16         400
 bucket prices                   16 x 16                       256
 =============================== ============================= ==================
 
@@ -298,9 +323,9 @@ The core clock ``clk`` has a period of 1,111 ps, and ``hclk`` is 2,500 ps and as
    * - Price SRAM read
      - The kit's Liberty for the SRAM is typical only, so its arcs carry a 10% derate at both corners, and timing to its pins is an estimate.
    * - Crossing
-     - ``clk`` and ``hclk`` are asynchronous clock groups. The paths from the held registers into the other domain are limited to one ``clk`` period without clock skew, because the synchronized request or acknowledge that qualifies them arrives no earlier than two cycles after they are stable. Paths into the first flop of ``lzp_sync`` are limited the same way.
+     - ``clk`` and ``hclk`` are asynchronous clock groups. The held access is limited to one ``clk`` period and the response to one ``hclk`` period, without clock latency, because the synchronized request or acknowledge that qualifies them arrives no earlier than two cycles after they are stable. Paths into the first flop of a synchronizer (request, acknowledge, crossing reset and its echo) are limited to one period of the receiving clock. None of these paths has a hold check.
    * - Reset pins
-     - ``rst_n`` and ``hresetn`` are asynchronous at the pin and enter only the first flop of their synchronizers. Their paths to that flop are not timed.
+     - ``rst_n`` and ``hresetn`` are asynchronous at the pin and enter only the first flop of their synchronizers. Their paths to that flop are limited to one period of its clock and have no hold check.
 
 Modes
 -----
@@ -322,33 +347,47 @@ Outline
 
 The outline is an L inside a 2:1 bounding box of width W = 2H and height H, with its north-east corner notched for the match finder's history buffer. The notch is 0.4 W wide and 0.45 H tall, so it takes 0.4 x 0.45 = 0.18 of the box and the L holds 0.82 of it, that is 1.64 H\ :sup:`2`.
 
-The first estimate has about 9,000 um\ :sup:`2` of standard cells after scan and 2,200 um\ :sup:`2` of SRAM (8 x 8.36 x 33.6 um). At a starting utilization of 53% the L needs (9,000 + 2,200) / 0.53 = 21,100 um\ :sup:`2`, so H = (21,100 / 1.64)\ :sup:`1/2`, about 113 um, and the box is about 227 x 113 um. The notch then spans x from 136 to 227 um and y from 62 to 113 um. These figures are recomputed from the first synthesis.
+The size follows from the synthesized area at the starting utilization of 53%. The floorplan step takes the cell area of the synthesized netlist, with every flop counted at the size of its scan flop, adds the SRAM area and divides by 0.53. It then solves for the box height that gives the L's core this area inside a core margin of 1.08 um, rounds the height up to two cell rows and puts the notch's corner on whole sites and double rows. The die is built as a rectilinear die, a six-vertex polygon. With the current netlist at ``WINDOW`` 28, 13,108 um\ :sup:`2` of cells (1,189 um\ :sup:`2` of it for scan) and 2,247 um\ :sup:`2` of SRAM, the figures are as follows.
+
+=============================== ==========================================================
+Figure                          Value
+=============================== ==========================================================
+bounding box                    270.00 x 135.00 um
+notch                           108.00 x 60.48 um, inner corner at (162.00, 74.52) um
+core margin                     1.08 um
+core area of the L              29,048 um\ :sup:`2`
+starting utilization            52.9%
+=============================== ==========================================================
 
 Lane regions
 ~~~~~~~~~~~~
 
-The data flows from the notch to the west edge. Each lane is an east-west stripe, lane 0 to the north, and the stripe boundaries are set by area over the whole L rather than by the arm and band shapes. After the two SRAM rows and the register block, each lane gets about a quarter of the rest, about 4,100 um\ :sup:`2`, and starts near 53%.
+The data flows from the notch to the west edge. Each lane is an east-west stripe, lane 0 to the north. The stripe boundaries are set by area over the whole L rather than by the arm and band shapes. The core left after the two SRAM rows with their channels and the register block is shared between the lanes in proportion to their cell area, about 3,200 um\ :sup:`2` each, so every lane starts near 52%.
 
-=========== ===================================================================================
-Lane        Region
-=========== ===================================================================================
-0           the top of the north-west arm
-1           the rest of the arm and the top of the south band, turning the notch's inner corner
-2           the south band below lane 1
-3           the south band below lane 2, beside the register block
-=========== ===================================================================================
+=========== =================== =================================================================
+Lane        y (um)              Region
+=========== =================== =================================================================
+0           88.02 to 133.92     the top of the north-west arm
+1           51.57 to 88.02      the rest of the arm and the top of the south band, around the notch's inner corner
+2           25.92 to 51.57      the south band below lane 1
+3           1.08 to 25.92       the south band below lane 2, beside the register block
+=========== =================== =================================================================
 
-Splitting instead at the arm would put lanes 0 and 1 (6,900 um\ :sup:`2` of arm) at about 81% and lanes 2 and 3 at about 40%, and the arm lanes would not route.
+The stripes are stored in the database as regions, but the placer does not enforce them. With the cells grouped into exclusive regions, global placement diverged, so the regions carry no cell groups. Where a lane's cells end up follows from its pins and its SRAMs.
 
 SRAM rows
 ~~~~~~~~~
 
-The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright, pins to the west, in two rows of four rather than inside the stripes. A channel of about 5 um is kept in front of each macro's pin edge for its pins and hold buffers, so a row is about 4 x (8.36 + 5) = 53 um wide and 33.6 um tall.
+The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5 um is kept in front of each macro's pin edge for its pin buffers and hold buffers, so a row is 4 x (8.36 + 5) = 53.44 um wide and 33.6 um tall. In each row the two candidate SRAMs stand west of the two price SRAMs.
 
-* The row for lanes 0 and 1 stands against the notch's west edge and spans both lanes' stripes.
-* The row for lanes 2 and 3 stands under the notch, above the register block.
+=========== =========== ======================= ======================= ======================================================
+Row         Lanes       x (um), channels incl.  y (um)                  Place
+=========== =========== ======================= ======================= ======================================================
+A           0 and 1     107.48 to 160.92        73.44 to 107.04         against the notch's west edge, level with the notch's inner corner
+B           2 and 3     215.48 to 268.92        39.69 to 73.29          under the notch, flush with the east core edge
+=========== =========== ======================= ======================= ======================================================
 
-The register block sits at the south edge next to the AHB, clock and scan pins. The candidate buses pass over the rows on M5 to M7 or beside them.
+The register block sits at the south edge under row B, aligned with its east end, above the AHB pins. The candidate buses pass over the rows on M5 to M7 or beside them.
 
 Pins
 ~~~~
@@ -367,27 +406,117 @@ The candidate buses of lanes 2 and 3 cross lane 1's stripe to reach their packer
 Layers and supply
 ~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. M8 and M9 carry only the supply mesh, and the M9 straps are the supply pins of the slice. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
+Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.6 um wide in VDD and VSS pairs on a 10.8 um pitch, and the M9 straps are the supply pins of the slice. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
 
-Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition.
+Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. Static IR drop has not been analysed yet.
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
 
-The supply is fed at the points of the chip's bump pattern given in the table.
+The supply is fed from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads. Bump centres are at (20 + 40i, 20 + 40j) um from the die's south-west corner, VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net that pass under its pad, at the bump's y, and the bumps over the notch feed nothing. The table follows flow/scripts/power_sources.tcl, which writes the points for the current outline at the power grid step: 15 points for VDD and 15 for VSS, all on M9.
 
-.. list-table:: Supply feed points (to be entered from the chip's bump pattern)
+.. list-table:: Supply feed points
    :header-rows: 1
+   :widths: 12 28 60
 
    * - Rail
-     - x (um)
-     - y (um)
-     - Layer
+     - Bump centre x, y (um)
+     - Feed points on M9, x (um) at the bump's y
    * - VDD
-     - to be entered
-     - to be entered
-     - M9
+     - (20, 20)
+     - 17.08, 27.88
+   * - VDD
+     - (100, 20)
+     - 92.68, 103.48
+   * - VDD
+     - (180, 20)
+     - 179.08
+   * - VDD
+     - (260, 20)
+     - 254.68, 265.48
+   * - VDD
+     - (60, 60)
+     - 60.28
+   * - VDD
+     - (140, 60)
+     - 135.88, 146.68
+   * - VDD
+     - (220, 60)
+     - 222.28
+   * - VDD
+     - (20, 100)
+     - 17.08, 27.88
+   * - VDD
+     - (100, 100)
+     - 92.68, 103.48
    * - VSS
-     - to be entered
-     - to be entered
-     - M9
+     - (60, 20)
+     - 57.08, 67.88
+   * - VSS
+     - (140, 20)
+     - 132.68, 143.48
+   * - VSS
+     - (220, 20)
+     - 219.08
+   * - VSS
+     - (20, 60)
+     - 13.88, 24.68
+   * - VSS
+     - (100, 60)
+     - 100.28
+   * - VSS
+     - (180, 60)
+     - 175.88, 186.68
+   * - VSS
+     - (260, 60)
+     - 262.28
+   * - VSS
+     - (60, 100)
+     - 57.08, 67.88
+   * - VSS
+     - (140, 100)
+     - 132.68, 143.48
+
+Verification
+------------
+
+The self-checking top-level testbench offers the streams of the cases generated by the reference model, checks every token and every register response against the expected outputs, and checks ``ERRORS`` at the end of each stream. It has twelve runs, selected with ``+test=``.
+
+=============== =========================================================================================
+Run             Content
+=============== =========================================================================================
+workload        sustained traffic on all lanes, short blocks after full windows, throughput measured
+gaps            one- and two-cycle input gaps in every window phase, idle tails after block ends, latency bound
+backpressure    ``tok_ready`` low for 500 cycles, then sparse, then random
+pricebound      every literal price at the bound, and writes above it
+swap            swaps during traffic, on a disabled idle lane, and pending until a lane is idle
+tables          table access rules, both ends of the length table, interleaved low halves
+core_reset      ``rst_n`` alone in traffic with ``tok_ready`` low and a push in flight, and around a crossing write
+fabric_reset    ``hresetn`` alone in traffic, short pulses around a ``SWAP``, address phases during the reset
+errors          candidates past block ends, counted and too short after truncation, then ``ERRORS`` cleared
+ties            price tables with many equal-cost paths, random gaps and ``tok_ready``
+random          random tables, streams and timing, with encodings that mean no candidate
+disable         ``ENABLE`` cleared in mid-block on two lanes, table writes refused until idle
+=============== =========================================================================================
+
+All twelve runs pass under ``signoff run --only design,bench,mutants,coverage``, with the results below.
+
+=============================== ======================================================
+Check                           Result
+=============================== ======================================================
+bench                           12 of 12 runs pass, 4.0 positions a cycle in workload
+line coverage                   98.98%
+branch coverage                 98.75%
+mutants, general draw           30 of 30 caught
+mutants, control logic          17 of 20 caught
+=============================== ======================================================
+
+Three control mutants survive:
+
+* The crossing's request flop no longer held off by the fabric reset. It only adds two or three wait states to the first access after a short fabric reset, and the interface leaves the number of wait states free.
+* ``window_start`` not updated when a window's trace finishes, in the traceback.
+* ``link_length`` written in every cycle instead of only when a forced position becomes final, in the traceback.
+
+The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. No formal proof was run.
+
+The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, the default of the bus state machine, which cannot be reached, and one fabric-side branch that only a one-cycle fabric reset at the moment an access launches reaches.
