@@ -1773,6 +1773,56 @@ module lzp_slice_tb;
         end
         length_shadow[length] = value;
       end
+
+      // a second short hresetn pulse as the crossing reset of the first ends, with an address phase that
+      // completes under it, started at each eighth of a clk period after an hclk edge that the clocks offer
+      for (int step = 0; step < 32; step++) begin
+        int tags [2];
+        int length;
+        int first_edges;
+        int gap_edges;
+        int eighth;
+        int tries;
+        realtime edge_time;
+        logic [15:0] value;
+        logic [1:0] resp;
+        logic [31:0] rdata;
+        length = 4 + step % (WINDOW - 3);
+        value = 16'(16'h3C5A ^ (16'h0F1D * (step + 1)));
+        first_edges = step / 8 == 1 ? 2 : 1;
+        gap_edges = step / 8 == 0 ? 3 : step / 8 == 3 ? 4 : 2;
+        tries = 0;
+        do begin
+          @(posedge hclk);
+          edge_time = $realtime;
+          @(posedge clk);
+          eighth = int'($floor(($realtime - edge_time) * 8.0 / clk_period)) % 8;
+          tries++;
+        end while (eighth != step % 8 && tries < 12);
+        @(posedge hclk);
+        wait_ns(0.3);
+        hresetn = 1'b0;
+        hclk_cycles(first_edges);
+        wait_ns(0.3);
+        hresetn = 1'b1;
+        hclk_cycles(gap_edges);
+        wait_ns(0.3);
+        hresetn = 1'b0;
+        hclk_cycles(1);
+        wait_ns(0.3);
+        hresetn = 1'b1;
+        ahb_issue(1'b1, length_addr(3, length), {16'd0, value}, 3'd2, tags[0]);
+        ahb_issue(1'b0, length_addr(3, length), 32'd0, 3'd2, tags[1]);
+        ahb_wait(tags[0], resp, rdata);
+        if (resp != RESP_OKAY)
+          fail($sformatf("LENPRICE write under a second hresetn pulse %0d cycles after the first: %s (step %0d)",
+                         gap_edges, response_name(resp), step));
+        ahb_wait(tags[1], resp, rdata);
+        if (resp != RESP_OKAY || rdata != {16'd0, value})
+          fail($sformatf("LENPRICE read after a second hresetn pulse: %s %08h, written %08h (step %0d)",
+                         response_name(resp), rdata, {16'd0, value}, step));
+        length_shadow[length] = value;
+      end
       master_raw_reset = 1'b0;
 
       // core-side registers kept their values
