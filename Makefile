@@ -3,6 +3,7 @@ SHELL := /usr/bin/env bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+PYTHON ?= python3
 NUM_CORES ?= 8
 LZP_SCAN ?= 1
 
@@ -27,11 +28,11 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv) flow/synth.mk $(wildcard constraints
   $(wildcard flow/synth* flow/scripts/synth*))
 FLOORPLAN_INPUTS := flow/config.mk $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
-CTS_INPUTS := flow/config.mk flow/scripts/pre_cts.tcl $(wildcard flow/scripts/cts*.tcl)
+CTS_INPUTS := flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_INPUTS := flow/config.mk $(wildcard flow/scripts/route*.tcl)
 FINAL_INPUTS := flow/config.mk $(wildcard flow/scripts/final*.tcl)
 
-.PHONY: all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
+.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
 all: place check-floorplan
 
 # a stage's stamp changes only when the content of its inputs, or of the stage before, changes
@@ -119,6 +120,21 @@ runs/layout_placed.png: $(PICTURE_ODB) flow/layout_picture.py flow/scripts/pictu
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/picture_dump.tcl) RUN_LOG_NAME_STEM=picture_dump \
 	  LZP_PICTURE_ODB=$(abspath $<) LZP_PICTURE_DATA=$(abspath $(BUILD)/picture_shapes.txt)
 	$(PYTHON_EXE) flow/layout_picture.py --data $(BUILD)/picture_shapes.txt --out $@
+
+# the test command of the README: the model and its cases, the bench with mutants and coverage
+# under signoff, and the flow through global placement, the last two side by side
+SIGNOFF_CI := $(BUILD)/signoff_ci
+ci:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-cells
+
+ci-function:
+	signoff run signoff/lzp_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI) -j 4
+
+ci-cells:
+	$(PYTHON) flow/check_cells.py $(RESULTS)/1_2_yosys.v --removed $(BUILD)/lib/removed_cells.txt
 
 # continuous integration: a clean build through global placement, then the checks on the placed
 # database, the early sign-off run and the floorplan check side by side

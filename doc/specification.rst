@@ -505,8 +505,8 @@ All twelve runs pass under ``signoff run --only design,bench,mutants,coverage``,
 Check                           Result
 =============================== ======================================================
 bench                           12 of 12 runs pass, 4.0 positions a cycle in workload
-line coverage                   98.98%
-branch coverage                 98.75%
+line coverage                   99.40%
+branch coverage                 99.19%
 mutants, general draw           30 of 30 caught
 mutants, control logic          17 of 20 caught
 =============================== ======================================================
@@ -519,4 +519,4 @@ Three control mutants survive:
 
 The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. No formal proof was run.
 
-The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, the default of the bus state machine, which cannot be reached, and one fabric-side branch that only a one-cycle fabric reset at the moment an access launches reaches.
+The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, and the default of the bus state machine, which cannot be reached.

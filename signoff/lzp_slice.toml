@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/lzp_slice/base/1_synth.v"
+synth = "build/orfs/results/asap7/lzp_slice/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/lzp_slice/base/6_final.odb"
 gds = "build/orfs/results/asap7/lzp_slice/base/6_final.gds"
 

@@ -1,0 +1,18 @@
+# port budgets follow the tree: with the tree built, at_mean_arrival puts the
+# mean clock arrival at the registers into every port delay, so hold repair
+# stops padding the inputs against an ideal clock edge
+set ::clock_tree_built 1
+read_sdc $::env(LZP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+
+set result [catch { detailed_placement } message]
+if { $result != 0 } {
+  error "detailed placement after the repair failed: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
