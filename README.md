@@ -6,7 +6,7 @@
 
 The picture is the placed database of run r04 (`runs/r04_final_rtl_placement.rst`), drawn by `make picture`.
 
-**Status: not signed off.** The RTL, bench, model and flow through global route exist. No routed layout, GDS or sign-off run of the layout exists yet. The function figures come from `make ci` on the commit that adds this README, and the layout figures from runs r01 to r04 in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL, bench, model and flow through global route exist, and timing is met at global route at the slow corner in functional mode. No routed layout, GDS or sign-off run of the layout exists yet. The function figures come from `make ci` on the commit that adds this README, and the layout figures from runs r01 to r04 in `runs/`, whose records give the tool lines and the commits they ran.
 
 ## Targets and measured results
 
@@ -17,13 +17,13 @@ The picture is the placed database of run r04 (`runs/r04_final_rtl_placement.rst
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) | same |
 | Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed WNS 0 ps (worst slack +43.4 ps, ideal clocks, clk minimum period 1,068 ps) | r04 |
-| Core clock after the tree | as above, propagated clocks | global route WNS -7.3 ps, TNS -33.1 ps (intermediate register block) | r03 |
-| Hold | no violation | -287 ps on one reset crossing path at global route (exception added since) | r03 |
+| Core clock after the tree | as above, propagated clocks | global route WNS 0 ps, worst slack +1.10 ps, clk minimum period 1,109.9 ps (slow corner, func, global-route parasitics) | r05 |
+| Hold | no violation | +15.0 ps worst after repair at global route, with the slow and fast libraries loaded (func, global-route parasitics) | r05 |
 | Size | about 54,000 cells, WINDOW 28 to 40 | 106,760 cells, 14,043 um2 at WINDOW 28 (the locked limits plan 108,000) | r01, r04 |
 | Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the synthesized netlist of r04 |
 | SLVT | at most 32% of instances | 13.1% | same, r04 |
 | Utilization | 53% at start | 52.3% of the L core after detailed placement; lane stripes 48.3 to 56.0% | r04 |
-| Routing layers | signals on M1 to M7 | global route uses M2 to M7, 0 overflow | r03 |
+| Routing layers | signals on M1 to M7 | global route uses M2 to M7 with 0 overflow, 721,361 um of wire | r05 |
 | Static IR drop | 2% per rail | not analysed | none |
 | Sign-off | SIGNOFF PASS in func and shift, slow and fast | not run on a layout | none |
 
@@ -33,7 +33,7 @@ Closed: the specification (`doc/`), the reference model and its generated cases,
 
 Open:
 
-- Timing closure after the clock tree. The port budgets now follow the tree (the SDC is read again after it), which has not been run yet.
+- Timing of the shift mode, each corner on its own, and with extracted parasitics: not run. About 11,300 hold buffers were added after the tree, most on scan inputs, because chains hop between branches of the clock tree (r05).
 - Detailed route, fill, GDS, extraction, static IR drop, DRC and LVS, the hand-off views and the whole `signoff` run: not run.
 - Three control mutants survive (see the specification, section Verification). Two are shown by reasoning and lock-step simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
 - The lane stripes are stored as regions but not enforced by the placer; the register block's box reaches 33% instead of 53% (`signoff/pending`).
