@@ -4,9 +4,9 @@
 
 ![Placed layout, lanes coloured: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_placed.png)
 
-The picture is the placed database of run r04 (`runs/r04_final_rtl_placement.rst`), drawn by `make picture`.
+The picture is the placed database of run r04 in the run records (`runs/`), drawn by `make picture`.
 
-**Status: not signed off.** The RTL, bench, model and flow through global route exist, and timing is met at global route at the slow corner in functional mode. No routed layout, GDS or sign-off run of the layout exists yet. The function figures come from `make ci` on the commit that adds this README, and the layout figures from runs r01 to r04 in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL, bench, model and flow through global route exist, and timing is met at global route at the slow corner in functional mode. No routed layout, GDS or sign-off run of the layout exists yet. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, which are unchanged since, and the layout figures from runs r01 to r05 in `runs/`, whose records give the tool lines and the commits they ran.
 
 ## Targets and measured results
 
