@@ -118,4 +118,4 @@ SPEF         extracted parasitics of the routed slice                 not built 
 SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
 ============ ======================================================== ===================================
 
-Only synthesis and placement exist so far. The synthesized and placed netlists are produced by make as steps of the flow and serve for early checks, but they are not hand-off views. There is no routed layout yet, so there is no GDS, LEF, Liberty or SPEF, and no final netlist. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+The flow runs so far through global route (make route). The synthesized, placed and globally routed databases are produced by make as steps of the flow and serve for early checks, but they are not hand-off views. There is no routed layout yet, so there is no GDS, LEF, Liberty or SPEF, and no final netlist. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
