@@ -14,7 +14,9 @@ LOGS := $(WORK)/logs/asap7/lzp_slice/base
 REPORTS := $(WORK)/reports/asap7/lzp_slice/base
 STAMPS := $(BUILD)/stamps
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+# -j1: the flow's step targets have no order among themselves, and a job server from the
+# caller would run them side by side
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(WORK) RESTRICTED_LIB_DIR=$(abspath $(BUILD)/lib) NUM_CORES=$(NUM_CORES) LZP_SCAN=$(LZP_SCAN)
 
 # inputs of each stage, by content
@@ -23,16 +25,18 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl outline.tcl po
   macro_place.tcl lane_regions.tcl tapcell.tcl pdn.tcl power_sources.tcl) \
   $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl pre_global_place.tcl post_global_place.tcl \
-  pre_detail_place.tcl post_detail_place.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_stitch.tcl)
+  pre_detail_place.tcl post_detail_place.tcl) \
+  $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv) flow/synth.mk $(wildcard constraints/*.sdc) \
   $(wildcard flow/synth* flow/scripts/synth*))
 FLOORPLAN_INPUTS := flow/config.mk $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
-CTS_INPUTS := flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-ROUTE_INPUTS := flow/config.mk $(wildcard flow/scripts/route*.tcl)
-FINAL_INPUTS := flow/config.mk $(wildcard flow/scripts/final*.tcl)
+CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl sram_clock.tcl \
+  floorplan_plan.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl)
+ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl)
+FINAL_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/final*.tcl) flow/scripts/pre_final_report.tcl
 
-.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
+.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture clock-report ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
 all: place check-floorplan
 
 # a stage's stamp changes only when the content of its inputs, or of the stage before, changes
@@ -100,6 +104,7 @@ final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # the floorplan check reads the placed database with the flow's own settings
@@ -120,6 +125,20 @@ runs/layout_placed.png: $(PICTURE_ODB) flow/layout_picture.py flow/scripts/pictu
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/picture_dump.tcl) RUN_LOG_NAME_STEM=picture_dump \
 	  LZP_PICTURE_ODB=$(abspath $<) LZP_PICTURE_DATA=$(abspath $(BUILD)/picture_shapes.txt)
 	$(PYTHON_EXE) flow/layout_picture.py --data $(BUILD)/picture_shapes.txt --out $@
+
+# clock tree by sink group, one corner loaded at a time: the run's own measure of
+# skew and insertion delay, beside sign-off's clock_tree check
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SDC ?= $(abspath constraints/lzp_slice.func.sdc)
+CLOCK_SPEF_DIR ?=
+clock-report:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner LZP_CLOCK_CORNER=$$corner LZP_CLOCK_ODB=$(abspath $(CLOCK_ODB)) LZP_CLOCK_SDC=$(CLOCK_SDC) \
+	    LZP_CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))/$$corner.spef) \
+	    LZP_CLOCK_REPORT=$(REPORTS)/clock_tree_$$corner.txt | tee $(BUILD)/clock_report_$$corner.log; \
+	  grep -q '^clock report written' $(BUILD)/clock_report_$$corner.log; \
+	done
 
 # the test command of the README: the model and its cases, the bench with mutants and coverage
 # under signoff, and the flow through global placement, the last two side by side

@@ -54,15 +54,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {30 60}
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-# repair after the tree runs in post_cts.tcl, once the SDC is read again with the tree built
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-export LZP_SDC = $(SDC_FILE)
-# hold is repaired to 15 ps, since the slow and fast corners are repaired in one session
-# and sign-off times them one at a time
-export HOLD_SLACK_MARGIN = 15
-
-# final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+# settings that only the clock tree and later stages read; their file feeds only those
+# stages' hashes, so a change there does not place the design again
+include $(FLOW_DIR)/late.mk

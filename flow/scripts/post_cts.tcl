@@ -1,10 +1,19 @@
 # port budgets follow the tree: with the tree built, at_mean_arrival puts the
 # mean clock arrival at the registers into every port delay, so hold repair
 # stops padding the inputs against an ideal clock edge
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_attach
 set ::clock_tree_built 1
 read_sdc $::env(LZP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$::env(LZP_SCAN)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+  scan_reorder
+  global_connect
+  estimate_parasitics -placement
+}
+report_clock_latency
 
 repair_timing_helper
 

@@ -1,0 +1,114 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] scripts sram_clock.tcl]
+
+foreach name {LZP_CLOCK_ODB LZP_CLOCK_SDC LZP_CLOCK_CORNER LZP_CLOCK_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    puts "FAIL setting $name is missing"
+    exit 1
+  }
+}
+foreach file [list $::env(LZP_CLOCK_ODB) $::env(LZP_CLOCK_SDC)] {
+  if {![file exists $file]} {
+    puts "FAIL no file $file"
+    exit 1
+  }
+}
+if {$::env(CORNERS) != $::env(LZP_CLOCK_CORNER)} {
+  puts "FAIL the flow loads corners '$::env(CORNERS)', not only $::env(LZP_CLOCK_CORNER)"
+  exit 1
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(LZP_CLOCK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LZP_CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics when given, else the placement estimate
+set spef [expr {[info exists ::env(LZP_CLOCK_SPEF)] ? $::env(LZP_CLOCK_SPEF) : ""}]
+if {$spef != ""} {
+  if {![file exists $spef]} {
+    puts "FAIL no file $spef"
+    exit 1
+  }
+  read_spef $spef
+  set source "extracted ([file tail $spef])"
+} else {
+  estimate_parasitics -placement
+  set source "placement estimate"
+}
+
+# sinks by clock and kind
+set block [ord::get_db_block]
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile* $master]} {
+    set pins {rclk wclk}
+    set kind sram
+  } elseif {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master]} {
+    set pins {CLK}
+    set kind register
+  } elseif {[string match ICG* $master]} {
+    set pins {CLK}
+    set kind gate
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net == "NULL"} {
+      puts "FAIL [$inst getName]/$pin has no clock"
+      exit 1
+    }
+    lassign [sram_clock_root $net] port gated
+    if {$port == ""} {
+      puts "FAIL no clock port behind [$inst getName]/$pin"
+      exit 1
+    }
+    if {$kind == "register"} {
+      set group [expr {$gated ? "gated registers" : "ungated registers"}]
+    } elseif {$kind == "gate"} {
+      set group "clock gates"
+    } else {
+      set group "SRAM clock pins"
+    }
+    set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "FAIL no arrival at [$inst getName]/$pin"
+      exit 1
+    }
+    dict lappend arrivals "$port/$group" [list $arrival [$inst getName]/$pin]
+    if {$kind != "gate"} {
+      dict lappend arrivals "$port/all sinks" [list $arrival [$inst getName]/$pin]
+    }
+  }
+}
+
+set out [open $::env(LZP_CLOCK_REPORT) w]
+puts $out "corner $::env(LZP_CLOCK_CORNER), parasitics $source, rising edge, late arrival in ps, all sinks without the clock gates"
+puts $out [format "%-6s %-18s %6s %8s %8s %8s %8s  %s" clock group sinks min mean max spread latest]
+foreach port {clk hclk} {
+  if {![dict exists $arrivals "$port/all sinks"]} {
+    puts "FAIL no sink on $port"
+    exit 1
+  }
+  foreach group {"ungated registers" "gated registers" "SRAM clock pins" "clock gates" "all sinks"} {
+    if {![dict exists $arrivals "$port/$group"]} {
+      puts $out [format "%-6s %-18s %6d" $port $group 0]
+      continue
+    }
+    set list [lsort -real -index 0 [dict get $arrivals "$port/$group"]]
+    set sum 0.0
+    foreach entry $list {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    set low [lindex $list 0 0]
+    set high [lindex $list end 0]
+    puts $out [format "%-6s %-18s %6d %8.1f %8.1f %8.1f %8.1f  %s" $port $group [llength $list] \
+      $low [expr {$sum / [llength $list]}] $high [expr {$high - $low}] [lindex $list end 1]]
+  }
+}
+close $out
+puts [exec cat $::env(LZP_CLOCK_REPORT)]
+puts "clock report written"
