@@ -36,7 +36,7 @@ CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl 
 ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl)
 FINAL_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/final*.tcl) flow/scripts/pre_final_report.tcl
 
-.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture clock-report ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
+.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture clock-report signoff signoff-run signoff-own ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
 all: place check-floorplan
 
 # a stage's stamp changes only when the content of its inputs, or of the stage before, changes
@@ -139,6 +139,23 @@ clock-report:
 	    LZP_CLOCK_REPORT=$(REPORTS)/clock_tree_$$corner.txt | tee $(BUILD)/clock_report_$$corner.log; \
 	  grep -q '^clock report written' $(BUILD)/clock_report_$$corner.log; \
 	done
+
+# sign-off: the command on the final layout, and the project's own checks of the final netlist
+# and database beside it; the command's verdict is the last line of its log
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FINAL_NETLIST := $(RESULTS)/6_final.v
+signoff: final
+	$(MAKE) --no-print-directory -k signoff-run signoff-own
+
+signoff-run:
+	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 4 | tee $(BUILD)/signoff.log
+	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff-own:
+	$(MAKE) --no-print-directory clock-report \
+	  $$(test -d $(SIGNOFF_OUT)/parasitics && echo CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
+	$(PYTHON) flow/check_cells.py $(FINAL_NETLIST) --removed $(BUILD)/lib/removed_cells.txt
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
 
 # the test command of the README: the model and its cases, the bench with mutants and coverage
 # under signoff, and the flow through global placement, the last two side by side
