@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl outline.tcl po
   macro_place.tcl lane_regions.tcl tapcell.tcl pdn.tcl power_sources.tcl) \
   $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,floorplan_plan.tcl pre_global_place.tcl post_global_place.tcl \
-  pre_detail_place.tcl post_detail_place.tcl) \
+  post_detail_place.tcl) \
   $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv) flow/synth.mk $(wildcard constraints/*.sdc) \
   $(wildcard flow/synth* flow/scripts/synth*))
@@ -120,8 +120,9 @@ check-floorplan: $(if $(filter $(RESULTS)/3_place.odb,$(CHECK_ODB)),$(STAMPS)/pl
 
 # layout picture for the README, from the placed database
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
-picture: runs/layout_placed.png
-runs/layout_placed.png: $(PICTURE_ODB) flow/layout_picture.py flow/scripts/picture_dump.tcl
+PICTURE ?= runs/layout_placed.png
+picture: $(PICTURE)
+$(PICTURE): $(PICTURE_ODB) flow/layout_picture.py flow/scripts/picture_dump.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/picture_dump.tcl) RUN_LOG_NAME_STEM=picture_dump \
 	  LZP_PICTURE_ODB=$(abspath $<) LZP_PICTURE_DATA=$(abspath $(BUILD)/picture_shapes.txt)
 	$(PYTHON_EXE) flow/layout_picture.py --data $(BUILD)/picture_shapes.txt --out $@
@@ -151,7 +152,7 @@ signoff-run:
 	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 4 | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-signoff-own:
+signoff-own: scan-sim gls-reset
 	$(MAKE) --no-print-directory clock-report \
 	  $$(test -d $(SIGNOFF_OUT)/parasitics && echo CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics)
 	$(PYTHON) flow/check_cells.py $(FINAL_NETLIST) --removed $(BUILD)/lib/removed_cells.txt
@@ -200,3 +201,15 @@ ci-floorplan:
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(BUILD)/picture_shapes.txt
+
+# gate-level simulations of the final netlist: the scan shift flush through every chain,
+# and the four-state check that no control output is unknown after reset
+NETLIST ?= $(RESULTS)/6_final.v
+GLS_BUILD := $(BUILD)/gls
+
+.PHONY: scan-sim gls-reset
+scan-sim:
+	$(PYTHON) sim/gls.py scan --netlist $(NETLIST) --out $(GLS_BUILD)/scan
+
+gls-reset:
+	$(PYTHON) sim/gls.py reset --netlist $(NETLIST) --out $(GLS_BUILD)/reset

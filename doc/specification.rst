@@ -274,10 +274,19 @@ held low half, error count          ``clk``     a low-half write, or a count or 
 
 Any further gate follows the same rules.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by the flow's tree builder from the clock pins on the south edge, after placement, and timing is repaired after the tree with the SDC read again, so that port budgets count from the mean clock arrival at the registers. Clock nets are routed on M5 to M7, and before routing their resistance is estimated as M5's. The SRAMs are clocked from the register tree. Their clock pins are taken off the clock net before the tree is built, and each SRAM is then connected to the ungated leaf of the ``clk`` tree whose buffer is nearest to its clock pins, one SRAM to a leaf. The tree builder would otherwise put them on a macro tree of their own, balanced against the registers only coarsely with delay buffers.
+
+Skew and insertion delay are measured by ``make clock-report`` (``flow/clock_report.tcl``), with one corner loaded at a time, for the ungated registers, the gated registers, the SRAM clock pins and the clock gates of each clock. The run records give the figures.
+
 DFT
 ---
 
-Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched by placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The placed design at ``WINDOW`` 28 has 16,304 flops. Chains 0 to 6 hold 2,315 to 2,318 flops each, and chain 7 holds the 96 flops of the ``hclk`` domain.
+Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched after global placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. A synchronizer's second stage always follows its first stage in the chain, so no chain ends on a first stage. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The placed design at ``WINDOW`` 28 has 16,307 flops. Chains 0 to 6 hold 2,315 to 2,318 flops each, and chain 7 holds the 99 flops of the ``hclk`` domain.
+
+Each chain keeps the flops that the stitch gave it, but it is ordered again once the clock tree is built. Its flops are taken leaf by leaf, from the leaf with the latest clock arrival to the one with the earliest, and within a leaf by nearest neighbour. A shift path then ends on a flop that is clocked no later than the flop that launched it, apart from the skew within one leaf, so shift needs few hold buffers. The chains then take about 75 mm of wire instead of 28 mm, which the 10 ns shift period easily allows. Since the order follows the tree, the chain order is read from the netlist, never from the RTL.
 
 Size
 ----

@@ -49,9 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 # a cell that global placement leaves over an SRAM of the row under the notch can only leave it
-# downwards, past the fenced channels, which is farther than the legalizer's default of 27 um
+# downwards, past the channels, which is farther than the legalizer's default of 27 um
 export DETAIL_PLACEMENT_ARGS = -max_displacement {30 60}
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 
 # settings that only the clock tree and later stages read; their file feeds only those
