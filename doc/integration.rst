@@ -102,7 +102,12 @@ The slice is supplied through the M9 straps of its mesh, at the feed points give
 
 The IR limit of 2% per rail is shared between the levels of the chip, because their drops add. The slice is flat and takes the whole 2% at its own level, measured from its M9 supply pins. The chip top must therefore budget and check the drop of its own grid, from the bumps to the slice's supply pins, separately and in addition to the slice's 2%.
 
-For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are to be analysed at the activity of the bench's workload run. Neither the power nor the static IR drop has been analysed yet.
+For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are analysed at the activity of the bench's workload run by the sign-off run, whose figures the README gives.
+
+Test
+----
+
+The slice has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. Each chain inverts at every stage, because the scan flops have only an inverted output. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
 
 Hand-off views
 --------------
@@ -110,12 +115,12 @@ Hand-off views
 ============ ======================================================== ===================================
 View         Contents                                                 State
 ============ ======================================================== ===================================
-GDS          signed-off layout                                        not built yet
+GDS          layout with the SRAMs as empty cells                     built by make final, not signed off
 LEF          abstract with the L outline, pins and obstructions       not built yet
 Liberty      timing model at the slow and fast corners                not built yet
-Netlist      final netlist of the routed slice                        not built yet
-SPEF         extracted parasitics of the routed slice                 not built yet
+Netlist      final netlist of the routed slice                        built by make final, not signed off
+SPEF         extracted parasitics of the routed slice                 written by the sign-off run
 SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
 ============ ======================================================== ===================================
 
-The flow runs so far through global route (make route). The synthesized, placed and globally routed databases are produced by make as steps of the flow and serve for early checks, but they are not hand-off views. There is no routed layout yet, so there is no GDS, LEF, Liberty or SPEF, and no final netlist. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+The GDS holds the SRAMs as empty cells of the abstract's name, because the kit gives them no layout; the chip's own SRAM layout replaces them at the merge. The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session and without the input driver of the port budgets, but they have not been produced yet. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.

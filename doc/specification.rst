@@ -387,7 +387,7 @@ The stripes are stored in the database as regions, but the placer does not enfor
 SRAM rows
 ~~~~~~~~~
 
-The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5 um is kept in front of each macro's pin edge for its pin buffers and hold buffers, so a row is 4 x (8.36 + 5) = 53.44 um wide and 33.6 um tall. In each row the two candidate SRAMs stand west of the two price SRAMs.
+The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5 um is kept in front of each macro's pin edge for its pin nets, so a row is 4 x (8.36 + 5) = 53.44 um wide and 33.6 um tall. The channels hold no standard-cell rows, so no cell, rail or rail via stack stands between the M4 pins and the routes that leave them, and the pin buffers and hold buffers stand at the channel mouths. About 210 pin nets of one SRAM leave its channel on M3 and M5, on about 240 tracks. The 64 write-mask pins of an SRAM, which are tied high, share one tie cell and one net. In each row the two candidate SRAMs stand west of the two price SRAMs.
 
 =========== =========== ======================= ======================= ======================================================
 Row         Lanes       x (um), channels incl.  y (um)                  Place
@@ -417,7 +417,7 @@ Layers and supply
 
 Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.6 um wide in VDD and VSS pairs on a 10.8 um pitch, and the M9 straps are the supply pins of the slice. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
 
-Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. Static IR drop has not been analysed yet.
+Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. The sign-off run analyses the drop from the feed points below.
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
@@ -529,3 +529,5 @@ Three control mutants survive:
 The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. No formal proof was run.
 
 The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, and the default of the bus state machine, which cannot be reached.
+
+The final netlist has two checks of its own. ``make scan-sim`` traces every chain from ``scan_in`` to ``scan_out`` through the netlist (``flow/scan_chains.py``), fails on a broken chain, a flop in no chain, a chain across clocks or one that ends on a synchronizer's first stage, and then shifts a pattern longer than the longest chain through all eight chains at the 10 ns shift period, checking every bit against the traced length and inversion. ``make gls-reset`` runs the netlist in Icarus with every flop unknown at start, holds both resets, releases them and then loads tables, runs a stream on lane 0 and resets the core alone in traffic, and fails if any ready, valid, ``hreadyout`` or ``hresp`` output is unknown at a sampled edge once the synchronized reset has acted. This covers R6 and, for the first block after reset, R8. Both pass on the clock-tree netlist of run r05, and each was seen to fail on corrupted copies (a cut or crossed chain, a gate enable without its reset, an undriven ``hresp``).

@@ -6,7 +6,9 @@
 
 The picture is the placed database of run r04 in the run records (`runs/`), drawn by `make picture`.
 
-**Status: not signed off.** The RTL, bench, model and flow through global route exist, and timing is met at global route at the slow corner in functional mode. No routed layout, GDS or sign-off run of the layout exists yet. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, which are unchanged since, and the layout figures from runs r01 to r05 in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with timing met at the slow corner in functional mode (run r08); detailed routing, GDS and the complete `signoff` run of r08 are given in section Layout status below as far as they have come. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
+
+The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
 ## Targets and measured results
 
@@ -16,32 +18,45 @@ The picture is the placed database of run r04 in the run records (`runs/`), draw
 | Bench | every run passes | 12 of 12 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed WNS 0 ps (worst slack +43.4 ps, ideal clocks, clk minimum period 1,068 ps) | r04 |
-| Core clock after the tree | as above, propagated clocks | global route WNS 0 ps, worst slack +1.10 ps, clk minimum period 1,109.9 ps (slow corner, func, global-route parasitics) | r05 |
-| Hold | no violation | +15.0 ps worst after repair at global route, with the slow and fast libraries loaded (func, global-route parasitics) | r05 |
+| Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and global-route netlists of r06) | `signoff run --only size,structure,equiv,rtl,gatesim,crossings` on r06 |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (global-route netlist of r06) | same |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed worst slack +38.0 ps (ideal clocks); global route WNS 0, worst slack +0.36 ps, clk minimum period 1,110.6 ps (propagated, global-route parasitics) | r08 |
+| Hold | no violation | -8.5 ps worst after repair at global route (global-route parasitics, slow and fast libraries in one session); -33.7 ps with the fast corner alone and placement parasitics | r08 |
+| Clock tree | skew and insertion delay measured by `make clock-report` | clk at SS: registers 376 to 524 ps, SRAM clock pins 465 to 550 ps, mean 429 ps; hclk 92 to 100 ps (placement parasitics) | r08 |
+| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass on the clock-tree netlist of r05 | `make scan-sim`, `make gls-reset` |
 | Size | about 54,000 cells, WINDOW 28 to 40 | 106,760 cells, 14,043 um2 at WINDOW 28 (the locked limits plan 108,000) | r01, r04 |
 | Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the synthesized netlist of r04 |
 | SLVT | at most 32% of instances | 13.1% | same, r04 |
-| Utilization | 53% at start | 52.3% of the L core after detailed placement; lane stripes 48.3 to 56.0% | r04 |
-| Routing layers | signals on M1 to M7 | global route uses M2 to M7 with 0 overflow, 721,361 um of wire | r05 |
-| Static IR drop | 2% per rail | not analysed | none |
-| Sign-off | SIGNOFF PASS in func and shift, slow and fast | not run on a layout | none |
+| Utilization | 53% at start | 52.6% of the L core at the floorplan; 61 floorplan checks pass after placement, the register block's box is open | r08 |
+| Routing layers | signals on M1 to M7, clocks on a stated layer | global route on M2 to M7 with 0 overflow, clock nets on M5 to M7, 773,684 um of wire | r08 |
+| Static IR drop | 2% per rail at the bump feed points | see Layout status | r08 |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | see Layout status | r08 |
+
+## Layout status
+
+Run r08 (commit af80990, `make final BUILD=build/runC`) is in detailed routing. Its predecessor r06 reached global route with timing met, but its detailed route stopped on the SRAM channels (r07), which have since become routing-only channels.
+
+## RTL freeze
+
+The RTL is frozen at commit af80990. Its files last changed in commit f15cfa8, and none of the runs of the first full pass (r05 to r08, the gate-level bench, the equivalence and structure checks, the scan flush and the four-state reset check) called for a change. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs, the restricted library script and cell check, the constraints of both modes, and the flow from synthesis through scan insertion, floorplan, placement, clock tree and global route.
+Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs, the restricted library script and cell check, the constraints of both modes, the flow from synthesis through scan insertion, floorplan, placement, clock trees and global route, the scan chain tracer and flush, the four-state reset check, and the clock report.
 
 Open:
 
-- Timing of the shift mode, each corner on its own, and with extracted parasitics: not run. About 11,300 hold buffers were added after the tree, most on scan inputs, because chains hop between branches of the clock tree (r05).
-- Detailed route, fill, GDS, extraction, static IR drop, DRC and LVS, the hand-off views and the whole `signoff` run: not run.
+- Detailed route, fill and GDS of r08, and the complete `signoff` run on them, with its misses in `signoff/pending` (section Layout status).
+- Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs, so the two-corner repair does not judge the fast corner as sign-off does. These are to be mended by a hold repair with the fast corner alone, as an ECO on the routed database.
+- The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
 - Three control mutants survive (see the specification, section Verification). Two are shown by reasoning and lock-step simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
-- The lane stripes are stored as regions but not enforced by the placer; the register block's box reaches 33% instead of 53% (`signoff/pending`).
+- The lane stripes are stored as regions but not enforced by the placer; the register block's box reaches 31.6% instead of 53% (`signoff/pending`).
 - The cell count is twice the requirements' estimate at every WINDOW in the accepted range (r01).
+- The hand-off views (abstract LEF and Liberty for each corner) are not written yet; `flow/views.tcl` is their script.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the installed ASAP7 platform, Verilator 5, KLayout with its Python module, and Python 3 with pytest.
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the installed ASAP7 platform, Verilator 5, Icarus Verilog, KLayout with its Python module, and Python 3 with pytest.
 
 ## Use
 
@@ -49,8 +64,11 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make place`, `make cts`, `make route` | the flow stages in `build/orfs`; a stage is redone when the content of its inputs changes |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/orfs` (`route` is global route, `final` detailed route, fill and GDS); a stage is redone when the content of its inputs changes |
+| `make signoff` | every stage from an empty folder to GDS, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout; leaves SIGNOFF PASS or the pending list |
+| `make scan-sim`, `make gls-reset` | the scan flush through every chain of the final netlist at the shift period, and the four-state reset check in Icarus |
+| `make clock-report` | skew and insertion delay of both trees by sink group, one corner at a time |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make picture` | draws `runs/layout_placed.png` from the placed database |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`.
