@@ -19,3 +19,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_pre_grt.tcl
 
 # the SRAM abstract has no layout; the merge would stop on its empty cell
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
+
+# detailed route: no core M5 strap across the SRAM channels (route_pre_drt.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_pre_drt.tcl

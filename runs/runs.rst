@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the slow corner (0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty. Slack is in ps and area in um2 of standard cells and SRAMs. Each run has a record beside this table (r01 to r07, same numbers) with its tool lines, diagnosis and what followed. Run r03 used an intermediate register block that was never committed. Runs r04 to r06 are the committed RTL; r06 adds the scan order by clock leaf and the SRAMs on the register tree to the placement of r04.
+Each row is one run of the flow at the slow corner (0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty. Slack is in ps and area in um2 of standard cells and SRAMs. Each run has a record beside this table (r01 to r08, same numbers) with its tool lines, diagnosis and what followed. Run r03 used an intermediate register block that was never committed. Runs r04 to r08 are the committed RTL; r06 adds the scan order by clock leaf and the SRAMs on the register tree to the placement of r04, and r08 places again with routing-only SRAM channels. For r07 and r08, whose detailed route stopped, setup and hold are those of global route.
 
 === ========== ================== =========================== ============ ============= ======= ========================
 Run WINDOW     Stage reached      Setup WNS / TNS             Worst hold   Overflow      DRC     Area
@@ -13,4 +13,5 @@ r04 28         detailed placement 0 / 0 (+43.4, ideal clocks) -9.59        not r
 r05 28         global route       0 / 0 (+1.10)               +15.0        0             not run 16,812
 r06 28         global route       0 / 0 (+0.33)               +15.0        0             not run 16,264
 r07 28         detailed route     stopped (DRT-0255)          not reached  not reached   not run 16,264
+r08 28         detailed route     0 / 0 (+0.36) at GRT        -8.45        0             not run 16,309
 === ========== ================== =========================== ============ ============= ======= ========================

@@ -6,7 +6,7 @@
 
 The picture is the placed database of run r04 in the run records (`runs/`), drawn by `make picture`.
 
-**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with timing met at the slow corner in functional mode (run r08); detailed routing, GDS and the complete `signoff` run of r08 are given in section Layout status below as far as they have come. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08); detailed routing has not completed yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
 
 The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
@@ -34,7 +34,7 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Layout status
 
-Run r08 (commit af80990, `make final BUILD=build/runC`) is in detailed routing. Its predecessor r06 reached global route with timing met, but its detailed route stopped on the SRAM channels (r07), which have since become routing-only channels.
+No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. A detailed route of the same database with the core grid's M5 straps cut back from the SRAM channels (`flow/scripts/route_pre_drt.tcl`) was started; its outcome is recorded in `runs/` when it ends. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
 
 ## RTL freeze
 
@@ -46,7 +46,7 @@ Closed: the specification (`doc/`), the reference model and its generated cases,
 
 Open:
 
-- Detailed route, fill and GDS of r08, and the complete `signoff` run on them, with its misses in `signoff/pending` (section Layout status).
+- Detailed route, fill and GDS, and the complete `signoff` run on them in both modes at every corner (section Layout status). The router stops at the lane 2 price SRAM's pins (r07, r08); the cause is not yet proven.
 - Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs, so the two-corner repair does not judge the fast corner as sign-off does. These are to be mended by a hold repair with the fast corner alone, as an ECO on the routed database.
 - The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
 - Three control mutants survive (see the specification, section Verification). Two are shown by reasoning and lock-step simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
