@@ -52,8 +52,11 @@ The router stopped once more, in its first pass, in the channel of the lane 2 pr
    [ERROR DRT-0255] Maze Route cannot find path of net u_lane2.price_word\[2\] in worker of routeBox ( 243390 39900 ) ( 247380 43890 ).
    [ERROR DRT-0255] Maze Route cannot find path of net net413 in worker of routeBox ( 243390 63840 ) ( 247380 67830 ).
 
-Every failing worker is the column from x 243.39 to 247.38 um in front of that SRAM's pins. What is left there is the core grid's M5 strap pair at x 244.32 and 244.51 um with M5-M6 vias under each M6 strap, and an M9 strap with its M8-M9 vias above. ``flow/scripts/route_pre_drt.tcl`` now cuts the core M5 straps back to the channel ends before detailed routing, and the detailed route of this run was started again from its ``5_1_grt.odb`` with it (ORFS ``do-5_2_route`` and later steps directly, 12 threads)::
+Every failing worker is the column from x 243.39 to 247.38 um in front of that SRAM's pins. Two things set this SRAM apart. The core grid's M5 strap pair crosses its channel at x 244.32 and 244.51 um, with M5-M6 vias under each M6 strap. And its pin edge at x 247.2 um is a multiple of the M5 pitch, so an M5 track (x = 12 + 48k nm) runs through the middle of each of its 24 nm wide M4 pins and an M3 track (9 + 36k nm) through them too, which is true of no other SRAM but the lane 0 price SRAM in row A (x 139.2 um). All 210 pins then offer a via up to one and the same M5 track.
+
+The detailed route of this run was started again from its ``5_1_grt.odb`` (ORFS ``do-5_2_route`` and the later steps directly, 12 threads) with both changes. ``flow/scripts/route_pre_drt.tcl`` cuts the core M5 straps back to the channel ends, and vias may land in M1 pins only (``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` of M1), so the SRAMs' M4 pins are reached along M4 from the channel::
 
    [INFO FLW-0861] 12 M5 straps cut back and 52 M5-M6 vias removed at the SRAM channels
+   detailed_route ... -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -droute_end_iter 64
 
-The other channels did not fail, including one whose strap pair stands right at the pin edge, so the strap is a suspect, not a proven cause.
+A lasting fix puts every SRAM's pin edge off the M3 and M5 track grids, as the other six are, which needs the floorplan again.
