@@ -20,10 +20,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_pre_grt.tcl
 # the SRAM abstract has no layout; the merge would stop on its empty cell
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
-# detailed route: no core M5 strap across the SRAM channels (route_pre_drt.tcl)
+# detailed route: SRAM pin edges off the M5 track grid (route_pre_drt.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_pre_drt.tcl
-# vias may land in M1 pins only, so the SRAMs' M4 pins are reached along M4 from the channel:
-# the lane 0 and lane 2 price SRAMs stand where M3 and M5 tracks cross their pins, and the router
-# found no path to some of the lane 2 SRAM's pins with vias allowed there
-export VIA_IN_PIN_MIN_LAYER = M1
-export VIA_IN_PIN_MAX_LAYER = M1

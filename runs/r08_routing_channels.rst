@@ -54,9 +54,21 @@ The router stopped once more, in its first pass, in the channel of the lane 2 pr
 
 Every failing worker is the column from x 243.39 to 247.38 um in front of that SRAM's pins. Two things set this SRAM apart. The core grid's M5 strap pair crosses its channel at x 244.32 and 244.51 um, with M5-M6 vias under each M6 strap. And its pin edge at x 247.2 um is a multiple of the M5 pitch, so an M5 track (x = 12 + 48k nm) runs through the middle of each of its 24 nm wide M4 pins and an M3 track (9 + 36k nm) through them too, which is true of no other SRAM but the lane 0 price SRAM in row A (x 139.2 um). All 210 pins then offer a via up to one and the same M5 track.
 
-The detailed route of this run was started again from its ``5_1_grt.odb`` (ORFS ``do-5_2_route`` and the later steps directly, 12 threads) with both changes. ``flow/scripts/route_pre_drt.tcl`` cuts the core M5 straps back to the channel ends, and vias may land in M1 pins only (``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` of M1), so the SRAMs' M4 pins are reached along M4 from the channel::
+The detailed route of this run was started again from its ``5_1_grt.odb`` (ORFS ``do-5_2_route`` and the later steps directly, 12 threads) with two changes: the core M5 straps cut back to the channel ends, and vias allowed to land in M1 pins only (``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` of M1), so that the SRAMs' M4 pins would be reached along M4 from the channel::
 
    [INFO FLW-0861] 12 M5 straps cut back and 52 M5-M6 vias removed at the SRAM channels
    detailed_route ... -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -droute_end_iter 64
 
-A lasting fix puts every SRAM's pin edge off the M3 and M5 track grids, as the other six are, which needs the floorplan again.
+It failed in the same workers after 32 minutes, so neither change is the cause, and both were taken out again::
+
+   Failed to find a path between pin u_lane2.u_price_memory.u_macro/wdata_in[3] and source aps:
+   ( 617 573 5 ) (Idx) / ( 247380 49744 ) (coords)
+   Failed to find a path between pin u_lane2.u_price_memory.u_macro/wmask_in[16] and source aps:
+   ( 597 372 2 ) (Idx) / ( 247149 63840 ) (coords)
+
+The routes come to the pins both from the channel on M3 and from over the SRAM on M6, and neither reaches the pin. The fourth attempt keeps the database and moves the two SRAMs whose pin edges lie on the M5 grid 16 nm east before the router starts (``flow/scripts/route_pre_drt.tcl``), so that all eight stand like the six that routed::
+
+   [INFO FLW-0862] u_lane0.u_price_memory.u_macro moved east by 16 nm off the M5 track grid
+   [INFO FLW-0862] u_lane2.u_price_memory.u_macro moved east by 16 nm off the M5 track grid
+
+If it routes, the lasting fix is an SRAM pitch that is a multiple of the M5 pitch in the floorplan (a channel of 5.032 um), which keeps every pin edge off the grid from the start.

@@ -1,47 +1,27 @@
-source [file join [file dirname [info script]] floorplan_plan.tcl]
-
-# the core grid's M5 straps stop short of the SRAM channels
-# The channels hold no cells, so the straps only cross them, and the detailed router could
-# not reach some of the lane 2 price SRAM's M4 pins past a strap pair 2.7 um in front of them.
+# SRAM pin edges off the M5 track grid
+# The router found no path to some M4 pins of the lane 2 price SRAM (r07, r08), whose pin edge
+# lies on the M5 track grid, so that an M5 track runs through every one of its pins. The six
+# SRAMs that routed have their pin edge 16 or 32 nm past an M5 track. An SRAM on the grid is
+# moved east by a third of the pitch, which the channel takes up, before the router starts.
 set block [ord::get_db_block]
-set removed 0
-set trimmed 0
-foreach slot [plan_sram_slots [plan_outline]] {
-  lassign [lmap value [dict get $slot channel] {plan_dbu $value}] x0 y0 x1 y1
-  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-          continue
-        }
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via == "NULL"} {
-            set via [$box getBlockVia]
-          }
-          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-          if {$layers == {M5 M6}} {
-            odb::dbSBox_destroy $box
-            incr removed
-          }
-          continue
-        }
-        set layer [$box getTechLayer]
-        if {[$layer getName] != "M5"} {
-          continue
-        }
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
-        set shape [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        if {$by0 < $y0} {
-          odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $y0 $shape
-        }
-        if {$by1 > $y1} {
-          odb::dbSBox_create $swire $layer $bx0 $y1 $bx1 $by1 $shape
-        }
-        incr trimmed
-      }
-    }
+set tech [[ord::get_db] getTech]
+set grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$grid getGridPatternX 0] origin count pitch
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
   }
+  lassign [$inst getLocation] x y
+  set offset [expr {($origin - $x) % $pitch}]
+  if {$offset > [expr {$pitch / 2}]} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $pitch / 3}] $y
+  $inst setPlacementStatus $status
+  utl::info FLW 862 "[$inst getName] moved east by [expr {$pitch / 3}] nm off the M5 track grid"
+  incr moved
 }
-utl::info FLW 861 "$trimmed M5 straps cut back and $removed M5-M6 vias removed at the SRAM channels"
+utl::info FLW 863 "$moved SRAMs moved off the M5 track grid"

@@ -34,7 +34,7 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Layout status
 
-No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. That SRAM's pin edge lies where an M3 and an M5 track cross every one of its pins, as only the lane 0 price SRAM's also does. A detailed route of the same database with vias kept out of the M4 pins and the core grid's M5 straps cut back from the SRAM channels (`flow/late.mk`, `flow/scripts/route_pre_drt.tcl`) was started; its outcome is recorded in `runs/` when it ends. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
+No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. That SRAM's pin edge lies on the M5 track grid, so that an M5 track runs through every one of its pins, as only the lane 0 price SRAM's also does; the six SRAMs that routed have their pin edges 16 or 32 nm past a track. A third attempt with vias kept out of the M4 pins and the core M5 straps cut back from the channels failed the same way. A fourth, which moves the two SRAMs 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), was started at the close of this pass; its outcome is recorded in `runs/` when it ends. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
 
 ## RTL freeze
 
@@ -46,7 +46,7 @@ Closed: the specification (`doc/`), the reference model and its generated cases,
 
 Open:
 
-- Detailed route, fill and GDS, and the complete `signoff` run on them in both modes at every corner (section Layout status). The router stops at the lane 2 price SRAM's pins (r07, r08); the cause is not yet proven, and a lasting fix moves the two price SRAMs whose pins lie on the M3 and M5 track grids.
+- Detailed route, fill and GDS, and the complete `signoff` run on them in both modes at every corner (section Layout status). The router stops at the lane 2 price SRAM's pins (r07, r08). The cause is not proven; the one difference found from the six SRAMs that routed is that its pin edge lies on the M5 track grid. A lasting fix sets the SRAM pitch to a multiple of the M5 pitch in the floorplan.
 - Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs, so the two-corner repair does not judge the fast corner as sign-off does. These are to be mended by a hold repair with the fast corner alone, as an ECO on the routed database.
 - The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
 - Three control mutants survive (see the specification, section Verification). Two are shown by reasoning and lock-step simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
