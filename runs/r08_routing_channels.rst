@@ -71,4 +71,11 @@ The routes come to the pins both from the channel on M3 and from over the SRAM o
    [INFO FLW-0862] u_lane0.u_price_memory.u_macro moved east by 16 nm off the M5 track grid
    [INFO FLW-0862] u_lane2.u_price_memory.u_macro moved east by 16 nm off the M5 track grid
 
-If it routes, the lasting fix is an SRAM pitch that is a multiple of the M5 pitch in the floorplan (a channel of 5.032 um), which keeps every pin edge off the grid from the start.
+The fourth attempt passed the part of the die where the first three had stopped, with no DRT-0255, and went on through its first pass::
+
+   Completing 70% with 16464 violations.
+   elapsed time = 00:32:03, memory = 29658.85 (MB).
+   Completing 80% with 23248 violations.
+   elapsed time = 00:36:32, memory = 30994.25 (MB).
+
+That makes the SRAM's place on the M5 track grid the likely cause. The lasting fix is an SRAM pitch that is a multiple of the M5 pitch in the floorplan (a channel of 5.032 um), which keeps every pin edge off the grid from the start, so that ``route_pre_drt.tcl`` then finds nothing to move. The router's later passes, fill, GDS and sign-off of this attempt had not finished when this record was written.
