@@ -78,4 +78,8 @@ The fourth attempt passed the part of the die where the first three had stopped,
    Completing 80% with 23248 violations.
    elapsed time = 00:36:32, memory = 30994.25 (MB).
 
-That makes the SRAM's place on the M5 track grid the likely cause. The lasting fix is an SRAM pitch that is a multiple of the M5 pitch in the floorplan (a channel of 5.032 um), which keeps every pin edge off the grid from the start, so that ``route_pre_drt.tcl`` then finds nothing to move. The router's later passes, fill, GDS and sign-off of this attempt had not finished when this record was written.
+   [INFO DRT-0199]   Number of violations = 43410.
+   [INFO DRT-0267] cpu time = 10:25:40, elapsed time = 00:55:33, memory = 30382.13 (MB), peak = 33952.87 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+That makes the SRAM's place on the M5 track grid the likely cause. The lasting fix is an SRAM pitch that is a multiple of the M5 pitch in the floorplan (a channel of 5.032 um), which keeps every pin edge off the grid from the start, so that ``route_pre_drt.tcl`` then finds nothing to move. The first pass left 43,410 violations after 55 minutes on 12 threads, and the second pass was running when this record was written. Its later passes, fill, GDS and sign-off are not recorded.

@@ -34,7 +34,7 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Layout status
 
-No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. That SRAM's pin edge lies on the M5 track grid, so that an M5 track runs through every one of its pins, as only the lane 0 price SRAM's also does; the six SRAMs that routed have their pin edges 16 or 32 nm past a track. A third attempt with vias kept out of the M4 pins and the core M5 straps cut back from the channels failed the same way. A fourth, which moves the two SRAMs 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), passed that point with no DRT-0255 and was still in its later passes when this was written. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
+No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. That SRAM's pin edge lies on the M5 track grid, so that an M5 track runs through every one of its pins, as only the lane 0 price SRAM's also does; the six SRAMs that routed have their pin edges 16 or 32 nm past a track. A third attempt with vias kept out of the M4 pins and the core M5 straps cut back from the channels failed the same way. A fourth, which moves the two SRAMs 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), passed that point with no DRT-0255, ended its first pass with 43,410 violations after 55 minutes, and was in its second pass when this was written. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
 
 ## RTL freeze
 
