@@ -1,7 +1,7 @@
 Scan order by clock leaf and SRAMs on the register tree
 =======================================================
 
-This run took the placement of r04 (``build/run3`` copied to ``build/runB`` through ``3_place.odb``) through the clock tree and global route with 8 threads, with the tree-step scripts of commit 33d2445. The placement scripts changed in that commit only by moving shared procedures into ``flow/scripts/scan_lib.tcl``, and the flop that a procedure returns is the same, so the placement was not run again. The stages were started through ORFS directly (``do-cts do-grt``).
+This run took the placement of r04 (``build/run3`` copied to ``build/runB`` through ``3_place.odb``) through the clock tree and global route with 8 threads, with the tree-step scripts of commit 65d046e. The placement scripts changed in that commit only by moving shared procedures into ``flow/scripts/scan_lib.tcl``, and the flop that a procedure returns is the same, so the placement was not run again. The stages were started through ORFS directly (``do-cts do-grt``).
 
 Cause
 -----

@@ -1,7 +1,7 @@
 Detailed route of r06 stopped at the SRAM channels
 ==================================================
 
-This run continued r06 (``build/runB``) with the detailed router on 12 threads, with the settings of commit 33d2445. The router's first pass stopped after 45 minutes at 70% of the die, with 31.9 GB at its peak::
+This run continued r06 (``build/runB``) with the detailed router on 12 threads, with the settings of commit 65d046e. The router's first pass stopped after 45 minutes at 70% of the die, with 31.9 GB at its peak::
 
    Completing 70% with 17009 violations.
    [ERROR DRT-0255] Maze Route cannot find path of net u_lane2.price_word\[7\] in worker of routeBox ( 243390 39900 ) ( 247380 43890 ).
