@@ -106,27 +106,27 @@ A second reading of the plan gave five more cases. Each is settled in the *lzp_s
      - The fabric-side reset is held for about two ``hclk`` cycles after ``hresetn`` rises. An idle slave that drives ``hreadyout`` high lets a price write in the first cycle complete with OKAY while its registers are still in reset, so the write is lost.
      - high
      - ``hreadyout`` is low while the fabric-side reset is held. An address phase that completes meanwhile is recorded in flops without reset and served after the reset ends.
-     - ``+test=fabric_reset`` (write in the first cycle after ``hresetn`` rises, read back)
+     - ``+test=fabric_reset`` (a length price write whose address phase completes while the fabric-side reset is still held, after a long and after a second short ``hresetn`` pulse, each read back)
    * - S2
      - Clearing ``ENABLE`` in the middle of a block had no defined stopping point. If the lane stopped taking words at once, the partial window was never traced, the lane never became idle, and software waiting for idle to load length prices waited for ever.
      - high
      - A disable takes effect after the block's last-byte word is taken. The lane then drains all its tokens and reports idle.
-     - ``+test=tables`` (``ENABLE`` cleared in mid-block, wait for idle, length and bucket price writes)
+     - ``+test=disable`` (``ENABLE`` cleared in mid-block on two lanes, the rest of the block taken, idle only after every token is sent, length and bucket price writes refused until then)
    * - S3
      - A swap armed while the lane was enabled, after its final block's last byte, stayed pending once the lane was disabled. Every further literal write got ERROR, and the next stream's first block used the old literal table with the new length prices.
      - high
      - A pending swap takes effect as soon as the lane is disabled and idle, whenever it was armed, and ``ARMED`` clears then.
-     - ``+test=swap`` (arm after the last block, disable, wait for idle, check ``BANK`` and the next stream)
+     - ``+test=swap`` (arm on an enabled lane after its last block, literal writes refused, disable, ``BANK`` and ``ARMED`` checked at idle, table B loaded again, next stream checked token by token from its first block)
    * - S4
      - The pairing of the two halves of a literal price word was undefined. Loading lanes in an inner loop (low half of lane 0, low half of lane 1, then the high halves) could give lane 0 a word that mixes two tables, with every write answered OKAY.
      - medium
      - The low half is written first and held for its lane with its word index. A high half commits the word only when it matches the held half, and otherwise gets ERROR and changes nothing.
-     - ``+test=tables`` (interleaved lanes, high half without a low half)
+     - ``+test=tables`` (halves interleaved over the four lanes, and refused high halves that are alone, of another word, repeated, or matched only by another lane's held half, with the tables then proven by the tokens)
    * - S5
      - After a short ``hresetn`` pulse the core half of the crossing came out of reset while the AHB side's request flop was still high from a request it had already served, and executed it again. A repeated swap arm flips the tables back at the next block end.
      - high
      - After its reset the core half accepts a request only after it has seen the synchronized request low.
-     - ``+test=fabric_reset`` (short ``hresetn`` pulse during a swap request, ``BANK`` flips once)
+     - ``+test=fabric_reset`` (short ``hresetn`` pulses swept across a ``SWAP`` of an enabled lane and a disabled idle lane, where ``ARMED`` of the first shows that the core acted and ``BANK`` of the second must then have flipped exactly once)
 
 Changes after the review
 ------------------------

@@ -498,10 +498,10 @@ workload        sustained traffic on all lanes, short blocks after full windows,
 gaps            one- and two-cycle input gaps in every window phase, idle tails after block ends, latency bound
 backpressure    ``tok_ready`` low for 500 cycles, then sparse, then random
 pricebound      every literal price at the bound, and writes above it
-swap            swaps during traffic, on a disabled idle lane, and pending until a lane is idle
-tables          table access rules, both ends of the length table, interleaved low halves
+swap            swaps during traffic, on a disabled idle lane, and pending until a lane is idle, then the next stream
+tables          table access rules, both ends of the length table, interleaved halves, unmatched high halves
 core_reset      ``rst_n`` alone in traffic with ``tok_ready`` low and a push in flight, and around a crossing write
-fabric_reset    ``hresetn`` alone in traffic, short pulses around a ``SWAP``, address phases during the reset
+fabric_reset    ``hresetn`` alone in traffic, short pulses across ``SWAP`` writes that must act once, address phases during the reset
 errors          candidates past block ends, counted and too short after truncation, then ``ERRORS`` cleared
 ties            price tables with many equal-cost paths, random gaps and ``tok_ready``
 random          random tables, streams and timing, with encodings that mean no candidate

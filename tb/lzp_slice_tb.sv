@@ -1112,6 +1112,21 @@ module lzp_slice_tb;
             batch_write(literal_addr(lane, 2 * word + 1), literal_pair(lane, base, 4 * word + 2));
             if (word % 16 == 3) batch_write(literal_addr(lane, 2 * word + 1), 32'h0004_0004, RESP_ERROR);
           end
+
+          // a low half held by another lane does not pair with a high half, which leaves the word as loaded
+          if (word % 16 == 5) begin
+            int holder;
+            holder = -1;
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (!mask[lane]) continue;
+              if (holder < 0) begin
+                holder = lane;
+                batch_write(literal_addr(lane, 2 * word), 32'h0000_0000);
+              end else begin
+                batch_write(literal_addr(lane, 2 * word + 1), 32'h0000_0000, RESP_ERROR);
+              end
+            end
+          end
         end
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1291,30 +1306,42 @@ module lzp_slice_tb;
     static task test_swap();
       logic [31:0] status;
       logic [3:0] bank;
+      logic [3:0] pending;
       run_case("swap", LOAD_PLAIN);
       for (int lane = 0; lane < LANES; lane++) bank[lane] = 1'(stream_swaps[lane] % 2);
       read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0000, bank, 4'b0000}, 32'h0000_0FFF);
 
-      // armed on an enabled lane: pending, and table writes are refused
-      write_check(SWAP_ADDR, 32'h0000_0001, RESP_OKAY);
-      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0001, bank, 4'b0000}, 32'h0000_0FFF);
-      read_check(SWAP_ADDR, RESP_OKAY, 32'h0000_0001);
-      write_check(literal_addr(0, 0), 32'h0001_0001, RESP_ERROR);
-      write_check(literal_addr(0, 1), 32'h0001_0001, RESP_ERROR);
-      write_check(SWAP_ADDR, 32'h0000_0001, RESP_OKAY);
-      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0001, bank, 4'b0000}, 32'h0000_0FFF);
+      // lane 2 is used because table B would change the tokens of its first block
+      pending = 4'b0100;
+
+      // armed on an enabled lane after its last block: pending, and table writes are refused
+      write_check(SWAP_ADDR, 32'(pending), RESP_OKAY);
+      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, pending, bank, 4'b0000}, 32'h0000_0FFF);
+      read_check(SWAP_ADDR, RESP_OKAY, 32'(pending));
+      write_check(literal_addr(2, 0), 32'h0001_0001, RESP_ERROR);
+      write_check(literal_addr(2, 1), 32'h0001_0001, RESP_ERROR);
+      write_check(SWAP_ADDR, 32'(pending), RESP_OKAY);
+      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, pending, bank, 4'b0000}, 32'h0000_0FFF);
 
       // the pending swap takes effect once the lane is disabled and idle
-      set_ctrl(4'b1110);
-      wait_idle(4'b0001, 4 * TOKEN_BOUND);
-      bank[0] = ~bank[0];
-      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0000, bank, 4'b0001}, 32'h0000_0FFF);
-      write_check(literal_addr(0, 0), {16'(LIT_BOUND), 16'd0}, RESP_OKAY);
-      write_check(literal_addr(0, 1), {16'd0, 16'(LIT_BOUND)}, RESP_OKAY);
+      set_ctrl(~pending);
+      wait_idle(pending, 4 * TOKEN_BOUND);
+      bank[2] = ~bank[2];
+      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0000, bank, pending}, 32'h0000_0FFF);
+
+      // table B is written again into the other bank, and the next stream starts on table A
+      load_literal_table(pending, 256, LOAD_PLAIN);
+      set_ctrl(4'hF);
+      start_lanes(pending);
+      wait_streams(pending, 40000);
+      check_error_counts(pending);
+      finish_lanes(pending);
+      bank[2] = bank[2] ^ 1'(stream_swaps[2] % 2);
+      read_check(STATUS_ADDR, RESP_OKAY, {20'd0, 4'b0000, bank, pending}, 32'h0000_0FFF);
 
       // a swap on a disabled idle lane completes before its write does
-      finish_lanes(4'b1110);
-      for (int lane = 1; lane < LANES; lane++) begin
+      finish_lanes(~pending);
+      for (int lane = 0; lane < LANES; lane++) begin
         write_check(SWAP_ADDR, 32'(1 << lane), RESP_OKAY);
         bank[lane] = ~bank[lane];
         read_register(STATUS_ADDR, status);
@@ -1591,6 +1618,7 @@ module lzp_slice_tb;
       realtime executed_by;
       int executed;
       int outcome [4];
+      int held_writes;
       load_case("workload");
       setup_tables(4'hF, LOAD_PLAIN);
       set_ctrl(4'h7);
@@ -1726,13 +1754,17 @@ module lzp_slice_tb;
                outcome[RESP_ABORTED], executed);
       if (executed < 4) fail("too few hresetn pulses fell after the core acted on the SWAP");
 
-      // accesses whose address phase completes while the fabric reset is still held
+      // accesses whose address phase completes while the fabric reset is still held. The synchronizer
+      // holds that reset over the first two hclk edges after hresetn rises, so a write accepted within two
+      // hclk periods of the rise was recorded during the reset.
       master_raw_reset = 1'b1;
+      held_writes = 0;
       for (int step = 0; step < 12; step++) begin
         int tags [3];
         int length;
         int delay;
         int count;
+        realtime rise_time;
         logic [15:0] first_addr;
         logic [31:0] first_value;
         logic [15:0] value;
@@ -1747,6 +1779,7 @@ module lzp_slice_tb;
         hclk_cycles(4 + step % 3);
         wait_ns(hclk_period - 0.2 - 0.6 * (step / 8));
         hresetn = 1'b1;
+        rise_time = $realtime;
         if (delay > 0) begin
           hclk_cycles(delay);
           wait_ns(0.1);
@@ -1771,8 +1804,11 @@ module lzp_slice_tb;
             fail($sformatf("LENPRICE written %0d cycles after hresetn rose reads %08h, expected %08h", delay, rdata,
                            {16'd0, value}));
         end
+        if (ahb_accept_time[tags[count]] < rise_time + 2.0 * hclk_period) held_writes++;
         length_shadow[length] = value;
       end
+      $display("fabric reset: %0d LENPRICE writes recorded while the fabric reset was held", held_writes);
+      if (held_writes == 0) fail("no LENPRICE write had its address phase complete while the fabric reset was held");
 
       // a second short hresetn pulse as the crossing reset of the first ends, with an address phase that
       // completes under it, started at each eighth of a clk period after an hclk edge that the clocks offer
@@ -1784,6 +1820,7 @@ module lzp_slice_tb;
         int eighth;
         int tries;
         realtime edge_time;
+        realtime rise_time;
         logic [15:0] value;
         logic [1:0] resp;
         logic [31:0] rdata;
@@ -1811,9 +1848,12 @@ module lzp_slice_tb;
         hclk_cycles(1);
         wait_ns(0.3);
         hresetn = 1'b1;
+        rise_time = $realtime;
         ahb_issue(1'b1, length_addr(3, length), {16'd0, value}, 3'd2, tags[0]);
         ahb_issue(1'b0, length_addr(3, length), 32'd0, 3'd2, tags[1]);
         ahb_wait(tags[0], resp, rdata);
+        if (ahb_accept_time[tags[0]] >= rise_time + 2.0 * hclk_period)
+          fail($sformatf("LENPRICE write after a second hresetn pulse not recorded during the fabric reset (step %0d)", step));
         if (resp != RESP_OKAY)
           fail($sformatf("LENPRICE write under a second hresetn pulse %0d cycles after the first: %s (step %0d)",
                          gap_edges, response_name(resp), step));
@@ -1841,6 +1881,55 @@ module lzp_slice_tb;
       check_error_counts(4'h7);
       driver_repeat = 1'b0;
       finish_lanes(4'h7);
+
+      // short hresetn pulses across a SWAP of lanes 0 and 3, with the core acting before, during or after
+      // its own reset. Lane 0 is enabled with no block, so the SWAP only arms it and ARMED shows that the
+      // core acted. Lane 3 is disabled and idle, so its BANK flips each time the core acts.
+      set_ctrl(4'h1);
+      read_register(STATUS_ADDR, status);
+      bank = status[7];
+      outcome = '{0, 0, 0, 0};
+      executed = 0;
+      for (int step = 0; step < 48; step++) begin
+        int tag;
+        logic [1:0] resp;
+        logic [31:0] rdata;
+        realtime offset;
+        realtime target;
+        offset = (latency_max + 2.0 * hclk_period) * step / 48.0;
+        ahb_issue(1'b1, SWAP_ADDR, 32'h0000_0009, 3'd2, tag);
+        ahb_wait_accepted(tag);
+        target = ahb_accept_time[tag] + offset;
+        if (target > $realtime) wait_ns(target - $realtime);
+        hresetn = 1'b0;
+        wait_ns(hclk_period + 0.1 + 0.4 * (step % 2));
+        hresetn = 1'b1;
+        ahb_wait(tag, resp, rdata);
+        hclk_cycles(6);
+        read_register(STATUS_ADDR, status);
+        outcome[resp]++;
+        if (resp == RESP_ERROR) fail($sformatf("SWAP with a short hresetn pulse answered ERROR (step %0d)", step));
+        if (status[11]) fail($sformatf("lane 3 ARMED after a SWAP on the disabled idle lane (step %0d)", step));
+        if (status[8] && status[7] == bank)
+          fail($sformatf("SWAP %s, hresetn pulse %0.3f ns after its address phase: lane 0 ARMED but BANK of lane 3 unchanged, so the core acted twice",
+                         response_name(resp), offset));
+        if (!status[8] && status[7] != bank)
+          fail($sformatf("SWAP %s: BANK of lane 3 flipped but lane 0 not ARMED (step %0d)", response_name(resp), step));
+        if (!status[8] && resp == RESP_OKAY) fail($sformatf("SWAP answered OKAY but not done (step %0d)", step));
+        if (status[8] && resp == RESP_ABORTED) executed++;
+        bank = status[7];
+
+        // lane 0's pending swap takes effect when it is disabled and idle
+        if (status[8]) begin
+          set_ctrl(4'h0);
+          wait_idle(4'h1, 4 * TOKEN_BOUND);
+          set_ctrl(4'h1);
+        end
+      end
+      $display("short hresetn pulse across a SWAP of lanes 0 and 3: %0d completed, %0d cut, %0d cut after the core acted",
+               outcome[RESP_OKAY], outcome[RESP_ABORTED], executed);
+      if (executed < 4) fail("too few hresetn pulses cut a SWAP after the core acted on it");
+      finish_lanes(4'h1);
     endtask
 
     // blocks with candidates past their end
