@@ -34,9 +34,11 @@ PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
 CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl sram_clock.tcl \
   floorplan_plan.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl)
 ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl)
-FINAL_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/final*.tcl) flow/scripts/pre_final_report.tcl
+DROUTE_INPUTS := flow/config.mk flow/late.mk
+FINAL_INPUTS := flow/config.mk flow/late.mk flow/scripts/eco_hold.tcl flow/scripts/route_pre_grt.tcl \
+  flow/scripts/pre_final_report.tcl
 
-.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route final check-floorplan picture clock-report signoff signoff-run signoff-own ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
+.PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route droute final check-floorplan picture clock-report views signoff signoff-run signoff-own ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
 all: place check-floorplan
 
 # a stage's stamp changes only when the content of its inputs, or of the stage before, changes
@@ -54,14 +56,16 @@ $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth.hash))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(STAMPS)/floorplan.hash))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(STAMPS)/cts.hash))
-$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
+$(eval $(call stage_hash,droute,$(DROUTE_INPUTS),$(STAMPS)/route.hash))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/droute.hash))
 
 $(STAMPS)/synth.hash: $(STAMPS)/lib.hash
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash
-$(STAMPS)/final.hash: $(STAMPS)/route.hash
+$(STAMPS)/droute.hash: $(STAMPS)/route.hash
+$(STAMPS)/final.hash: $(STAMPS)/droute.hash
 
 lib: $(STAMPS)/lib.done
 # synth.mk builds the restricted Liberty set as an include of the flow's make
@@ -100,9 +104,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-grt
 	touch $@
 
-final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# detailed route and fill, kept as the input of the hold round
+droute: $(STAMPS)/droute.done
+$(STAMPS)/droute.done: $(STAMPS)/droute.hash $(STAMPS)/route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	touch $@
+
+# hold round on the routed database (flow/scripts/eco_hold.tcl), then the flow's finish and GDS
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/droute.done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold
+	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_route_pre_eco.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -139,6 +152,21 @@ clock-report:
 	    LZP_CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))/$$corner.spef) \
 	    LZP_CLOCK_REPORT=$(REPORTS)/clock_tree_$$corner.txt | tee $(BUILD)/clock_report_$$corner.log; \
 	  grep -q '^clock report written' $(BUILD)/clock_report_$$corner.log; \
+	done
+
+# hand-off views from the final layout and sign-off's extraction, one corner to a session,
+# since with both corners loaded the fast model would get the slow clock-to-output
+VIEW_ODB ?= $(RESULTS)/6_final.odb
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS ?= $(BUILD)/views
+views:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    LZP_VIEW_CORNER=$$corner LZP_VIEW_ODB=$(abspath $(VIEW_ODB)) \
+	    LZP_VIEW_SDC=$(abspath constraints/lzp_slice.func.sdc) \
+	    LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF_DIR))/$$corner.spef LZP_VIEW_DIR=$(abspath $(VIEWS)) \
+	    | tee $(BUILD)/views_$$corner.log; \
+	  grep -q '^views written' $(BUILD)/views_$$corner.log; \
 	done
 
 # sign-off: the command on the final layout, and the project's own checks of the final netlist

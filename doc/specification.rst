@@ -417,6 +417,10 @@ Layers and supply
 
 Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.6 um wide in VDD and VSS pairs on a 10.8 um pitch, and the M9 straps are the supply pins of the slice. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
 
+Clock nets are routed on M5 to M7 and other signals on M2 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With an M5 track running through every M4 pin, the router found no way into some of them.
+
+Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. After detailed routing and fill, a hold round on the routed database (``flow/scripts/eco_hold.tcl``) extracts the wires, reads the extraction at both corners, and inserts hold buffers to a margin of 5 ps with the setup slack protected. The other cells are locked while the new buffers are legalized. Only the nets of new, moved or resized cells lose their wires and are routed again, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``.
+
 Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. The sign-off run analyses the drop from the feed points below.
 
 Supply feed points
@@ -508,7 +512,7 @@ random          random tables, streams and timing, with encodings that mean no c
 disable         ``ENABLE`` cleared in mid-block on two lanes, table writes refused until idle
 =============== =========================================================================================
 
-All twelve runs pass under ``signoff run --only design,bench,mutants,coverage``, with the results below.
+All twelve runs pass under ``signoff run --only lock,design,bench,mutants,coverage``, with the results below (run of commit aa4dcf4).
 
 =============================== ======================================================
 Check                           Result
@@ -516,9 +520,11 @@ Check                           Result
 bench                           12 of 12 runs pass, 4.0 positions a cycle in workload
 line coverage                   99.40%
 branch coverage                 99.19%
-mutants, general draw           30 of 30 caught
+mutants, general draw           29 of 30 caught
 mutants, control logic          17 of 20 caught
 =============================== ======================================================
+
+One mutant of the general draw survives. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. A copy of the RTL with a check on every landing (every slot, both ports, all lanes) ran all twelve runs: 54,560 landings, 418 of them at slot 24, every one within that range, and the mutant's landing length never differed from the original's. The same fault at slot 10, where bit 4 is clear, fails 8 of the twelve runs. No formal proof was run.
 
 Three control mutants survive:
 
@@ -527,6 +533,8 @@ Three control mutants survive:
 * ``link_length`` written in every cycle instead of only when a forced position becomes final, in the traceback.
 
 The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. No formal proof was run.
+
+The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were each run once on a copy of the RTL that has the case's fault (``hreadyout`` high and no address capture in the fabric reset, ``cand_ready`` dropped at once on a disable, a pending swap not applied at idle, one held low half for all lanes, the core half's acknowledge low in its reset), and each failed its run.
 
 The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, and the default of the bus state machine, which cannot be reached.
 

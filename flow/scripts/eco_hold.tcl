@@ -1,0 +1,105 @@
+# hold repair on the routed database with extracted parasitics
+# The flow's own hold repair runs on estimated parasitics, and sign-off times the routed
+# layout one corner at a time from an extraction. This stage extracts the routed wires,
+# repairs what is still short at either corner, and routes only the nets that it touched.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_eco.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LZP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# extraction, the kit's one set of rules for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+puts "before the repair"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 2
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells in place, so that only the new buffers are legalized
+remove_fillers
+set fixed {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_pre_grt.tcl]
+global_route -start_incremental
+
+# 5 ps over sign-off's own extraction, which may round the wires differently
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "legalization of the hold buffers failed: $message"
+}
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets on new, moved or resized cells lose their wires and are routed again
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] == $now} {
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 871 "$added cells added, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# timing after the round, from a fresh extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+puts "after the repair"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 2
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
