@@ -39,6 +39,6 @@ At about an hour a pass and a fifth fewer violations a pass, the route could not
 What followed
 -------------
 
-* Run r10 takes the same database through a detailed route bounded to its first pass (``DETAILED_ROUTE_END_ITERATION`` = 1), so that the router ends, writes a routed database and a violation report, and fill, GDS and the complete sign-off run can follow, however dirty the layout.
+* Run r10 takes the same database through a detailed route bounded to passes 0 and 1 (``DETAILED_ROUTE_END_ITERATION`` = 1), so that the router ends, writes a routed database and a violation report, and fill, GDS and the complete sign-off run can follow, however dirty the layout.
 * If a later route started from such a database keeps its wires and repairs only the violations, the router's passes can be spread over several runs. This has not been tried.
 * The lasting fix for the grid alignment remains the SRAM pitch as a multiple of 48 nm in the floorplan.

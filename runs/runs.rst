@@ -1,17 +1,19 @@
 Runs
 ====
 
-Each row is one run of the flow at the slow corner (0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty. Slack is in ps and area in um2 of standard cells and SRAMs. Each run has a record beside this table (r01 to r08, same numbers) with its tool lines, diagnosis and what followed. Run r03 used an intermediate register block that was never committed. Runs r04 to r08 are the committed RTL; r06 adds the scan order by clock leaf and the SRAMs on the register tree to the placement of r04, and r08 places again with routing-only SRAM channels. For r07 and r08, whose detailed route stopped, setup and hold are those of global route.
+Each row is one run of the flow at the slow corner (0.63 V, 100 C) with 5% derate and 33 ps setup uncertainty. Slack is in ps and area in um2 of standard cells and SRAMs. Each run has a record beside this table (r01 to r10, same numbers) with its tool lines, diagnosis and what followed. Run r03 used an intermediate register block that was never committed. Runs r04 to r08 are the committed RTL; r06 adds the scan order by clock leaf and the SRAMs on the register tree to the placement of r04, and r08 places again with routing-only SRAM channels. For r07 and r08, whose detailed route stopped, setup and hold are those of global route. Runs r09 and r10 route the global-route database of r08 again: r09 without a bound on the router's passes, r10 with passes 0 and 1 only. The DRC column gives the router's own count where no DRC deck has run.
 
-=== ========== ================== =========================== ============ ============= ======= ========================
-Run WINDOW     Stage reached      Setup WNS / TNS             Worst hold   Overflow      DRC     Area
-=== ========== ================== =========================== ============ ============= ======= ========================
-r01 28, 32, 40 synthesis          not timed                   not timed    not run       not run 13,495 / 14,112 / 15,086
-r02 32         detailed placement 0 / 0 (+41.7, ideal clocks) not reported estimate only not run not reported
-r03 28         global route       -7.30 / -33.1               -287         0             not run 16,800
-r04 28         detailed placement 0 / 0 (+43.4, ideal clocks) -9.59        not run       not run 15,181
-r05 28         global route       0 / 0 (+1.10)               +15.0        0             not run 16,812
-r06 28         global route       0 / 0 (+0.33)               +15.0        0             not run 16,264
-r07 28         detailed route     stopped (DRT-0255)          not reached  not reached   not run 16,264
-r08 28         detailed route     0 / 0 (+0.36) at GRT        -8.45        0             not run 16,309
-=== ========== ================== =========================== ============ ============= ======= ========================
+=== ========== ================== =========================== ============ ============= ================== ========================
+Run WINDOW     Stage reached      Setup WNS / TNS             Worst hold   Overflow      DRC                Area
+=== ========== ================== =========================== ============ ============= ================== ========================
+r01 28, 32, 40 synthesis          not timed                   not timed    not run       not run            13,495 / 14,112 / 15,086
+r02 32         detailed placement 0 / 0 (+41.7, ideal clocks) not reported estimate only not run            not reported
+r03 28         global route       -7.30 / -33.1               -287         0             not run            16,800
+r04 28         detailed placement 0 / 0 (+43.4, ideal clocks) -9.59        not run       not run            15,181
+r05 28         global route       0 / 0 (+1.10)               +15.0        0             not run            16,812
+r06 28         global route       0 / 0 (+0.33)               +15.0        0             not run            16,264
+r07 28         detailed route     stopped (DRT-0255)          not reached  not reached   not run            16,264
+r08 28         detailed route     0 / 0 (+0.36) at GRT        -8.45        0             not run            16,309
+r09 28         detailed route     stopped in pass 3           not reached  0 (r08)       5,852 after pass 2 16,309
+r10 28         detailed route     running at the close        not reached  0 (r08)       pass 0: 43,410     16,309
+=== ========== ================== =========================== ============ ============= ================== ========================

@@ -6,7 +6,7 @@
 
 The picture is the placed database of run r04 in the run records (`runs/`), drawn by `make picture`.
 
-**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08); detailed routing has not completed yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` (`make ci-function`) on the RTL and bench of commit 4d5974a, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08). Detailed routing now gets past every SRAM's pins but converges slowly, and no clean routed layout exists yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
 
 The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
@@ -14,10 +14,10 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run --only lock,design,bench,mutants,coverage`, workload run |
+| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run --only lock,design,bench,mutants,coverage` on aa4dcf4, workload run |
 | Bench | every run passes | 12 of 12 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) | same |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the general survivor is shown equivalent in the specification, section Verification | same |
 | Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and global-route netlists of r06) | `signoff run --only size,structure,equiv,rtl,gatesim,crossings` on r06 |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (global-route netlist of r06) | same |
 | Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed worst slack +38.0 ps (ideal clocks); global route WNS 0, worst slack +0.36 ps, clk minimum period 1,110.6 ps (propagated, global-route parasitics) | r08 |
@@ -34,25 +34,29 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Layout status
 
-No routed layout exists yet. Run r08 (commit af80990, `make final BUILD=build/runC`) met setup at global route with no overflow, but its detailed route stopped in the first pass with DRT-0255, as r07 had, on nets to the M4 pins of the lane 2 price SRAM, although its channel now holds no cells. That SRAM's pin edge lies on the M5 track grid, so that an M5 track runs through every one of its pins, as only the lane 0 price SRAM's also does; the six SRAMs that routed have their pin edges 16 or 32 nm past a track. A third attempt with vias kept out of the M4 pins and the core M5 straps cut back from the channels failed the same way. A fourth, which moves the two SRAMs 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), passed that point with no DRT-0255, ended its first pass with 43,410 violations after 55 minutes, and was in its second pass when this was written. There is therefore no GDS, no extracted timing, no IR drop figure and no complete `signoff` run of a layout.
+No clean routed layout exists yet. Run r08 (commit af80990) met setup at global route with no overflow. Its detailed route stopped three times in the first pass with DRT-0255 at the lane 2 price SRAM's pins, whose pin edge, like the lane 0 price SRAM's, lies on the M5 track grid. Since commit 86032e8 those two SRAMs are moved 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), and the router then reaches every pin.
+
+Run r09 (commit 503f96d) routed r08's global-route database with no bound on the router's passes. It converged, but slowly: 43,410, 7,182 and 5,852 violations after passes 0, 1 and 2, at about an hour a pass on 12 threads, with the M4 "Rect Only" and M5 end-of-line violations not falling. It was stopped in pass 3, since a route that cannot end within a working session saves nothing. Run r10 routes the same database with the passes bounded (`DETAILED_ROUTE_END_ITERATION` = 1, which runs passes 0 and 1), so that the router ends and writes a routed database and its violation report, and fill, GDS and the complete `signoff` run follow, however dirty the layout. Its figures are in its record when it has them.
+
+The hold round on the routed database (`flow/scripts/eco_hold.tcl`, part of `make final` since commit a555604) and `make views` have not run yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit af80990. Its files last changed in commit f15cfa8, and none of the runs of the first full pass (r05 to r08, the gate-level bench, the equivalence and structure checks, the scan flush and the four-state reset check) called for a change. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit af80990. Its files last changed in commit f15cfa8, and none of the runs of the first full pass (r05 to r08, the gate-level bench, the equivalence and structure checks, the scan flush and the four-state reset check) called for a change, and neither did the directed steps for the review cases S1 to S5, which pass on it. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs, the restricted library script and cell check, the constraints of both modes, the flow from synthesis through scan insertion, floorplan, placement, clock trees and global route, the scan chain tracer and flush, the four-state reset check, and the clock report.
+Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs and the directed steps for the review cases S1 to S5 (*lzp_slice Design Review*), the restricted library script and cell check, the constraints of both modes, the flow from synthesis through scan insertion, floorplan, placement, clock trees and global route, the scan chain tracer and flush, the four-state reset check, and the clock report.
 
 Open:
 
-- Detailed route, fill and GDS, and the complete `signoff` run on them in both modes at every corner (section Layout status). The router stops at the lane 2 price SRAM's pins (r07, r08). The cause is not proven; the one difference found from the six SRAMs that routed is that its pin edge lies on the M5 track grid. A lasting fix sets the SRAM pitch to a multiple of the M5 pitch in the floorplan.
-- Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs, so the two-corner repair does not judge the fast corner as sign-off does. These are to be mended by a hold repair with the fast corner alone, as an ECO on the routed database.
+- A clean detailed route, and the complete `signoff` run on a clean layout in both modes at every corner (section Layout status). With the two SRAMs moved off the M5 track grid the router reaches every pin, but r09 converged at about a fifth fewer violations an hour, with the M4 "Rect Only" and M5 end-of-line violations near the SRAM pin layer not falling. Where they lie is to be read from r10's violation report. The lasting fix for the grid alignment sets the SRAM pitch to a multiple of the M5 pitch in the floorplan.
+- Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs. The hold round on the routed database (`flow/scripts/eco_hold.tcl`) reads an extraction at both corners and is written for this, but has not run.
 - The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
-- Three control mutants survive (see the specification, section Verification). Two are shown by reasoning and lock-step simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
+- One mutant of the general draw and three control mutants survive (see the specification, section Verification). The general one and two control ones are shown by reasoning and simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
 - The lane stripes are stored as regions but not enforced by the placer; the register block's box reaches 31.6% instead of 53% (`signoff/pending`).
 - The cell count is twice the requirements' estimate at every WINDOW in the accepted range (r01).
-- The hand-off views (abstract LEF and Liberty for each corner) are not written yet; `flow/views.tcl` is their script.
+- The hand-off views (abstract LEF and Liberty at the slow and fast corners) are not written yet. `make views` writes them with `flow/views.tcl`, one corner to a session, but has not run. No typical-corner model is planned.
 
 ## Tools
 
@@ -64,11 +68,12 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/orfs` (`route` is global route, `final` detailed route, fill and GDS); a stage is redone when the content of its inputs changes |
+| `make synth`, `make place`, `make cts`, `make route`, `make droute`, `make final` | the flow stages in `build/orfs` (`route` is global route, `droute` detailed route and fill, `final` the hold round, finish and GDS); a stage is redone when the content of its inputs changes |
 | `make signoff` | every stage from an empty folder to GDS, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout; leaves SIGNOFF PASS or the pending list |
 | `make scan-sim`, `make gls-reset` | the scan flush through every chain of the final netlist at the shift period, and the four-state reset check in Icarus |
 | `make clock-report` | skew and insertion delay of both trees by sink group, one corner at a time |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
-| `make picture` | draws `runs/layout_placed.png` from the placed database |
+| `make picture` | draws `runs/layout_placed.png` from the placed database (`PICTURE_ODB` and `PICTURE` for another) |
+| `make views` | the abstract LEF and the timing models at the slow and fast corners, from the final layout and the sign-off run's extraction |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`.
