@@ -387,13 +387,13 @@ The stripes are stored in the database as regions, but the placer does not enfor
 SRAM rows
 ~~~~~~~~~
 
-The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5 um is kept in front of each macro's pin edge for its pin nets, so a row is 4 x (8.36 + 5) = 53.44 um wide and 33.6 um tall. The channels hold no standard-cell rows, so no cell, rail or rail via stack stands between the M4 pins and the routes that leave them, and the pin buffers and hold buffers stand at the channel mouths. About 210 pin nets of one SRAM leave its channel on M3 and M5, on about 240 tracks. The 64 write-mask pins of an SRAM, which are tied high, share one tie cell and one net. In each row the two candidate SRAMs stand west of the two price SRAMs.
+The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5.032 um is kept in front of each macro's pin edge for its pin nets, so a row is 4 x (8.36 + 5.032) = 53.568 um wide and 33.6 um tall. The SRAM pitch of 13.392 um is 279 M5 pitches, so every pin edge lies 16 nm past an M5 track, and each row's bottom is a multiple of 2.16 um (8 rows of 0.27 um, 45 M4 pitches), so that it stands on a row boundary and every M4 pin lies on an M4 track. The router left violations at every pin edge of a row whose pins were 6 nm off the M4 tracks (r10), and found no way into the pins of an SRAM whose pin edge was on an M5 track (r07, r08). The channels hold no standard-cell rows, so no cell, rail or rail via stack stands between the M4 pins and the routes that leave them, and the pin buffers and hold buffers stand at the channel mouths. About 210 pin nets of one SRAM leave its channel on M3 and M5, on about 240 tracks. The 64 write-mask pins of an SRAM, which are tied high, share one tie cell and one net. In each row the two candidate SRAMs stand west of the two price SRAMs.
 
 =========== =========== ======================= ======================= ======================================================
 Row         Lanes       x (um), channels incl.  y (um)                  Place
 =========== =========== ======================= ======================= ======================================================
-A           0 and 1     107.48 to 160.92        73.44 to 107.04         against the notch's west edge, level with the notch's inner corner
-B           2 and 3     215.48 to 268.92        39.69 to 73.29          under the notch, flush with the east core edge
+A           0 and 1     107.352 to 160.92       73.44 to 107.04         against the notch's west edge, level with the notch's inner corner
+B           2 and 3     215.352 to 268.92       38.88 to 72.48          under the notch, flush with the east core edge
 =========== =========== ======================= ======================= ======================================================
 
 The register block sits at the south edge under row B, aligned with its east end, above the AHB pins. The candidate buses pass over the rows on M5 to M7 or beside them.
@@ -417,7 +417,7 @@ Layers and supply
 
 Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.6 um wide in VDD and VSS pairs on a 10.8 um pitch, and the M9 straps are the supply pins of the slice. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
 
-Clock nets are routed on M5 to M7 and other signals on M2 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With an M5 track running through every M4 pin, the router found no way into some of them.
+Clock nets are routed on M5 to M7 and other signals on M2 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With the SRAM pitch of the floorplan this finds nothing to move. It was needed for the layouts of r08, whose channels were 5 um wide.
 
 Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. After detailed routing and fill, a hold round on the routed database (``flow/scripts/eco_hold.tcl``) extracts the wires, reads the extraction at both corners, and inserts hold buffers to a margin of 5 ps with the setup slack protected. The other cells are locked while the new buffers are legalized. Only the nets of new, moved or resized cells lose their wires and are routed again, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``.
 

@@ -26,7 +26,9 @@ export MAX_ROUTING_LAYER = M7
 # macros, lanes and taps
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/lane_regions.tcl
-export LZP_SRAM_CHANNEL = 5.0
+# 8.36 + 5.032 = 13.392 um = 279 M5 pitches, so every SRAM's pin edge lies 16 nm past an M5
+# track; on a track the router found no way into the M4 pins (DRT-0255, r07 and r08)
+export LZP_SRAM_CHANNEL = 5.032
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

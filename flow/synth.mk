@@ -39,8 +39,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = $(RESTRICTED_DONT_USE) \
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 
-# fill stays in the primary Vt, so it does not count towards the SLVT share
-override export FILL_CELLS = $(addsuffix $(PRIMARY_VT_TAG),$(FILL_CELLS_T))
+# fill in every Vt that the design uses, since the placer fills a gap only with cells of its
+# neighbours' implant (DPL-0050); fill is physical only and leaves the netlist's SLVT share alone
+override export FILL_CELLS = $(foreach tag,$(restricted_vt_tags),$(addsuffix $(tag),$(FILL_CELLS_T)))
 
 restricted_required = $(firstword $(TIEHI_CELL_AND_PORT)) $(firstword $(TIELO_CELL_AND_PORT)) \
   $(firstword $(MIN_BUF_CELL_AND_PORTS)) $(HOLD_BUF_CELL) $(ABC_DRIVER_CELL) $(TAP_CELL_NAME) \

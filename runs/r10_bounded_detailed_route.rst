@@ -1,11 +1,55 @@
 Detailed route of r08 with bounded passes
 =========================================
 
-This run routes r08's ``5_1_grt.odb`` again (commit a555604, ORFS ``do-5_2_route DETAILED_ROUTE_END_ITERATION=1`` and the later steps called directly on ``build/runC``, 12 threads), with the two price SRAMs moved off the M5 track grid as in r09. The bound makes the router stop and write its database and violation report, so that fill, GDS and the sign-off run can follow on a dirty layout. A bound of 1 runs passes 0 and 1, because the router stops only once its pass count exceeds the bound::
+This run routes r08's ``5_1_grt.odb`` again (ORFS ``do-5_2_route DETAILED_ROUTE_END_ITERATION=1`` and the later steps called directly on ``build/runC``, 12 threads), with the two price SRAMs moved off the M5 track grid as in r09. The bound makes the router stop and write its database and violation report, so that fill, GDS and the sign-off run can follow on a dirty layout. A bound of 1 runs passes 0 and 1, because the router stops only once its pass count exceeds the bound::
 
    detailed_route -output_drc .../5_route_drc.rpt -output_maze .../maze.log -droute_end_iter 1 -verbose 1 -drc_report_iter_step 5
-   [INFO DRT-0195] Start 1st optimization iteration.
 
-Pass 0 ended with 43,410 violations as in r09, in 45 minutes with the machine to itself (58 in r09, which shared it).
+Detailed route
+--------------
 
-The rest of this record (pass 1, fill, GDS, the sign-off run and the own checks) is written when the run has ended.
+========= ============ ============== ===========
+Pass      Violations   Elapsed (min)  Peak (GB)
+========= ============ ============== ===========
+0         43,410       45.4           33.9
+1         7,182        70.9           38.2
+========= ============ ============== ===========
+
+The counts equal r09's, pass for pass. The violation report places them as follows (centres of the marker boxes)::
+
+   all                         7,182
+   SRAM row B (lanes 2, 3)     1,562   at x 220.5, 233.8, 247.2 and 260.6 um, the four pin edges
+   SRAM row A (lanes 0, 1)         2
+   elsewhere                   5,618   M2 end-of-line keep-out 1,824, M3 spacing 891, spread over the lanes
+
+Every one of the 292 M4 "Rect Only" violations and 482 of the 530 M5 end-of-line keep-outs lie at row B's pin edges, and row A has almost none. The difference is the rows' height. The M4 tracks lie at y = 12 + 48k nm, and an SRAM's M4 pins have their centres 10,332 nm above its origin plus multiples of 48 nm. Row A stands at y 73.44 um, where pin wdata_in[5] is at 83.772 um, exactly on a track. Row B stands at 39.69 um (the highest row boundary under the notch), where the same pin is at 50.022 um, 6 nm below a track, and so is every other pin of the row. The router can reach an off-track M4 pin only with a jog, which the M4 "Rect Only" rule forbids, and the end-of-line rules on M5 above then fail too.
+
+The floorplan is changed to match, in the commit of this record: each SRAM row's bottom is now a multiple of 2.16 um, which is both a row boundary and a multiple of the M4 pitch (row B moves to 38.88 um), and the channel becomes 5.032 um, so that the SRAM pitch of 13.392 um is a multiple of the M5 pitch and every pin edge lies 16 nm past an M5 track. No run has used that floorplan yet.
+
+Fill and finish
+---------------
+
+Fill stopped at once::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The flow filled with LVT cells only, and the placer fills a gap only with cells of its neighbours' implant. ``FILL_CELLS`` now names the fill and decap cells of all three Vts (``flow/synth.mk``), and fill then passed. The flow's final report stopped next::
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The flow deletes every routing obstruction before it writes the DEF, and the L outline's notch is held by 24 obstructions, one a layer, that the database owns. ``flow/scripts/pre_final_report.tcl`` now passes those over, and the final report wrote ``6_final.odb``, the DEF, the netlist and the SPEF.
+
+Timing on the routed layout
+---------------------------
+
+The first half of the hold round (``flow/scripts/eco_hold.tcl`` up to its detailed route, run once from a copy that stops there and writes nothing) extracted the routed wires and timed them with both corners loaded::
+
+   worst slack max -19.64
+   worst slack min 11.23
+   tns max -111.33
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0871] 0 cells added, 0 nets routed again
+
+So the routed layout misses setup by 19.6 ps at the slow corner, where global route had +0.36 ps, and the round finds no hold to repair at its 5 ps margin in that session. The same report shows 186 slew violations, all on the ``SE`` pins of the clock gates, at about 3,980 ps against a limit of 320 ps. ``test_mode`` reaches all 186 gates as one unbuffered net, because the SDC holds it at 0 by case analysis and the flow's repair does not buffer a net under case analysis. It needs a buffer tree of its own, built with the case analysis lifted.
+
+The rest of this record (GDS, the sign-off run and the own checks) is written when they have ended.

@@ -66,14 +66,26 @@ proc plan_sram_slots {outline} {
   set sram_width [plan_um [$master getWidth]]
   set sram_height [plan_um [$master getHeight]]
   set channel $::env(LZP_SRAM_CHANNEL)
+  set sram_y_step 2.16
   set slots {}
   dict with outline {
     # lanes 0 and 1 against the notch's west edge, level with its inner corner
     set row_a_y [expr {$notch_y - $margin}]
     set row_a_east [expr {$notch_x - $margin}]
-    # lanes 2 and 3 under the notch, against the east edge, the bottom on a row boundary
-    set row_b_y [expr {$margin + floor(($notch_y - 2 * $margin - $sram_height) / 0.27 + 1e-6) * 0.27}]
+    # lanes 2 and 3 under the notch, against the east edge
+    set row_b_y [expr {floor(($notch_y - $margin - $sram_height) / $sram_y_step + 1e-6) * $sram_y_step}]
     set row_b_east [expr {$width - $margin}]
+  }
+
+  # An SRAM's bottom must be a multiple of 2.16 um, the row height times the M4 pitch over
+  # their common factor, so that it stands on a row boundary and its M4 pins lie on M4
+  # tracks. In r10 the row at 39.69 um had its pins 6 nm off the tracks, and the router
+  # left 1,560 violations at its pin edges against 2 at the row on the grid.
+  foreach y [list $row_a_y $row_b_y] {
+    set steps [expr {$y / $sram_y_step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      utl::error FLW 804 [format "SRAM row at y %.3f um is not on the %.2f um grid of rows and M4 tracks." $y $sram_y_step]
+    }
   }
   foreach {row east y lanes} [list a $row_a_east $row_a_y {0 1} b $row_b_east $row_b_y {2 3}] {
     set kinds [list [list cand [lindex $lanes 0]] [list cand [lindex $lanes 1]] \

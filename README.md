@@ -2,9 +2,9 @@
 
 `lzp_slice` is the windowed LZ optimal-parse selector of a network compression chip. Four independent parse lanes each take one byte position per 900 MHz cycle from the match finder, keep the cheapest cost of every position of a 28-position window in a shifting ring, trace the cheapest path back from each window end and send literal and match tokens in stream order to the entropy coder. Each lane has two 128x64 two-port SRAMs (candidates of the windows in flight, and two banks of literal prices). An AHB-Lite slave on the 400 MHz fabric clock loads the price tables and reports status. The block is implemented flat on ASAP7 with a restricted, yield-approved cell list, in an L-shaped outline notched for the match finder's history buffer.
 
-![Placed layout, lanes coloured: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_placed.png)
+![Routed layout of run r10, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
 
-The picture is the placed database of run r04 in the run records (`runs/`), drawn by `make picture`.
+The picture is the final database of run r10 in the run records (`runs/`), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires. `runs/layout_placed.png` is the placed database of r04.
 
 **Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08). Detailed routing now gets past every SRAM's pins but converges slowly, and no clean routed layout exists yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
 
@@ -36,9 +36,11 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 No clean routed layout exists yet. Run r08 (commit af80990) met setup at global route with no overflow. Its detailed route stopped three times in the first pass with DRT-0255 at the lane 2 price SRAM's pins, whose pin edge, like the lane 0 price SRAM's, lies on the M5 track grid. Since commit 86032e8 those two SRAMs are moved 16 nm east before the router starts (`flow/scripts/route_pre_drt.tcl`), and the router then reaches every pin.
 
-Run r09 (commit 503f96d) routed r08's global-route database with no bound on the router's passes. It converged, but slowly: 43,410, 7,182 and 5,852 violations after passes 0, 1 and 2, at about an hour a pass on 12 threads, with the M4 "Rect Only" and M5 end-of-line violations not falling. It was stopped in pass 3, since a route that cannot end within a working session saves nothing. Run r10 routes the same database with the passes bounded (`DETAILED_ROUTE_END_ITERATION` = 1, which runs passes 0 and 1), so that the router ends and writes a routed database and its violation report, and fill, GDS and the complete `signoff` run follow, however dirty the layout. Its figures are in its record when it has them.
+Run r09 (commit 503f96d) routed r08's global-route database with no bound on the router's passes. It converged slowly (43,410, 7,182 and 5,852 violations after passes 0 to 2, about an hour a pass) and was stopped in pass 3. Run r10 routed the same database with passes 0 and 1 only, so that the router wrote its database and violation report, and went on through fill, finish and GDS. Its report shows the cause of the slow convergence: 1,562 of its 7,182 violations lie at the four pin edges of SRAM row B and 2 at row A's. Row B's M4 pins lie 6 nm off the M4 tracks, row A's on them. The floorplan now puts each SRAM row's bottom on a multiple of 2.16 um and uses a 5.032 um channel, so that all pins lie on M4 tracks and off M5 tracks, but no run has used it yet.
 
-The hold round on the routed database (`flow/scripts/eco_hold.tcl`, part of `make final` since commit a555604) and `make views` have not run yet.
+The routed layout of r10 misses setup by 19.6 ps at the slow corner (extracted, both corners in one session), and its `test_mode` net drives the `SE` pins of 186 clock gates unbuffered, with a slew of about 3,980 ps, because the flow's repair leaves a net under case analysis alone. Fill and the final report needed two flow fixes on the way (fill cells in all three Vts, and the notch's own obstructions kept). The sign-off run on r10 and the own checks of its final netlist are in its record (`runs/r10_bounded_detailed_route.rst`).
+
+The hold round on the routed database (`flow/scripts/eco_hold.tcl`) found no hold miss at its 5 ps margin on r10, with both corners in one session, and has not yet run its detailed route. `make views` has not run.
 
 ## RTL freeze
 
@@ -50,7 +52,11 @@ Closed: the specification (`doc/`), the reference model and its generated cases,
 
 Open:
 
-- A clean detailed route, and the complete `signoff` run on a clean layout in both modes at every corner (section Layout status). With the two SRAMs moved off the M5 track grid the router reaches every pin, but r09 converged at about a fifth fewer violations an hour, with the M4 "Rect Only" and M5 end-of-line violations near the SRAM pin layer not falling. Where they lie is to be read from r10's violation report. The lasting fix for the grid alignment sets the SRAM pitch to a multiple of the M5 pitch in the floorplan.
+- A clean detailed route, and the complete `signoff` run on a clean layout in both modes at every corner (section Layout status). The floorplan now keeps the SRAM pins on the M4 tracks and off the M5 tracks, which r10's violation report calls for, but it has not been routed. The 5,618 violations away from the SRAMs (M2 end-of-line keep-outs, M3 spacing) are spread over the lanes and not yet explained.
+- Setup on the routed layout: -19.6 ps at the slow corner in r10, against +0.36 ps at global route.
+- `test_mode` needs a buffer tree built with its case analysis lifted (186 clock gate `SE` pins on one net in r10).
+- Static IR drop in r10's sign-off run: 6.76% on VSS and 5.67% on VDD against 2%, worst at the lane 3 SRAMs of row B, which stand under the notch where no bump feeds the mesh.
+- `make check-floorplan` stops on a routed database (r10): reading a wire's bounding box returns a type that the Tcl interface cannot use, so the notch check of wires fails to run. It runs on placed databases.
 - Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs. The hold round on the routed database (`flow/scripts/eco_hold.tcl`) reads an extraction at both corners and is written for this, but has not run.
 - The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
 - One mutant of the general draw and three control mutants survive (see the specification, section Verification). The general one and two control ones are shown by reasoning and simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
