@@ -52,4 +52,30 @@ The first half of the hold round (``flow/scripts/eco_hold.tcl`` up to its detail
 
 So the routed layout misses setup by 19.6 ps at the slow corner, where global route had +0.36 ps, and the round finds no hold to repair at its 5 ps margin in that session. The same report shows 186 slew violations, all on the ``SE`` pins of the clock gates, at about 3,980 ps against a limit of 320 ps. ``test_mode`` reaches all 186 gates as one unbuffered net, because the SDC holds it at 0 by case analysis and the flow's repair does not buffer a net under case analysis. It needs a buffer tree of its own, built with the case analysis lifted.
 
-The rest of this record (GDS, the sign-off run and the own checks) is written when they have ended.
+Own checks of the final netlist
+-------------------------------
+
+The own checks ran on ``6_final.v`` and ``6_final.odb`` of this run::
+
+   logic cells 110287: LVT 24047, RVT 78296, SLVT 7944 (7.2%)
+   check_cells: PASS
+   scan-sim: PASS, 8 chains flushed end to end with 2382 bits each
+   unknown control outputs: 0
+   RESET_CHECK PASS
+   Error: check_floorplan.tcl, 132 invalid command name "_808bacfce8550000_p_std__optionalT_odb__Rect_t"
+
+The chains hold 2,315 to 2,318 ``clk`` flops and 99 ``hclk`` flops, as placed. ``make check-floorplan`` stops at its check that no wire enters the notch, because a wire's bounding box comes back as a type that the Tcl interface cannot use. It is the first routed database that the check has read, and the check fails rather than passing it.
+
+Sign-off run
+------------
+
+``signoff run signoff/lzp_slice.toml -D build=build/runC --out build/signoff_r10 -j 8 --record`` started at 05:10, when the first attempt at the final report had written ``6_final.odb`` but no GDS, and went on while the second attempt wrote the same database again from the same inputs and then the GDS. Items reported so far::
+
+   PASS  rtl          6 of 6 items passed, 1171 s
+   PASS  gatesim      24 of 24 items passed, 1198 s
+   FAIL  ir           0 of 2 items passed, 1287 s
+           fail drop/VSS: 6.7617 % (at most 2), 47.3 mV at u_lane3.u_candidate_memory.u_macro (238.02, 56.25)
+           fail drop/VDD: 5.6697 % (at most 2), 39.7 mV at u_lane3.u_price_memory.u_macro (264.74, 56.634)
+   PASS  mutants      2 of 2 items passed, 1531 s
+
+The static drop is worst at the lane 3 SRAMs of row B, which stand under the notch, where no bump feeds the mesh, and each of which the run takes at 3 mW. The rest of the run is added here when it ends.
