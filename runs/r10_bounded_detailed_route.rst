@@ -69,13 +69,50 @@ The chains hold 2,315 to 2,318 ``clk`` flops and 99 ``hclk`` flops, as placed. `
 Sign-off run
 ------------
 
-``signoff run signoff/lzp_slice.toml -D build=build/runC --out build/signoff_r10 -j 8 --record`` started at 05:10, when the first attempt at the final report had written ``6_final.odb`` but no GDS, and went on while the second attempt wrote the same database again from the same inputs and then the GDS. Items reported so far::
+``signoff run signoff/lzp_slice.toml -D build=build/runC --out build/signoff_r10 -j 8 --record`` started at 05:10, when the first attempt at the final report had written ``6_final.odb`` but no GDS, and went on while the second attempt wrote the same database again from the same inputs and then the GDS. Its verdict is SIGNOFF FAIL. It wrote ``runs/signoff.csv``. Every failing item stands in ``signoff/pending``.
 
-   PASS  rtl          6 of 6 items passed, 1171 s
-   PASS  gatesim      24 of 24 items passed, 1198 s
-   FAIL  ir           0 of 2 items passed, 1287 s
-           fail drop/VSS: 6.7617 % (at most 2), 47.3 mV at u_lane3.u_candidate_memory.u_macro (238.02, 56.25)
-           fail drop/VDD: 5.6697 % (at most 2), 39.7 mV at u_lane3.u_price_memory.u_macro (264.74, 56.634)
-   PASS  mutants      2 of 2 items passed, 1531 s
+============ ======== =============================================================================
+Group        Result   Figures
+============ ======== =============================================================================
+lock         pass
+design       pass     14 of 14
+bench        pass     12 runs, 4.0 positions a cycle
+coverage     pass     lines 99.40%, branches 99.19%
+mutants      pass     30 of 30 (this draw) and 17 of 20
+gatesim      pass     24 of 24 on the synthesized and the final netlist
+size         pass     106,752 cells after synthesis
+equiv        pass
+rtl          pass     6 of 6
+structure    pass
+crossings    pass     87 crossings
+placement    pass     110,287 cells, 13,979 um2 of cells, 45.8% of the core
+macros       pass
+grid         pass
+routing      fail     6,195 rule markers and 534 shorts (see Detailed route)
+antenna      n/a
+power        pass     87.3 mW, of which 63.8 mW in the SRAMs
+ir           fail     VSS 6.76%, VDD 5.67% (at most 2%)
+drc, lvs     error    no GDS when the run started
+corners      pass
+parasitics   pass
+slack        fail     setup func SS -19.6 ps (17 endpoints); hold +7.4 ps worst (FF)
+clocks       fail     port skew 73 ps (at most 55.6), clock slew 161.8 ps at TT (at most 60)
+electrical   fail     ``test_mode`` unbuffered: 3.9 ns slew at the clock gates' ``SE`` pins, 220 fF
+sdc          pass
+constrained  pass
+exceptions   pass
+goals        pass
+============ ======== =============================================================================
 
-The static drop is worst at the lane 3 SRAMs of row B, which stand under the notch, where no bump feeds the mesh, and each of which the run takes at 3 mW. The rest of the run is added here when it ends.
+Slack in ns by mode and corner::
+
+   setup_slack_func_SS  -0.019641   hold_slack_func_SS  0.011378
+   setup_slack_func_TT   0.209786   hold_slack_func_TT  0.013148
+   setup_slack_func_FF   0.273621   hold_slack_func_FF  0.007375
+   setup_slack_shift_SS  5.026426   hold_slack_shift_SS 0.011378
+
+Hold is met at every corner with each corner timed alone, so the hold misses of up to 34 ps that placement parasitics had shown at the fast corner do not appear on the routed layout. The worst setup path runs in lane 1's traceback (``cursor[0]`` to ``next_end[7]``). The port-skew miss comes from one late ``clk`` leaf in lane 1's packer (427 ps against a mean of 354 ps at SS), and the clock slew miss from the same leaf.
+
+The static drop is worst at the lane 3 SRAMs of row B, which stand under the notch, where no bump feeds the mesh, and each of which the run takes at 3 mW.
+
+The DRC and LVS checks found no GDS, because they started before it was written. They were run again alone (``--only drc,lvs``, ``build/signoff_r10_decks``), and their result is added below when it ends.

@@ -15,5 +15,5 @@ r06 28         global route       0 / 0 (+0.33)               +15.0        0    
 r07 28         detailed route     stopped (DRT-0255)          not reached  not reached   not run            16,264
 r08 28         detailed route     0 / 0 (+0.36) at GRT        -8.45        0             not run            16,309
 r09 28         detailed route     stopped in pass 3           not reached  0 (r08)       5,852 after pass 2 16,309
-r10 28         GDS, dirty         -19.6 (extracted)           +11.2        0 (r08)       7,182 after pass 1 16,309
+r10 28         GDS, dirty         -19.6 / -111 (sign-off)     +7.4 (FF)    0 (r08)       7,182 after pass 1 16,226
 === ========== ================== =========================== ============ ============= ================== ========================

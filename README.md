@@ -6,7 +6,7 @@
 
 The picture is the final database of run r10 in the run records (`runs/`), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires. `runs/layout_placed.png` is the placed database of r04.
 
-**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08). Detailed routing now gets past every SRAM's pins but converges slowly, and no clean routed layout exists yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). The flow runs from synthesis through scan, clock trees and global route with setup met at the slow corner in functional mode (run r08). Detailed routing now gets past every SRAM's pins but converges slowly, and no clean routed layout exists yet (section Layout status). The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and the layout figures from the runs in `runs/`, whose records give the tool lines and the commits they ran. The complete `signoff run` of r10 (a layout routed with two router passes, commit a555604 plus the fill and final-report fixes of ee6e8e6) is recorded in `runs/r10_bounded_detailed_route.rst`, and `runs/signoff.csv` holds its main figures as written by `signoff run --record`.
 
 The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
@@ -18,19 +18,19 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 | Bench | every run passes | 12 of 12 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | same |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the general survivor is shown equivalent in the specification, section Verification | same |
-| Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and global-route netlists of r06) | `signoff run --only size,structure,equiv,rtl,gatesim,crossings` on r06 |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (global-route netlist of r06) | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed worst slack +38.0 ps (ideal clocks); global route WNS 0, worst slack +0.36 ps, clk minimum period 1,110.6 ps (propagated, global-route parasitics) | r08 |
-| Hold | no violation | -8.5 ps worst after repair at global route (global-route parasitics, slow and fast libraries in one session); -33.7 ps with the fast corner alone and placement parasitics | r08 |
+| Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and final netlists of r10) | `signoff run` on r10 |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass (final netlist of r10) | same |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | placed worst slack +38.0 ps (ideal clocks); global route WNS 0, worst slack +0.36 ps, clk minimum period 1,110.6 ps (propagated, global-route parasitics); routed and extracted -19.6 ps, 17 endpoints (r10) | r08, r10 |
+| Hold | no violation | +7.4 ps worst (func, FF), every mode and corner met, extracted and timed one corner at a time | `signoff run` on r10 |
 | Clock tree | skew and insertion delay measured by `make clock-report` | clk at SS: registers 376 to 524 ps, SRAM clock pins 465 to 550 ps, mean 429 ps; hclk 92 to 100 ps (placement parasitics) | r08 |
-| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass on the clock-tree netlist of r05 | `make scan-sim`, `make gls-reset` |
+| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass on the final netlist of r10 | `make scan-sim`, `make gls-reset` on r10 |
 | Size | about 54,000 cells, WINDOW 28 to 40 | 106,760 cells, 14,043 um2 at WINDOW 28 (the locked limits plan 108,000) | r01, r04 |
-| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the synthesized netlist of r04 |
-| SLVT | at most 32% of instances | 13.1% | same, r04 |
+| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist of r10 |
+| SLVT | at most 32% of instances | 7.2% (7,944 of 110,287) | same, r10 |
 | Utilization | 53% at start | 52.6% of the L core at the floorplan; 61 floorplan checks pass after placement, the register block's box is open | r08 |
 | Routing layers | signals on M1 to M7, clocks on a stated layer | global route on M2 to M7 with 0 overflow, clock nets on M5 to M7, 773,684 um of wire | r08 |
-| Static IR drop | 2% per rail at the bump feed points | see Layout status | r08 |
-| Sign-off | SIGNOFF PASS in func and shift, every corner | see Layout status | r08 |
+| Static IR drop | 2% per rail at the bump feed points | VSS 6.76%, VDD 5.67%, worst at the lane 3 SRAMs under the notch (87.3 mW in all) | `signoff run` on r10 |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF FAIL on the dirty layout of r10: routing, ir, slack (setup), clocks and electrical fail, drc and lvs found no GDS; every item in `signoff/pending` | `signoff run` on r10 |
 
 ## Layout status
 
@@ -56,8 +56,9 @@ Open:
 - Setup on the routed layout: -19.6 ps at the slow corner in r10, against +0.36 ps at global route.
 - `test_mode` needs a buffer tree built with its case analysis lifted (186 clock gate `SE` pins on one net in r10).
 - Static IR drop in r10's sign-off run: 6.76% on VSS and 5.67% on VDD against 2%, worst at the lane 3 SRAMs of row B, which stand under the notch where no bump feeds the mesh.
+- Clock port skew (73 ps against 55.6 ps) and clock slew (161.8 ps against 60 ps at TT) at one late `clk` leaf in lane 1's packer (r10).
 - `make check-floorplan` stops on a routed database (r10): reading a wire's bounding box returns a type that the Tcl interface cannot use, so the notch check of wires fails to run. It runs on placed databases.
-- Hold is repaired by the flow with the slow and fast libraries in one session, which left -8.5 ps at global route in r08. Timed with the fast corner alone (placement parasitics, `5_1_grt.odb`), lane 0 still shows hold misses of up to 34 ps on packer and ring inputs and on scan inputs. The hold round on the routed database (`flow/scripts/eco_hold.tcl`) reads an extraction at both corners and is written for this, but has not run.
+- Hold met at every mode and corner in r10's sign-off run (+7.4 ps worst at FF), so the fast-corner misses seen with placement parasitics did not reach the routed layout. The hold round on the routed database (`flow/scripts/eco_hold.tcl`) found nothing to repair on r10 and has not yet run its detailed route on a layout that needs it.
 - The SRAMs are clocked 20 to 90 ps after their neighbouring registers, because the nearest ungated leaf of some is up to 62 um from their clock pins (r06, r08).
 - One mutant of the general draw and three control mutants survive (see the specification, section Verification). The general one and two control ones are shown by reasoning and simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
 - The lane stripes are stored as regions but not enforced by the placer; the register block's box reaches 31.6% instead of 53% (`signoff/pending`).
