@@ -115,4 +115,9 @@ Hold is met at every corner with each corner timed alone, so the hold misses of 
 
 The static drop is worst at the lane 3 SRAMs of row B, which stand under the notch, where no bump feeds the mesh, and each of which the run takes at 3 mW.
 
-The DRC and LVS checks found no GDS, because they started before it was written. They were run again alone (``--only drc,lvs``, ``build/signoff_r10_decks``), and their result is added below when it ends.
+The DRC and LVS checks found no GDS, because they started before it was written. They were run again alone (``--only drc,lvs``, ``build/signoff_r10_decks``). LVS, which traces the GDS's metal and vias to the cells' pins since the kit has no LVS deck, fails on the router's shorts::
+
+   FAIL  lvs          6 of 7 items passed, 350 s
+           fail shorts: 295 shorts: cand1_data[38] to net14646, test_mode to u_lane0.u_pricing.length_entry[8].entry_clk, VDD to VSS to _000001_ to _000455_, _094139_ to _096038_, _032676_ to net14715 and 290 more
+
+The DRC deck was still running at the close of the session, and its result is not recorded.
