@@ -120,4 +120,10 @@ The DRC and LVS checks found no GDS, because they started before it was written.
    FAIL  lvs          6 of 7 items passed, 350 s
            fail shorts: 295 shorts: cand1_data[38] to net14646, test_mode to u_lane0.u_pricing.length_entry[8].entry_clk, VDD to VSS to _000001_ to _000455_, _094139_ to _096038_, _032676_ to net14715 and 290 more
 
-The DRC deck was still running at the close of the session, and its result is not recorded.
+The kit's DRC deck, on 76 of the die's 378 windows (the run's own draw), fails 8 rules with 67 markers, all of kinds that the router's report also shows, and it does not judge 54,703 markers in 17 rules that stock blocks break too::
+
+   FAIL  drc          3 of 11 items passed, 1661 s
+           fail rule/M4.AUX.3: 12 of 'M4 may not bend'
+           fail rule/M4.S.1: 16 of 'Min. vertical spacing between M4 : 24nm'
+           fail rule/M4.S.2: 21 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M5.S.2: 6,  V3.S.1: 1,  V3.S.2: 2,  V4.S.1-2-3: 6,  V5.S.1-2-3: 3

@@ -30,7 +30,7 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 | Utilization | 53% at start | 52.6% of the L core at the floorplan; 61 floorplan checks pass after placement, the register block's box is open | r08 |
 | Routing layers | signals on M1 to M7, clocks on a stated layer | global route on M2 to M7 with 0 overflow, clock nets on M5 to M7, 773,684 um of wire | r08 |
 | Static IR drop | 2% per rail at the bump feed points | VSS 6.76%, VDD 5.67%, worst at the lane 3 SRAMs under the notch (87.3 mW in all) | `signoff run` on r10 |
-| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF FAIL on the dirty layout of r10: routing, ir, slack (setup), clocks and electrical fail, drc and lvs found no GDS; every item in `signoff/pending` | `signoff run` on r10 |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF FAIL on the dirty layout of r10: routing, ir, slack (setup), clocks and electrical fail, drc (8 rules, 67 markers in the windows judged) and lvs (295 shorts) fail in a run of the decks alone; every item in `signoff/pending` | `signoff run` on r10 |
 
 ## Layout status
 
