@@ -16,6 +16,7 @@ if {$::env(LZP_SCAN)} {
 }
 report_clock_latency
 
+set ::env(SETUP_SLACK_MARGIN) $::env(LZP_SETUP_MARGIN)
 repair_timing_helper
 
 set result [catch { detailed_placement } message]

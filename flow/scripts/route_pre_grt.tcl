@@ -17,3 +17,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # tracks on M2 to M7 after the platform's reduction) leaves room for.
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
+
+# margins of the repair that follows global route
+set ::env(SETUP_SLACK_MARGIN) $::env(LZP_SETUP_MARGIN)
+set ::env(SLEW_MARGIN) $::env(LZP_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(LZP_CAP_MARGIN)

@@ -2,10 +2,16 @@ source [file join [file dirname [info script]] floorplan_plan.tcl]
 
 # no rows in the SRAM channels: they carry only the pin nets, so no rail or via stack
 # to the M5 straps stands between the M4 pins and the routes that leave them
+# The cut reaches through the macro halo above and below the row. Cut at the SRAM height
+# only, the halo rows kept 3 um slivers between two halos at every channel mouth, where
+# two ground rails of run r12 reached no strap and the drop peaked at 3.9%.
 set block [ord::get_db_block]
+set halo_y [plan_dbu $::env(MACRO_ROWS_HALO_Y)]
 set cut 0
 foreach slot [plan_sram_slots [plan_outline]] {
   lassign [lmap value [dict get $slot channel] {plan_dbu $value}] channel_x0 channel_y0 channel_x1 channel_y1
+  set channel_y0 [expr {$channel_y0 - $halo_y}]
+  set channel_y1 [expr {$channel_y1 + $halo_y}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $channel_y0 || [$box yMin] >= $channel_y1 ||
