@@ -68,11 +68,16 @@ utl::info FLW 811 [format "cell area %.0f um2 (scan flops %.0f um2 more), SRAM a
   $cell_area $flop_growth $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # the notch belongs to the match finder, so nothing of this block may route there
+# M1 to M3 keep 0.3 um back from the notch edges, so the candidate pins (M4 and M5) are
+# reached on their own layers or from above. With the guard on every layer, r12's router
+# left an M2 jog at one pin past the notch edge, 13 nm from the obstruction.
 set guard 0.2
+set low_guard -0.3
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] == "ROUTING"} {
+    set offset [expr {[$layer getRoutingLevel] <= 3 ? $low_guard : $guard}]
     odb::dbObstruction_create $block $layer \
-      [plan_dbu [expr {$notch_x + $guard}]] [plan_dbu [expr {$notch_y + $guard}]] \
+      [plan_dbu [expr {$notch_x + $offset}]] [plan_dbu [expr {$notch_y + $offset}]] \
       [plan_dbu $width] [plan_dbu $height]
   }
 }
