@@ -13,13 +13,12 @@ proc odb::dbObstruction_destroy {obstruction} {
   }
 }
 
-# supply islands beside the SRAMs under the notch
-# The tap step leaves row slivers about 3 um wide at the channel mouths above the SRAM row
-# under the notch. The VSS rails of two of them reach no strap above M5, so 17 buffers and
-# tie cells there had no ground (PSM-0069 in the final report of run r12). Each rail of a
-# sliver that no supply strap crosses is joined on M2 to the same rail of the nearest
-# sliver that one does cross. Signal wires near the joins were checked on r12's DEF, and
-# sign-off's routing and DRC checks judge the result.
+# supply islands in short row segments
+# A row segment under 5 um wide can lie between two M5 straps, with rails that reach no strap.
+# In r12 the tap step left 3 um slivers at the SRAM channel mouths, and the VSS rails of two
+# reached no strap, so 17 cells there had no ground (PSM-0069). The floorplan no longer
+# leaves such segments. Any rail of one that no supply strap crosses is joined on M2 to
+# the same rail of the nearest segment that one does cross.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set sliver_width [expr {int(5.0 * $units)}]
