@@ -332,9 +332,13 @@ The core clock ``clk`` has a period of 1,111 ps, and ``hclk`` is 2,500 ps and as
    * - Price SRAM read
      - The kit's Liberty for the SRAM is typical only, so its arcs carry a 10% derate at both corners, and timing to its pins is an estimate.
    * - Crossing
-     - ``clk`` and ``hclk`` are asynchronous clock groups. The held access is limited to one ``clk`` period and the response to one ``hclk`` period, without clock latency, because the synchronized request or acknowledge that qualifies them arrives no earlier than two cycles after they are stable. Paths into the first flop of a synchronizer (request, acknowledge, crossing reset and its echo) are limited to one period of the receiving clock. None of these paths has a hold check.
+     - ``clk`` and ``hclk`` are asynchronous, and every path between them is bounded by ``set_max_delay -ignore_clock_latency`` with its hold check removed, not cut as a clock group. The held access is limited to one ``clk`` period and the response to one ``hclk`` period, without clock latency, because the synchronized request or acknowledge that qualifies them arrives no earlier than two cycles after they are stable. Paths into the first flop of a synchronizer (request, acknowledge, crossing reset and its echo) are limited to one period of the receiving clock. None of these paths has a hold check.
    * - Reset pins
      - ``rst_n`` and ``hresetn`` are asynchronous at the pin and enter only the first flop of their synchronizers. Their paths to that flop are limited to one period of its clock and have no hold check.
+   * - Scan ports
+     - Each chain's ports are timed on its shift clock. The chip's test wiring between its own flops and the pins takes at most 30% of the period, so the slice keeps 70%: in ``func`` 1,111 x 0.7 - 33 = 745 ps on ``clk`` (chains 0 to 6) and 2,500 x 0.7 - 33 = 1,717 ps on ``hclk`` (chain 7), and in ``shift`` 7,000 - 33 ps of the 10 ns period for every port.
+   * - Drivers and loads
+     - Every input is driven by a ``BUFx4_ASAP7_75t_L``, the buffer that a neighbouring block puts at its edge. Every output drives 4 fF, which is that buffer's input (0.53 fF at SS) behind about 20 um of M4 or M5 at 0.18 fF/um.
 
 Modes
 -----
