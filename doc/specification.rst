@@ -306,6 +306,8 @@ bucket prices                   16 x 16                       256
 
 The cells come from the restricted cell list, which a script builds from the installed kit at build time and all steps of the flow use, repair and fill included. It removes the smallest fractional drive of each function in each threshold voltage, all cells with four devices in series, and all SLVT flops, latches and clock gates. SLVT cells may make up at most 32% of the instances, and LVT is not restricted.
 
+``flow/check_cells.py`` holds a netlist to the list: it fails on any instance of a removed cell and on an SLVT share above 32% of the logic cells. It was seen to fail on two altered copies of r12's final netlist, one with a single scan flop changed to its SLVT twin and one with every inverter, buffer and two-input gate changed to SLVT (43.5%).
+
 Timing budgets
 --------------
 
