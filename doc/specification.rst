@@ -421,15 +421,19 @@ The candidate buses of lanes 2 and 3 cross lane 1's stripe to reach their packer
 Layers and supply
 ~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.4 um wide, 1.3 um apart, in VDD and VSS pairs on a 5.4 um pitch, and the M9 straps are the supply pins of the slice. These layers have about 0.36 ohm a square, so their spread of the current from the bumps sets most of the static drop. The mesh of run r10, 1.6 um straps on a 10.8 um pitch, dropped 6.8%, and the 5.4 um pitch gives each rail 1.75 times its metal. The straps stay under the layers' 2 um width limit and keep the 1.0 um spacing that wide wires need. Below M8 the grid uses the cell rails and the straps that reach them and the macros' M4 supply pins.
+Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.7 um wide, 1.0 um apart, in VDD and VSS pairs on a 5.4 um pitch, and the M9 straps are the supply pins of the slice. These layers have about 0.4 ohm a square, so their spread of the current from the bumps sets much of the static drop. The mesh of run r10, 1.6 um straps on a 10.8 um pitch, dropped 6.8%, and r12's, 1.4 um straps 1.3 um apart on 5.4 um, 2.9%. The straps now fill the pitch at the 1.0 um spacing that wide M8 and M9 wires need, and stay under the layers' 2 um width limit. Below M8 the grid uses the cell rails, M5 and M6 straps on a 5.4 um pitch, M7 straps on 10.8 um, and the macros' M4 supply pins.
+
+Each SRAM draws about 11 mA at one spot. Over the SRAMs the grid has M5 straps on a 2.16 um pitch, and M6 and M7 straps on a 2.7 um pitch, twice the core's density. In r12 one core M7 strap crossed each SRAM, six M6 to M7 joins carried its whole current, and its VDD pins read 20 mV below the supply against 13 mV in the rows beside it. Drop analysis of r12's layout with the present grid and no short rows read 1.83% on VDD and 1.21% on VSS.
+
+The candidate pins are on M4 (notch west edge) and M5 (notch south edge). The notch is held by routing obstructions on every layer, 0.2 um beyond the notch edges, and on M1 to M3 they start 0.3 um inside the edges, so no wire below the pins' layers reaches the edge. In r12 the router left an M2 jog at one pin past the notch edge, 13 nm from the obstruction.
 
 Clock nets are routed on M4 to M7 and other signals on M2 to M7. Global route keeps 60% of M2 and 45% of M3 free for the cells' pin access, and 25% of M4 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With the SRAM pitch of the floorplan this finds nothing to move. It was needed for the layouts of r08, whose channels were 5 um wide.
 
-Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. After detailed routing and fill, a repair round on the routed database reads an extraction of the routed wires at both corners and repairs setup to a margin of 5 ps and then hold to a margin of 0, since sign-off times hold one corner at a time and met it at every corner of r12. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), because extraction drops the router's patches from the database that it reads, and the round (``flow/scripts/eco_hold.tcl``) then starts from the unchanged database. The other cells are locked while the new buffers are legalized. Only the nets of new, moved, resized or pin-swapped cells lose their wires and are routed again, with the router's passes bounded to 5, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``. The round has not yet completed a run (run r12), so it is switched off (``LZP_ECO_ROUND`` in ``flow/final.mk``) and the final stage finishes the routed database as the router left it.
+Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. The same repairs keep 15 ps of setup margin, because detailed routing of r12 took 6.8 ps from the slack of global route, and the repair of slew and capacitance at global route keeps 15% and 10% below the limits, because the extracted layout of r12 broke the slew limit at 22 pins that global route had passed. After detailed routing and fill, a repair round on the routed database reads an extraction of the routed wires at both corners and repairs setup to a margin of 5 ps and then hold to a margin of 0, since sign-off times hold one corner at a time and met it at every corner of r12. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), because extraction drops the router's patches from the database that it reads, and the round (``flow/scripts/eco_hold.tcl``) then starts from the unchanged database. The other cells are locked while the new buffers are legalized. Only the nets of new, moved, resized or pin-swapped cells lose their wires and are routed again, with the router's passes bounded to 5, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``. The round has not yet completed a run (run r12), so it is switched off (``LZP_ECO_ROUND`` in ``flow/final.mk``) and the final stage finishes the routed database as the router left it.
 
-The tap step leaves row slivers about 3 um wide at the channel mouths above the SRAM row under the notch, between the halos of two SRAMs. The ground rails of two of them cross no supply strap. Before the final report, each such rail is joined on M2 to the same rail of the nearest sliver that a strap crosses (``flow/scripts/pre_final_report.tcl``). The joins are 10.4 um long, and the drop across them is the largest on VSS (run r12). Rows that narrow should not be left in the floorplan.
+The rows are cut at every SRAM channel, and the cut reaches through the macro halo above and below each row, so the tap step leaves no short row segment between two halos. In r12 it left 3 um slivers at the channel mouths, whose ground rails crossed no supply strap, and the worst VSS drop (3.9%) lay in one. Before the final report, any rail of a row segment under 5 um that no strap crosses is still joined on M2 to the same rail of the nearest segment that one does cross (``flow/scripts/pre_final_report.tcl``).
 
-Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. The sign-off run analyses the drop from the feed points below.
+Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at full activity and the standard cells at the activity of the bench's workload run. The sign-off configuration states the 3 mW as ``power.macro_mw``, which the sign-off run adds to the power of the SRAM's own Liberty view (5.0 mW at the workload), so its analysis takes 8.0 mW for each SRAM. In a hierarchy the IR limit is shared between the levels, because their drops add. The slice is flat, and this level takes the whole 2%, measured from its M9 supply pins. The chip top must budget the drop of its own grid, from the bumps to these pins, separately and in addition. The sign-off run analyses the drop from the feed points below.
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
