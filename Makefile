@@ -256,3 +256,15 @@ scan-sim:
 
 gls-reset:
 	$(PYTHON) sim/gls.py reset --netlist $(NETLIST) --out $(GLS_BUILD)/reset
+
+# equivalence proofs of surviving traceback mutants, outside CI: the window_start mutant is
+# proved equal at the unit's outputs, and the link_length mutant that never writes must fail
+FORMAL_BUILD := $(abspath $(BUILD))/formal
+
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
+	cd formal && sby -f -d $(FORMAL_BUILD)/window_start_kept_prove traceback.sby window_start_kept_prove
+	cd formal && if sby -f -d $(FORMAL_BUILD)/link_length_never_bmc traceback.sby link_length_never_bmc; then \
+	  echo "the miter missed a mutant that changes the outputs"; exit 1; fi
+	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/link_length_never_bmc/logfile.txt

@@ -544,7 +544,7 @@ Three control mutants survive:
 * ``window_start`` not updated when a window's trace finishes, in the traceback.
 * ``link_length`` written in every cycle instead of only when a forced position becomes final, in the traceback.
 
-The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. No formal proof was run.
+The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. For the ``window_start`` mutant, ``make formal`` also proves it: a miter of the original and the mutated traceback, both from reset with every flop at one power-up value and with unconstrained inputs, shows by k-induction that the four outputs are equal in every cycle (``formal/traceback.sby``, task ``window_start_kept_prove``, 165 s of solver time). The same miter finds the mutant that never writes ``link_length`` in six cycles, and ``make formal`` fails unless it does. For the ``link_length`` mutant no proof was completed. On the unit alone it is very likely not equivalent, since two forced positions 64 apart can leave a valid link at the index that the mutant overwrites, which the lane never produces. With the lane's guarantees on the inputs as assumptions (positions rise by one, a forced position at least every 28, lengths within the window), induction fails on an unreachable state where the trace lags 64 positions behind, and closing it needs invariants on the survivor store and the link chain that have not been written.
 
 The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were each run once on a copy of the RTL that has the case's fault (``hreadyout`` high and no address capture in the fabric reset, ``cand_ready`` dropped at once on a disable, a pending swap not applied at idle, one held low half for all lanes, the core half's acknowledge low in its reset), and each failed its run.
 
