@@ -192,8 +192,11 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 signoff: final
 	$(MAKE) --no-print-directory -k signoff-run signoff-own
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?=
 signoff-run:
-	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 4 | tee $(BUILD)/signoff.log
+	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 signoff-own: scan-sim gls-reset
