@@ -536,7 +536,7 @@ mutants, general draw           29 of 30 caught
 mutants, control logic          17 of 20 caught
 =============================== ======================================================
 
-One mutant of the general draw survives. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. A copy of the RTL with a check on every landing (every slot, both ports, all lanes) ran all twelve runs: 54,560 landings, 418 of them at slot 24, every one within that range, and the mutant's landing length never differed from the original's. The same fault at slot 10, where bit 4 is clear, fails 8 of the twelve runs. No formal proof was run.
+The complete sign-off runs of r12 and r13 drew the same control mutants and caught 30 of 30 in the general draw. In the run of aa4dcf4 one mutant of the general draw survived. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. A copy of the RTL with a check on every landing (every slot, both ports, all lanes) ran all twelve runs: 54,560 landings, 418 of them at slot 24, every one within that range, and the mutant's landing length never differed from the original's. The same fault at slot 10, where bit 4 is clear, fails 8 of the twelve runs. No formal proof was run.
 
 Three control mutants survive:
 

@@ -2,11 +2,11 @@
 
 `lzp_slice` is the windowed LZ optimal-parse selector of a network compression chip. Four independent parse lanes each take one byte position per 900 MHz cycle from the match finder, keep the cheapest cost of every position of a 28-position window in a shifting ring, trace the cheapest path back from each window end and send literal and match tokens in stream order to the entropy coder. Each lane has two 128x64 two-port SRAMs (candidates of the windows in flight, and two banks of literal prices). An AHB-Lite slave on the 400 MHz fabric clock loads the price tables and reports status. The block is implemented flat on ASAP7 with a restricted, yield-approved cell list, in an L-shaped outline notched for the match finder's history buffer.
 
-![Routed layout of run r12, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
+![Routed layout of run r13, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
 
-The picture is the final database of run r12 in the run records (`runs/`), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires. `runs/layout_placed.png` is the placed database of r04.
+The picture is the final database of run r13 in the run records (`runs/`), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires. `runs/layout_placed.png` is the placed database of r04.
 
-**Status: not signed off.** The RTL is frozen (section RTL freeze). Run r12 (commits a9e5060 to f4a17b2, `runs/r12_converged_detailed_route.rst`; the later commits change only the final stage's repair round, the checks and the records) rebuilt the design from an empty build folder to GDS, and the complete sign-off run on it, in both modes at every corner, gave SIGNOFF FAIL with four groups open: one routing marker, static IR drop (VSS 3.90%, VDD 2.93% against 2%), setup at the slow corner (-6.2 ps at 2 endpoints) and slew at 7 pins (SS) and 15 pins (FF). DRC and LVS pass, and so does every other group. Every open item stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and were passed again by r12's sign-off run.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). Run r13 (commits d86ee43 to 98fa808 with the sign-off configuration of f270d19, `runs/r13_grid_and_margins.rst`; the later commits change only records, documents and the formal proofs) rebuilt the design from an empty build folder to GDS, and `make signoff` then ran the complete sign-off run on it, in both modes at every corner, and the own checks. One item is open: a single routing marker at a candidate pin on the notch's edge. Setup (+16.9 ps at SS), hold (+3.9 ps at FF), static IR drop (VDD 1.83%, VSS 1.26%), slew, DRC, LVS and every other group pass. That run gave SIGNOFF FAIL only because three rows of `signoff/pending` named checks that now pass, and those rows are removed. The routing marker and two floorplan targets of the project's own check stand in `signoff/pending` with their figures, and `runs/signoff.csv` holds the run's figures. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and were passed again by r13's sign-off run.
 
 The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
@@ -14,35 +14,33 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run --only lock,design,bench,mutants,coverage` on aa4dcf4, workload run; again in `signoff run` on r12 |
+| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run --only lock,design,bench,mutants,coverage` on aa4dcf4, workload run; again in `signoff run` on r13 |
 | Bench | every run passes | 12 of 12 | same |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | `signoff run --only ...` on aa4dcf4 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); the general survivor is shown equivalent in the specification, section Verification | same |
-| Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and final netlists) | `signoff run` on r12 |
+| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | `signoff run` on r13 (the same on aa4dcf4) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20); of the three control survivors, one is proved equivalent by `make formal`, and the others are discussed in the specification, section Verification | `signoff run` on r13; `make formal` |
+| Gate-level bench | every run on the synthesized and the placed and routed netlist | 24 of 24 (synthesized and final netlists) | `signoff run` on r13 |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | routed and extracted: setup -6.2 ps at 2 of 33,396 endpoints (func, SS), +258 ps at TT and +314 ps at FF; global route +0.60 ps | `signoff run` on r12 |
-| Hold | no violation | +4.7 ps worst (func, FF), every mode and corner met, each corner timed alone | same |
-| Clock tree | clock slew 60 ps at TT, skew and insertion delay measured by `make clock-report` | clock slew and port skew pass; clk at SS (extracted): registers 331 to 408 ps, mean 369 ps, SRAM clock pins 378 to 391 ps; hclk 84 to 90 ps | `signoff run` and `make clock-report` on r12 |
-| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass on the final netlist | `make scan-sim`, `make gls-reset` on r12 |
-| Size | about 54,000 cells, WINDOW 28 to 40 | 106,752 cells after synthesis at WINDOW 28 (the locked limits plan 108,000) | r01, r04; `signoff run` on r12 |
-| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist of r12 |
-| SLVT | at most 32% of instances | 7.4% (7,917 of 107,411) | `flow/check_cells.py` on the final netlist of r12 |
-| Utilization | 53% at start | 52.6% of the L core at the floorplan; on the final database 60 floorplan checks pass, lane 1's stripe reaches 62.2% against a ceiling of 59% and the register block's box 28.1% | r08, `make check-floorplan` on r12 |
-| Routing layers | signals on M1 to M7, clocks on a stated layer | signals on M2 to M7, clock nets on M4 to M7; global route with 0 overflow and 755,899 um; none on M8 or M9 | r12 |
-| Routing | no marker | 1 marker (M2 spacing at a notch-edge pin); the router's own passes went 31,363, 3,445, 2,380, 57, 5, 1 | r12 |
-| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | `signoff run` on r12 |
-| Static IR drop | 2% per rail at the bump feed points | VSS 3.90%, VDD 2.93% (87.3 mW in all) | `signoff run` on r12 |
-| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF FAIL: routing, ir, slack (setup) and electrical open, every item in `signoff/pending` | `signoff run` on r12 |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | routed and extracted: setup +16.9 ps (func, SS), +272 ps at TT and +326 ps at FF; global route +15.05 ps | `signoff run` on r13 |
+| Hold | no violation | +3.9 ps worst (func, FF), every mode and corner met, each corner timed alone | same |
+| Clock tree | clock slew 60 ps at TT, skew and insertion delay measured by `make clock-report` | clock slew and port skew pass; clk at SS (extracted): registers 311 to 390 ps, SRAM clock pins 380 to 421 ps; hclk 83 to 89 ps | `signoff run` and `make clock-report` on r13 |
+| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass on the final netlist | `make scan-sim`, `make gls-reset` on r13 |
+| Size | about 54,000 cells, WINDOW 28 to 40 | 106,752 cells after synthesis at WINDOW 28 (the locked limits plan 108,000) | r01, r04; `signoff run` on r13 |
+| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist of r13 |
+| SLVT | at most 32% of instances | 7.3% (7,894 of 108,194) | `flow/check_cells.py` on the final netlist of r13 |
+| Utilization | 53% at start | 52.6% of the L core at the floorplan; on the final database 60 floorplan checks pass, lane 1's stripe reaches 62.5% against a ceiling of 59% and the register block's box 28.3% | r13, `make check-floorplan` on r13 |
+| Routing layers | signals on M1 to M7, clocks on a stated layer | signals on M2 to M7, clock nets on M4 to M7; global route with 0 overflow and 754,263 um; none on M8 or M9 | r13 |
+| Routing | no marker | 1 marker (M4 spacing at a notch-edge net); the router's own passes went 32,048, 3,569, 2,292, 65, 9, 8, 8, 1 | r13 |
+| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | `signoff run` on r13 |
+| Static IR drop | 2% per rail at the bump feed points | VDD 1.83%, VSS 1.26% (87.2 mW in all, 8.0 mW for each SRAM) | `signoff run` on r13 |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | not signed off: routing open (1 marker); ir, slack and electrical pass, and their pending rows are removed | `signoff run` on r13 |
 
 ## Layout status
 
-Run r12 is the first routed layout that DRC and LVS pass. Runs r10 and r11 had bounded the router to its passes 0 and 1, which left 7,182 and 3,833 violations. Left to run, the same call went on to 57 violations after pass 3 and to one after pass 11, in 79 minutes at 12 threads. The one marker left is an M2 spacing of 13 nm between the notch's obstruction and the wire at the pin of `cand1_data[49]`.
+Run r13 is the first layout in which timing, static drop and slew all pass. Four causes found in r12's figures were removed together. The rows are now cut through the SRAM halos at the channel mouths, which left r12 with 3 um row slivers whose ground rails reached no strap (VSS 3.90%). M6 and M7 straps on a 2.7 um pitch cover each SRAM, whose 11 mA had reached it through six M6 to M7 joins (VDD 2.93%), and the M8 and M9 straps are 1.7 um wide. The grid was chosen by drop analysis of r12's layout before the run. The repair after the tree and at global route keeps 15 ps of setup margin and 15% of slew margin, since r12 lost 6.8 ps of setup in detailed routing and broke the slew limit at 22 pins.
 
-The static drop fell from 6.76% (r10) to 3.90% on VSS with the denser M8 and M9 mesh and three fed straps under each bump. The worst VSS point lies in a 3 um row sliver at a channel mouth above SRAM row B, whose ground rails the final report has to join to the grid over 10.4 um of M2 rail (`flow/scripts/pre_final_report.tcl`). The floorplan should not leave such rows. The worst VDD point is the lane 1 price SRAM.
+The one routing marker is an M4 spacing between the notch's obstruction and a via of `cand1_data[51]`, whose route runs on M5 along the notch's west edge, 84 nm from it, above the inner corner. r12's marker was an M2 jog 3 um away, on another lane 1 candidate net. The database's own obstructions over the notch start exactly at its edge, so the next floorplan change must keep the routes along that edge away from it.
 
-Each SRAM now has a leaf buffer of its own after the clock tree, one SRAM to a branch, and the clock slew of r10 and r11 is gone. The `scan_en` and `test_mode` trees pass their slew.
-
-The repair round on the routed database (`flow/scripts/eco_extract.tcl`, `flow/scripts/eco_hold.tcl`) closes the setup miss in its own timing with one pin swap. Its router call has not yet completed in four attempts on r12, which its record lists. The first attempt found the whole layout in violation, because the extraction in the same session had dropped the router's patches. Later attempts stopped on a scan enable pin with no access point (DRT-1231), or counted thousands of violations in the first pass. The sign-off figures are therefore for r12 without the round. The hand-off views of r12 were written by `make views`.
+The repair round on the routed database (`flow/scripts/eco_extract.tcl`, `flow/scripts/eco_hold.tcl`) is switched off. In its attempts on r12 its router call ran track assignment on every net and counted thousands of violations in its first pass, so it costs about as much as a full detailed route. r13 needed no repair. The hand-off views of r13 were written by `make views`.
 
 ## RTL freeze
 
@@ -50,22 +48,20 @@ The RTL is frozen at commit af80990. Its files last changed in commit f15cfa8, a
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs and the directed steps for the review cases S1 to S5 (*lzp_slice Design Review*), the restricted library script and cell check, the constraints of both modes, the flow from synthesis to GDS, the scan chain tracer and flush, the four-state reset check, the clock report, the hand-off views, and a complete sign-off run on a full rebuild in both modes at every corner (r12) with DRC and LVS passing.
+Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28, the self-checking bench with its twelve runs and the directed steps for the review cases S1 to S5 (*lzp_slice Design Review*), the restricted library script and cell check, the constraints of both modes, the flow from synthesis to GDS, the scan chain tracer and flush, the four-state reset check, the clock report, the hand-off views, and a complete sign-off run on a full rebuild in both modes at every corner (r13) in which setup, hold, static drop, slew, DRC and LVS pass.
 
 Open:
 
-- Static IR drop: VSS 3.90% and VDD 2.93% against 2% (r12). The row slivers at the channel mouths under the notch are one cause; the drop at the SRAMs, which draw about 8 mW each in the sign-off run's power, is the other.
-- Setup at the slow corner: -6.2 ps at 2 endpoints in r12. The repair round on the routed database closes it with one pin swap in its own timing, but its router call has not yet finished a run (section Layout status).
-- Slew at 7 pins at SS (0.351 ns against 0.32 ns) and 15 at FF (0.326 ns) (r12).
-- One routing marker at the notch-edge pin of `cand1_data[49]`.
-- Lane 1's stripe reaches 62.2% on the final database against a ceiling of 59%, and the register block's box 28.1% instead of 53% (`signoff/pending`). The lane stripes are stored as regions but not enforced by the placer.
-- One mutant of the general draw and three control mutants survive (see the specification, section Verification). The general one and two control ones are shown by reasoning and simulation to change nothing at the ports, and one only changes a wait-state count that the interface leaves free. No formal proof was run.
+- One routing marker at the notch's west edge, on `cand1_data[51]` (r13).
+- Lane 1's stripe reaches 62.5% on the final database against a ceiling of 59%, and the register block's box 28.3% instead of 53% (`signoff/pending`). The lane stripes are stored as regions but not enforced by the placer.
+- Three control mutants survive (see the specification, section Verification). `make formal` proves the `window_start` one equivalent at the traceback's outputs. The `link_length` one is shown by reasoning and simulation only, since its proof is undecided. The crossing one only changes a wait-state count that the interface leaves free.
+- Hold has +3.9 ps at the fast corner, little margin for a chip top's own variation.
 - The cell count is twice the requirements' estimate at every WINDOW in the accepted range (r01).
 - No typical-corner timing model is planned.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the installed ASAP7 platform, Verilator 5, Icarus Verilog, KLayout with its Python module, and Python 3 with pytest.
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, the installed ASAP7 platform, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with pytest, and for `make formal` SymbiYosys with Yices.
 
 ## Use
 
@@ -73,12 +69,13 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: model tests and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make place`, `make cts`, `make route`, `make droute`, `make final` | the flow stages in `build/orfs` (`route` is global route, `droute` detailed route and fill, `final` the repair round on the routed database, finish and GDS; the round is off in `flow/final.mk` until its router call completes, and r12's GDS was made that way); a stage is redone when the content of its inputs changes |
-| `make signoff` | every stage from an empty folder to GDS, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout; leaves SIGNOFF PASS or the pending list |
+| `make synth`, `make place`, `make cts`, `make route`, `make droute`, `make final` | the flow stages in `build/orfs` (`route` is global route, `droute` detailed route and fill, `final` the repair round on the routed database, finish and GDS; the round is off in `flow/final.mk`, and r13's GDS was made that way); a stage is redone when the content of its inputs changes |
+| `make signoff` | every stage from an empty folder to GDS, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout; leaves SIGNOFF PASS or the pending list (`SIGNOFF_JOBS`, and `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) |
 | `make scan-sim`, `make gls-reset` | the scan flush through every chain of the final netlist at the shift period, and the four-state reset check in Icarus |
 | `make clock-report` | skew and insertion delay of both trees by sink group, one corner at a time |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make picture` | draws `runs/layout_placed.png` from the placed database (`PICTURE_ODB` and `PICTURE` for another) |
+| `make formal` | the formal miter of the traceback: proves the surviving `window_start` mutant equivalent and must catch a mutant that changes the outputs |
 | `make views` | the abstract LEF, the netlist and the timing models at the slow and fast corners, one corner to a session, with the GDS, the final SPEF and both SDCs |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`.
