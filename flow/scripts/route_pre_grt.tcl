@@ -22,3 +22,36 @@ set_global_routing_layer_adjustment M3 0.45
 set ::env(SETUP_SLACK_MARGIN) $::env(LZP_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) $::env(LZP_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(LZP_CAP_MARGIN)
+
+# no wire along the notch edges on the layers that run parallel to them
+# The database's own obstructions over the notch start exactly at its edges. In r12 and r13
+# the router left one marker each at the notch's west edge above its inner corner, an M2
+# jog and then an M4 via under an M5 wire 84 nm from the edge. The last 0.2 um before the
+# west edge is closed on M5 and M7 and before the south edge on M4 and M6, so the candidate
+# pins (M4 on the west edge, M5 on the south edge) are reached along their own layer.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set outline [plan_outline]
+set edge_guard 0.2
+dict with outline {
+  set guards [list \
+    M5 [list [expr {$notch_x - $edge_guard}] $notch_y $notch_x $height] \
+    M7 [list [expr {$notch_x - $edge_guard}] $notch_y $notch_x $height] \
+    M4 [list $notch_x [expr {$notch_y - $edge_guard}] $width $notch_y] \
+    M6 [list $notch_x [expr {$notch_y - $edge_guard}] $width $notch_y]]
+}
+set block [ord::get_db_block]
+foreach {layer_name box} $guards {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [lmap value $box {plan_dbu $value}] x0 y0 x1 y1
+  set present 0
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] == $layer && [$shape xMin] == $x0 && [$shape yMin] == $y0 &&
+        [$shape xMax] == $x1 && [$shape yMax] == $y1} {
+      set present 1
+    }
+  }
+  if {!$present} {
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  }
+}
