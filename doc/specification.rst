@@ -425,7 +425,7 @@ Signals use M1 to M7. M8 and M9 carry only the supply mesh, with straps 1.7 um w
 
 Each SRAM draws about 11 mA at one spot. Over the SRAMs the grid has M5 straps on a 2.16 um pitch, and M6 and M7 straps on a 2.7 um pitch, twice the core's density. In r12 one core M7 strap crossed each SRAM, six M6 to M7 joins carried its whole current, and its VDD pins read 20 mV below the supply against 13 mV in the rows beside it. Drop analysis of r12's layout with the present grid and no short rows read 1.83% on VDD and 1.21% on VSS.
 
-The candidate pins are on M4 (notch west edge) and M5 (notch south edge). The notch is held by routing obstructions on every layer, 0.2 um beyond the notch edges, and on M1 to M3 they start 0.3 um inside the edges, so no wire below the pins' layers reaches the edge. In r12 the router left an M2 jog at one pin past the notch edge, 13 nm from the obstruction.
+The candidate pins are on M4 (notch west edge) and M5 (notch south edge). The database holds the notch with obstructions of its own on every layer, starting exactly at its edges. The floorplan adds obstructions on M1 to M3 that start 0.3 um inside the edges, so no wire below the pins' layers reaches them, and before global route the last 0.2 um before each edge is closed on the layers that run along it (M5 and M7 at the west edge, M4 and M6 at the south edge), so the pins are reached along their own layer. r12 and r13 each left one routing marker at the west edge above the inner corner: an M2 jog at a pin, then an M4 via under an M5 wire 84 nm from the edge.
 
 Clock nets are routed on M4 to M7 and other signals on M2 to M7. Global route keeps 60% of M2 and 45% of M3 free for the cells' pin access, and 25% of M4 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With the SRAM pitch of the floorplan this finds nothing to move. It was needed for the layouts of r08, whose channels were 5 um wide.
 
