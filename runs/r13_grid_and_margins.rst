@@ -51,7 +51,9 @@ That net's pin is on the notch's west edge at y = 81.04 um, and its load lies ea
 Sign-off run
 ------------
 
-``signoff run signoff/lzp_slice.toml -D build=build/r13 --out build/r13/signoff -j 8 --record`` on ``6_final.odb`` and ``6_final.gds`` (20 minutes), through ``make signoff``. Verdict SIGNOFF FAIL, because the pending rows for ir, setup and electrical named checks that now pass. Those rows are removed. It wrote ``runs/signoff.csv``.
+``signoff run signoff/lzp_slice.toml -D build=build/r13 --out build/r13/signoff -j 8 --record`` on ``6_final.odb`` and ``6_final.gds`` (20 minutes), through ``make signoff``. Verdict SIGNOFF FAIL, because the pending rows for ir, setup and electrical named checks that now pass. Those rows are removed. It wrote ``runs/signoff.csv``. A second complete run with the new pending list (``--out build/r13/signoff2``, no ``--record``) gave::
+
+   SIGNOFF OPEN lzp_slice (not signed off): 28 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ============ ======== =============================================================================
 Group        Result   Figures
@@ -120,4 +122,4 @@ Check                        Result
 What failed or was not run
 --------------------------
 
-The routing marker stays open. A repair of the one net on the routed database was not tried: the repair round's router call on r12 ran track assignment on every net and counted 16,201 violations in its first pass, so a call for one net would cost about a full detailed route. The cause lies in the floorplan, where nets turn the notch's inner corner along its edge. The lane 1 stripe and the register block box stay open as in r12.
+The routing marker stays open in r13. A repair of the one net on the routed database was not tried: the repair round's router call on r12 ran track assignment on every net and counted 16,201 violations in its first pass, so a call for one net would cost about a full detailed route. The cause lies in the floorplan, where nets turn the notch's inner corner along its edge. The lane 1 stripe and the register block box stay open as in r12.

@@ -6,7 +6,7 @@
 
 The picture is the final database of run r13 in the run records (`runs/`), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires. `runs/layout_placed.png` is the placed database of r04.
 
-**Status: not signed off.** The RTL is frozen (section RTL freeze). Run r13 (commits d86ee43 to 98fa808 with the sign-off configuration of f270d19, `runs/r13_grid_and_margins.rst`; the later commits change only records, documents and the formal proofs) rebuilt the design from an empty build folder to GDS, and `make signoff` then ran the complete sign-off run on it, in both modes at every corner, and the own checks. One item is open: a single routing marker at a candidate pin on the notch's edge. Setup (+16.9 ps at SS), hold (+3.9 ps at FF), static IR drop (VDD 1.83%, VSS 1.26%), slew, DRC, LVS and every other group pass. That run gave SIGNOFF FAIL only because three rows of `signoff/pending` named checks that now pass, and those rows are removed. The routing marker and two floorplan targets of the project's own check stand in `signoff/pending` with their figures, and `runs/signoff.csv` holds the run's figures. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and were passed again by r13's sign-off run.
+**Status: not signed off.** The RTL is frozen (section RTL freeze). Run r13 (commits d86ee43 to 98fa808 with the sign-off configuration of f270d19, `runs/r13_grid_and_margins.rst`; the later commits change only records, documents and the formal proofs) rebuilt the design from an empty build folder to GDS, and `make signoff` then ran the complete sign-off run on it, in both modes at every corner, and the own checks. One item is open: a single routing marker at a candidate pin on the notch's edge. Setup (+16.9 ps at SS), hold (+3.9 ps at FF), static IR drop (VDD 1.83%, VSS 1.26%), slew, DRC, LVS and every other group pass. That run gave SIGNOFF FAIL only because three rows of `signoff/pending` named checks that now pass. With those rows removed, a second complete run on the same database gave SIGNOFF OPEN (28 groups pass, routing open). The routing marker and two floorplan targets of the project's own check stand in `signoff/pending` with their figures, and `runs/signoff.csv` holds the run's figures. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit aa4dcf4, whose RTL is the frozen one, and were passed again by r13's sign-off run.
 
 The slice is one flat level, so flat timing of the whole layout is its sign-off timing. There is no block inside it with a timing view of its own.
 
