@@ -213,8 +213,9 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-cells
 
-ci-function:
-	signoff run signoff/lzp_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI) -j 4
+# the sign-off corners read the restricted Liberty set of the build folder
+ci-function: $(STAMPS)/lib.done
+	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI) -j 4
 
 ci-cells:
 	$(PYTHON) flow/check_cells.py $(RESULTS)/1_2_yosys.v --removed $(BUILD)/lib/removed_cells.txt
@@ -239,7 +240,7 @@ ci-checks:
 
 # the early run's best verdict is PARTIAL
 ci-signoff:
-	signoff run signoff/lzp_slice.toml --early $(PLACED_GP) --out $(SIGNOFF_EARLY) | tee $(BUILD)/signoff_early.log
+	signoff run signoff/lzp_slice.toml -D build=$(BUILD) --early $(PLACED_GP) --out $(SIGNOFF_EARLY) | tee $(BUILD)/signoff_early.log
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff_early.log
 
 ci-floorplan:
