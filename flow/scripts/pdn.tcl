@@ -40,7 +40,8 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # An SRAM draws about 11 mA at one spot (its Liberty power plus the 3 mW that sign-off adds).
 # On r12 the core M7 straps crossed it once, so six M6 to M7 joins carried it, up to 3 mA
 # each, and the SRAM's VDD pins read 20 mV below the supply against 13 mV in the rows beside
-# it. With these straps, drop analysis of r12's layout read 2.0% in place of 2.9%.
+# it. With these straps and 1.7 um M8 and M9 straps, drop analysis of r12's layout without its
+# row slivers read 1.83% in place of 2.93%.
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
