@@ -102,7 +102,7 @@ The slice is supplied through the M9 straps of its mesh, at the feed points give
 
 The IR limit of 2% per rail is shared between the levels of the chip, because their drops add. The slice is flat and takes the whole 2% at its own level, measured from its M9 supply pins. The chip top must therefore budget and check the drop of its own grid, from the bumps to the slice's supply pins, separately and in addition to the slice's 2%.
 
-For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are analysed at the activity of the bench's workload run by the sign-off run, whose figures the README gives. The sign-off run's drop analysis adds those 3 mW to the SRAM's own Liberty power, 8.0 mW for each SRAM in all, so the slice's figure of 1.83% (r13) is on the safe side for the SRAMs.
+For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are analysed at the activity of the bench's workload run by the sign-off run, whose figures the README gives. The sign-off run's drop analysis adds those 3 mW to the SRAM's own Liberty power, 8.0 mW for each SRAM in all, so the slice's figure of 1.83% (r13, r14) is on the safe side for the SRAMs.
 
 Test
 ----
@@ -115,12 +115,12 @@ Hand-off views
 ============ ======================================================== =====================================
 View         Contents                                                 State
 ============ ======================================================== =====================================
-GDS          layout with the SRAMs as empty cells                     written by make views (r13), not signed off
-LEF          abstract with the L outline, pins and obstructions       written by make views (r13), not signed off
-Liberty      timing model at the slow and fast corners                written by make views (r13), not signed off
-Netlist      final netlist of the routed slice                        written by make views (r13), not signed off
-SPEF         extracted parasitics of the routed slice                 written by make views (r13), not signed off
+GDS          layout with the SRAMs as empty cells                     written by make views (r14), not signed off
+LEF          abstract with the L outline, pins and obstructions       written by make views (r14), not signed off
+Liberty      timing model at the slow and fast corners                written by make views (r14), not signed off
+Netlist      final netlist of the routed slice                        written by make views (r14), not signed off
+SPEF         extracted parasitics of the routed slice                 written by make views (r14), not signed off
 SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
 ============ ======================================================== =====================================
 
-The GDS holds the SRAMs as empty cells of the abstract's name, because the kit gives them no layout; the chip's own SRAM layout replaces them at the merge. The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session and without the input driver of the port budgets. The slice is not signed off while one routing marker is open (README). Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+The GDS holds the SRAMs as empty cells of the abstract's name, because the kit gives them no layout; the chip's own SRAM layout replaces them at the merge. The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session and without the input driver of the port budgets. The slice is not signed off while one hold miss at an SRAM pin is open (README). Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
