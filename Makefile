@@ -21,6 +21,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 
 include flow/droute.mk
 include flow/final.mk
+-include flow/views.mk flow/acceptance.mk flow/reports.mk
 
 # inputs of each stage, by content
 LIB_INPUTS := flow/make_restricted_lib.py flow/synth.mk
@@ -36,7 +37,7 @@ FLOORPLAN_INPUTS := flow/config.mk $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
 CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl sram_clock.tcl \
   floorplan_plan.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl)
-ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl)
+ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl) flow/scripts/sram_clock.tcl flow/scripts/floorplan_plan.tcl
 DROUTE_INPUTS := flow/config.mk flow/late.mk flow/droute.mk flow/scripts/droute_rounds.tcl
 FINAL_INPUTS := flow/config.mk flow/late.mk flow/final.mk flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl flow/scripts/route_pre_grt.tcl \
   flow/scripts/pre_final_report.tcl

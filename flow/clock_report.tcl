@@ -109,6 +109,71 @@ foreach port {clk hclk} {
       $low [expr {$sum / [llength $list]}] $high [expr {$high - $low}] [lindex $list end 1]]
   }
 }
+
+# SRAM inputs against their launching registers
+# For each SRAM data, address and enable input, the worst hold path names the register
+# that launches it; the offset is the SRAM clock pin's arrival less that register's.
+puts $out ""
+puts $out "SRAM inputs: clock offset of the SRAM against the register that launches the worst hold path, in ps"
+puts $out [format "%-36s %6s %8s %8s %8s %8s  %s" sram inputs "min off" "mean off" "max off" "min hold" "worst input"]
+set sram_offsets {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set offsets {}
+  set worst_hold ""
+  set worst_pin ""
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin_name in {rclk wclk}} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path == ""} {
+      continue
+    }
+    # read the path end at once: a later arrival query can free it
+    set start [get_property $path startpoint]
+    set slack [get_property $path slack]
+    set capture [get_property [get_pins [$inst getName]/[expr {[string match r* $pin_name] ? "rclk" : "wclk"}]] arrival_max_rise]
+    # the startpoint is the register's output; its clock pin gives the launch
+    set launch_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
+    if {$launch_pin == ""} {
+      puts "FAIL the worst hold path to [$inst getName]/$pin_name starts at [get_full_name $start], not at a register"
+      exit 1
+    }
+    set launch [get_property $launch_pin arrival_max_rise]
+    if {![string is double -strict $launch] || ![string is double -strict $capture]} {
+      puts "FAIL no clock arrival for [$inst getName]/$pin_name"
+      exit 1
+    }
+    lappend offsets [expr {$capture - $launch}]
+    if {$worst_hold == "" || $slack < $worst_hold} {
+      set worst_hold $slack
+      set worst_pin "$pin_name from [get_full_name $start]"
+    }
+  }
+  if {[llength $offsets] == 0} {
+    puts "FAIL no timed input at [$inst getName]"
+    exit 1
+  }
+  set offsets [lsort -real $offsets]
+  set sum 0.0
+  foreach value $offsets {
+    set sum [expr {$sum + $value}]
+  }
+  lappend sram_offsets [format "%-36s %6d %8.1f %8.1f %8.1f %8.1f  %s" [$inst getName] [llength $offsets] \
+    [lindex $offsets 0] [expr {$sum / [llength $offsets]}] [lindex $offsets end] $worst_hold $worst_pin]
+}
+if {[llength $sram_offsets] != 8} {
+  puts "FAIL found [llength $sram_offsets] SRAMs, not 8"
+  exit 1
+}
+foreach line [lsort $sram_offsets] {
+  puts $out $line
+}
 close $out
 puts [exec cat $::env(LZP_CLOCK_REPORT)]
 puts "clock report written"

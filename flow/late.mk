@@ -7,9 +7,19 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export LZP_SDC = $(SDC_FILE)
+# each SRAM's own leaf buffer hangs this many buffers above the nearest register leaf buffer
+# (sram_clock.tcl); as a sibling of that leaf buffer (0, runs r06 to r14) the SRAM clock pins
+# arrived 25 ps after the registers' mean at FF and the worst SRAM input launched by a
+# register 88 ps after that register (r14)
+export LZP_SRAM_CLOCK_LEVELS_UP = 1
 # hold is repaired to 15 ps, since the slow and fast corners are repaired in one session
 # and sign-off times them one at a time
 export HOLD_SLACK_MARGIN = 15
+# SRAM inputs are repaired with 20 ps more: the constraints' 8 ps of hold uncertainty becomes
+# 28 ps at the SRAM clock pins while the flow repairs (sram_clock.tcl). Routed again from the
+# same clock tree, r14 read the hold slack of one SRAM input 32 ps below r13, and the flow had
+# met 15 ps there where sign-off found -9.5 ps; register endpoints moved by 2.8 ps (one sigma)
+export LZP_SRAM_HOLD_UNCERTAINTY = 28
 # setup is repaired to 15 ps after the tree and at global route (post_cts.tcl, route_pre_grt.tcl):
 # detailed routing took 6.8 ps from the global-route slack of r12 and left -6.2 ps
 export LZP_SETUP_MARGIN = 15
@@ -23,6 +33,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 
 # global route: clock nets on M4 to M7 (route_pre_grt.tcl); M8 and M9 carry only the supply mesh
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_post_grt.tcl
 
 # the SRAM abstract has no layout; the merge would stop on its empty cell
 export GDS_ALLOW_EMPTY = fakeregfile_128x64

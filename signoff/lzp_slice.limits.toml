@@ -46,3 +46,8 @@ output_ns = [0.0, 1.125]
 [[goal]]
 figure = "bench_positions_per_cycle"
 min = 4.0
+
+# the L outline's 2:1 bounding box that the 53% starting utilization gives (270 x 135 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36450

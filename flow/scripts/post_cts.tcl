@@ -17,7 +17,9 @@ if {$::env(LZP_SCAN)} {
 report_clock_latency
 
 set ::env(SETUP_SLACK_MARGIN) $::env(LZP_SETUP_MARGIN)
+sram_hold_margin_set
 repair_timing_helper
+sram_hold_margin_clear
 
 set result [catch { detailed_placement } message]
 if { $result != 0 } {

@@ -22,6 +22,9 @@ set_global_routing_layer_adjustment M3 0.45
 set ::env(SETUP_SLACK_MARGIN) $::env(LZP_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) $::env(LZP_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(LZP_CAP_MARGIN)
+# the SRAM pins' hold margin holds until route_post_grt.tcl clears it
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_hold_margin_set
 
 # no wire along the notch edges on the layers that run parallel to them
 # The database's own obstructions over the notch start exactly at its edges. In r12 and r13

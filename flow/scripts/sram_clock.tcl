@@ -2,9 +2,14 @@
 # The tree builder puts macro clock pins on a macro tree of their own, balanced
 # against the registers only coarsely, with delay buffers. Before the tree,
 # sram_clock_release takes every SRAM clock pin off its net; after it,
-# sram_clock_attach gives each SRAM a leaf buffer of its own, a sibling of the
-# nearest ungated register leaf, so that the SRAM is clocked like the registers
-# around it. Both run in the one session of the tree step.
+# sram_clock_attach gives each SRAM a leaf buffer of its own, driven from the
+# branch of the nearest ungated register leaf LZP_SRAM_CLOCK_LEVELS_UP buffers
+# above that leaf's buffer. Both run in the one session of the tree step.
+# As a sibling of the leaf buffer, the SRAM's own buffer drives two macro clock
+# pins and the channel's wire, so the SRAM was clocked 25 ps after the register
+# mean at FF and 11 to 70 ps after the registers that launch its inputs (r14). One
+# level up, its mean came within 7 ps of the ungated registers' (trial on r14's
+# placement, placement estimate).
 
 proc sram_clock_release {} {
   set block [ord::get_db_block]
@@ -63,6 +68,31 @@ proc sram_clock_root {net} {
   return [list "" $gated]
 }
 
+# the net that feeds a leaf's branch the given number of buffers above the leaf buffer,
+# or NULL where a clock gate or the root comes first
+proc sram_clock_source {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]] } {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return "NULL"
+    }
+  }
+  return $net
+}
+
 proc sram_clock_attach {} {
   if { ![info exists ::lzp_sram_clocks] } {
     utl::error FLW 934 "the SRAM clock pins were not released before the tree"
@@ -97,8 +127,12 @@ proc sram_clock_attach {} {
     if { $parent == "NULL" } {
       continue
     }
+    set source [sram_clock_source $parent $::env(LZP_SRAM_CLOCK_LEVELS_UP)]
+    if { $source == "NULL" } {
+      continue
+    }
     lassign [$buffer getLocation] x y
-    lappend leaves [list $buffer $parent $port $x $y]
+    lappend leaves [list $buffer $parent $port $x $y $source]
   }
 
   # SRAM clock pins by instance
@@ -148,7 +182,7 @@ proc sram_clock_attach {} {
     if { $best == "" } {
       utl::error FLW 935 "no ungated leaf of the $port tree for $inst_name"
     }
-    lassign $best leaf_buffer parent
+    lassign $best leaf_buffer parent leaf_port x y source
     dict set taken [$parent getName] $inst_name
 
     # the leaf buffer's own cell, since the two clock pins load it with 50 fF (a BUFx4 in
@@ -170,12 +204,38 @@ proc sram_clock_attach {} {
     }
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach pin $pin_names {
       [$inst findITerm $pin] connect $net
     }
-    utl::info FLW 936 [format "%s clocked by %s (%s), beside leaf buffer %s, %.1f um from its pins" \
-      $inst_name $name [$master getName] [$leaf_buffer getName] [expr {double($best_distance) / $units}]]
+    utl::info FLW 936 [format "%s clocked by %s (%s) from net %s, near leaf buffer %s, %.1f um from its pins" \
+      $inst_name $name [$master getName] [$source getName] [$leaf_buffer getName] [expr {double($best_distance) / $units}]]
   }
+}
+
+# extra hold margin at the SRAM inputs during repair
+# The SRAM clock pins get a hold uncertainty of LZP_SRAM_HOLD_UNCERTAINTY in place of the
+# constraints' own while the flow repairs, and lose it again before the stage writes its
+# constraints, so that no later stage and no view inherits it.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match fakeregfile* [[$inst getMaster] getName]] } {
+      lappend pins [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]
+    }
+  }
+  if { [llength $pins] != 16 } {
+    utl::error FLW 938 "found [llength $pins] SRAM clock pins, not 16"
+  }
+  return $pins
+}
+
+proc sram_hold_margin_set {} {
+  set_clock_uncertainty -hold $::env(LZP_SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
+  utl::info FLW 939 "SRAM clock pins repaired with $::env(LZP_SRAM_HOLD_UNCERTAINTY) ps of hold uncertainty"
+}
+
+proc sram_hold_margin_clear {} {
+  unset_clock_uncertainty -hold [sram_clock_pins]
 }
