@@ -277,9 +277,11 @@ Any further gate follows the same rules.
 Clock trees
 ~~~~~~~~~~~
 
-Both trees are built by the flow's tree builder from the clock pins on the south edge, after placement, and timing is repaired after the tree with the SDC read again, so that port budgets count from the mean clock arrival at the registers. Clock nets are routed on M4 to M7, and before routing their resistance is estimated as M5's, which M4 matches within 5%. The SRAMs are clocked from the register tree. Their clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own at the mouth of its channel, driven by the net that drives the nearest ungated leaf buffer of the ``clk`` tree. The SRAM is then one buffer below the same branch as its neighbouring registers. Hanging it on a register leaf instead added up to 62 um of wire and two macro pins to that leaf, whose slew then missed the limit (run r11). The tree builder would otherwise put them on a macro tree of their own, balanced against the registers only coarsely with delay buffers.
+Both trees are built by the flow's tree builder from the clock pins on the south edge, after placement, and timing is repaired after the tree with the SDC read again, so that port budgets count from the mean clock arrival at the registers. Clock nets are routed on M4 to M7, and before routing their resistance is estimated as M5's, which M4 matches within 5%. The SRAMs are clocked from the register tree. Their clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own at the mouth of its channel. It is driven from the branch of the nearest ungated leaf of the ``clk`` tree, one buffer above that leaf's buffer, so the SRAM is clocked at the mean of the registers around it. Hanging it on a register leaf instead added up to 62 um of wire and two macro pins to that leaf, whose slew then missed the limit (run r11). The tree builder would otherwise put them on a macro tree of their own, balanced against the registers only coarsely with delay buffers.
 
-Skew and insertion delay are measured by ``make clock-report`` (``flow/clock_report.tcl``), with one corner loaded at a time, for the ungated registers, the gated registers, the SRAM clock pins and the clock gates of each clock. The run records give the figures.
+The SRAM's own leaf buffer drives two macro clock pins and the channel's wire, so it is slower than a register leaf buffer. As a sibling of that leaf buffer (runs r06 to r14) it clocked the SRAM 25 ps after the ungated registers' mean at FF in r14, and 11 to 70 ps after the registers that launch the SRAM's inputs, on average over each SRAM's inputs. Together with the SRAM's own hold time of 50 ps, this made the SRAM inputs the closest hold paths of the slice (the one miss of r14, -9.5 ps at FF). The inputs have setup to spare (at least 187 ps at SS in r14), so the SRAM is balanced against the mean of the registers, not against its launching registers. One level up, its clock pins arrived 28 ps earlier at FF, 7 ps after the ungated registers' mean (a trial of the tree on r14's placement). The offsets that remain are repaired with hold buffers, to the SRAM's own margin given under Layers and supply.
+
+Skew, insertion delay and the SRAM inputs' clock offsets are measured by ``make clock-report`` (``flow/clock_report.tcl``), with one corner loaded at a time. It reports the ungated registers, the gated registers, the SRAM clock pins and the clock gates of each clock, and for each SRAM the offset of its clock against the register that launches the worst hold path of each input. The run records give the figures.
 
 DFT
 ---
@@ -388,7 +390,7 @@ Lane        y (um)              Region
 3           1.08 to 25.92       the south band below lane 2, beside the register block
 =========== =================== =================================================================
 
-The stripes are stored in the database as regions, but the placer does not enforce them. With the cells grouped into exclusive regions, global placement diverged, so the regions carry no cell groups. Where a lane's cells end up follows from its pins and its SRAMs.
+The stripes are stored in the database as regions, but the placer does not enforce them, and where a lane's cells end up follows from its pins and its SRAMs. Three ways of holding the placer to the regions have failed. With every lane's cells grouped into exclusive regions (r02), and with the register block's box alone as an exclusive region with a cell group, global placement counted every fixed object of the core against the region and diverged. As inclusive regions without groups, the regions changed nothing (see the record of the trials on r14). The floorplan check therefore still finds lane 1's stripe above its ceiling after the clock tree and the register block's box below its target, and both stand in the pending list.
 
 SRAM rows
 ~~~~~~~~~
@@ -429,7 +431,7 @@ The candidate pins are on M4 (notch west edge) and M5 (notch south edge). The da
 
 Clock nets are routed on M4 to M7 and other signals on M2 to M7. Global route keeps 60% of M2 and 45% of M3 free for the cells' pin access, and 25% of M4 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With the SRAM pitch of the floorplan this finds nothing to move. It was needed for the layouts of r08, whose channels were 5 um wide.
 
-Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. The same repairs keep 15 ps of setup margin, because detailed routing of r12 took 6.8 ps from the slack of global route, and the repair of slew and capacitance at global route keeps 15% and 10% below the limits, because the extracted layout of r12 broke the slew limit at 22 pins that global route had passed. After detailed routing and fill, a repair round on the routed database reads an extraction of the routed wires at both corners and repairs setup to a margin of 5 ps and then hold to a margin of 0, since sign-off times hold one corner at a time and met it at every corner of r12. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), because extraction drops the router's patches from the database that it reads, and the round (``flow/scripts/eco_hold.tcl``) then starts from the unchanged database. The other cells are locked while the new buffers are legalized. Only the nets of new, moved, resized or pin-swapped cells lose their wires and are routed again, with the router's passes bounded to 5, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``. The round has not yet completed a run (run r12), so it is switched off (``LZP_ECO_ROUND`` in ``flow/final.mk``) and the final stage finishes the routed database as the router left it.
+Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. At the SRAM inputs the margin is 35 ps: while the flow repairs, the SRAM clock pins carry 28 ps of hold uncertainty in place of the constraints' 8 ps, which is cleared again before each stage writes its constraints (``flow/scripts/sram_clock.tcl``). Routed again from the same clock tree, r14 read the hold slack of one SRAM input 32 ps below r13, where the flow had met its 15 ps and sign-off found -9.5 ps. Register endpoints moved by 2.8 ps (one standard deviation) between the two routes, and four SRAM write-address inputs by 15 to 18 ps, so the wider margin is kept to the SRAM inputs. The same repairs keep 15 ps of setup margin, because detailed routing of r12 took 6.8 ps from the slack of global route, and the repair of slew and capacitance at global route keeps 15% and 10% below the limits, because the extracted layout of r12 broke the slew limit at 22 pins that global route had passed. After detailed routing and fill, a repair round on the routed database reads an extraction of the routed wires at both corners and repairs setup to a margin of 5 ps and then hold to a margin of 0, since sign-off times hold one corner at a time and met it at every corner of r12. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), because extraction drops the router's patches from the database that it reads, and the round (``flow/scripts/eco_hold.tcl``) then starts from the unchanged database. The other cells are locked while the new buffers are legalized. Only the nets of new, moved, resized or pin-swapped cells lose their wires and are routed again, with the router's passes bounded to 5, and fill is then placed afresh. The database before this round is kept as ``5_route_pre_eco.odb``. The round has not yet completed a run (run r12), so it is switched off (``LZP_ECO_ROUND`` in ``flow/final.mk``) and the final stage finishes the routed database as the router left it.
 
 The rows are cut at every SRAM channel, and the cut reaches through the macro halo above and below each row, so the tap step leaves no short row segment between two halos. In r12 it left 3 um slivers at the channel mouths, whose ground rails crossed no supply strap, and the worst VSS drop (3.9%) lay in one. Before the final report, any rail of a row segment under 5 um that no strap crosses is still joined on M2 to the same rail of the nearest segment that one does cross (``flow/scripts/pre_final_report.tcl``).
 
