@@ -168,24 +168,6 @@ clock-report:
 	  grep -q '^clock report written' $(BUILD)/clock_report_$$corner.log; \
 	done
 
-# hand-off views from the final layout and the final stage's extraction (the kit has one set
-# of extraction rules for every corner), one corner to a session, since with both corners
-# loaded the fast model would get the slow clock-to-output
-VIEW_ODB ?= $(RESULTS)/6_final.odb
-VIEW_SPEF ?= $(RESULTS)/6_final.spef
-VIEWS ?= $(BUILD)/views
-views:
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    LZP_VIEW_CORNER=$$corner LZP_VIEW_ODB=$(abspath $(VIEW_ODB)) \
-	    LZP_VIEW_SDC=$(abspath constraints/lzp_slice.func.sdc) \
-	    LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF)) LZP_VIEW_DIR=$(abspath $(VIEWS)) \
-	    | tee $(BUILD)/views_$$corner.log; \
-	  grep -q '^views written' $(BUILD)/views_$$corner.log; \
-	done
-	cp $(RESULTS)/6_final.gds $(abspath $(VIEW_SPEF)) $(VIEWS)/
-	cp constraints/lzp_slice.func.sdc constraints/lzp_slice.shift.sdc $(VIEWS)/
-
 # sign-off: the command on the final layout, and the project's own checks of the final netlist
 # and database beside it; the command's verdict is the last line of its log
 SIGNOFF_OUT ?= $(BUILD)/signoff
