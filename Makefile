@@ -172,7 +172,9 @@ clock-report:
 # and database beside it; the command's verdict is the last line of its log
 SIGNOFF_OUT ?= $(BUILD)/signoff
 FINAL_NETLIST := $(RESULTS)/6_final.v
+# the views come first, since sign-off compares the committed ones with them
 signoff: final
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k signoff-run signoff-own
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
@@ -186,6 +188,7 @@ signoff-own: scan-sim gls-reset
 	$(MAKE) --no-print-directory clock-report
 	$(PYTHON) flow/check_cells.py $(FINAL_NETLIST) --removed $(BUILD)/lib/removed_cells.txt
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views-qa
 
 # the test command of the README: the model and its cases, the bench with mutants and coverage
 # under signoff, and the flow through global placement, the last two side by side
@@ -193,6 +196,7 @@ SIGNOFF_CI := $(BUILD)/signoff_ci
 ci:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) --no-print-directory views-qa
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-cells
 

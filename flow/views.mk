@@ -23,7 +23,7 @@ VIEW_FILES := lzp_slice.lef lzp_slice_slow.lib lzp_slice_typical.lib lzp_slice_f
 VIEW_BUILT_ONLY := lzp_slice.v lzp_slice.gds lzp_slice.spef
 
 # the check on the restricted library keeps the flow's make from building it again under the run
-.PHONY: views views-qa views-qa-faults views-both-corners
+.PHONY: views views-commit views-qa views-qa-faults views-both-corners
 views:
 	test -n "$(VIEW_TYPICAL_LIBS)" || { echo "no typical Liberty in $(VIEW_LIB)"; exit 1; }
 	test $(VIEW_LIB)/dont_use.mk -nt flow/make_restricted_lib.py || \
@@ -61,6 +61,10 @@ views:
 	    printf '%s\t%s\t%s\t%s\n' $$view $$(stat -c %s $(VIEWS)/$$view) \
 	      $$(sha256sum $(VIEWS)/$$view | cut -d' ' -f1) $$source; \
 	  done; } > $(VIEWS)/manifest.tsv
+
+# the committed copies are renewed only by hand-off, so that sign-off's rebuilt check compares
+# them with what make views has just written
+views-commit:
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(addprefix $(VIEWS)/,$(VIEW_FILES) manifest.tsv) $(VIEWS_COMMITTED)/
 
