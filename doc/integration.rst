@@ -3,7 +3,27 @@ lzp_slice Integration Notes
 
 The slice ``lzp_slice`` is the LZ optimal-parse selector of the compression chip. It sits between the match finder, which abuts it at the notch of its L-shaped outline, and the entropy coder at its west edge, and it is configured over AHB-Lite from the fabric. The chip carries 14 slices. Each has four lanes that take one byte position per core cycle, so a slice parses 28.8 Gb/s and 14 slices parse 14 x 28.8 = 403.2 Gb/s, above the chip's 400 Gb/s.
 
-Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives.
+Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. The slice is not signed off yet (see Open items below). Figures are those of run r14. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+
+Outline and pins
+----------------
+
+The outline is an L in a box of 270.00 x 135.00 um, with its origin at the south-west corner. The notch at the north-east corner is 108.00 x 60.48 um, with its inner corner at (162.00, 74.52) um. The slice's core lies 1.08 um inside every edge of the L, notch edges included.
+
+The candidate links of lanes 0 and 1 arrive on M4 at the notch's west edge, those of lanes 2 and 3 on M5 at the notch's south edge, the token links on M4 at the west edge, and the AHB port, clocks, resets and the scan and test pins on M5 at the south edge. Each signal pin is a 0.024 um wide shape of its layer that reaches 0.192 um into the outline from the edge, and the bits of a bus follow each other in bit order. The pin list below is generated from the abstract.
+
+.. include:: ../runs/handoff/pins.rst
+
+The 45 pins without drawn metal inside are the reserved candidate bits 63:53 of every lane and ``htrans[0]``, which the slice does not read. The top may leave them open or drive them.
+
+In the GDS every signal pin is drawn on its layer's pin purpose, and the slice's drawn wire ends 0.136 to 0.180 um inside the edge (r14). The pin purpose is not drawing, so the top's wire on the pin's layer must run over the whole pin shape to its inner end and overlap the slice's drawn wire there. A wire that stops at the notch or outline edge, or at the pin's centre, leaves the merged layout open. Sign-off's LVS, which traces the GDS's metal to the cells' pins and checks each port's label on its pin, passed on this layout.
+
+The notch
+---------
+
+The notch belongs to the match finder. The slice puts nothing in it: no cell, row, pin, supply or signal wire, which the floorplan check confirms on the final database (``floorplan_notch_empty``, r14). The table of the nearest drawn metal above gives how close the slice comes to the notch on each layer. Its cells and their M1 rails stay 1.07 um away, M2 and M3 keep about 0.33 um, M6 and M7 about 0.3 um, M8 1.47 um and M9 1.0 um. On M4 and M5 the nearest shapes are the ends of the candidate pins' drawn wires, 0.18 and 0.136 um inside the edges. These distances exceed the minimum spacing of every layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), so the top may place cells and route on every layer right up to the notch edges, and its candidate wires run onto the pins as described above.
+
+The top cannot route over the slice. Its signals use M1 to M7 everywhere inside the L, and M8 and M9 carry the slice's supply mesh, whose M9 straps are the slice's supply pins. The flow closes the last 0.2 um before the notch's west edge on M5 and M7 and before its south edge on M4 and M6, so no wire of the slice runs along a notch edge on those layers.
 
 Clocks
 ------
@@ -15,14 +35,33 @@ Pin          Frequency   Use
 ``hclk``     400 MHz     AHB-Lite slave, asynchronous to ``clk``
 ============ =========== ========================================================================
 
-The AHB ports are timed to ``hclk`` at the boundary. If the chip makes the fabric clock by dividing a faster one, ``hclk`` must be that divided clock, or a clock in phase with it, as delivered to the AHB interconnect. The slice makes no clock of its own and needs no fixed phase between ``clk`` and ``hclk``. In the ``shift`` mode both pins run at 100 MHz, with ``scan_en`` and ``test_mode`` high. In functional use both must be tied low.
+The AHB ports are timed to ``hclk`` at the boundary. If the chip makes the fabric clock by dividing a faster one, ``hclk`` must be that divided clock, or a clock in phase with it, as delivered to the AHB interconnect. The slice makes no clock of its own and needs no fixed phase between ``clk`` and ``hclk``. In the ``shift`` mode both pins run at 100 MHz from one source, with ``scan_en`` and ``test_mode`` high. In functional use both must be tied low.
+
+Both trees of the slice start at their pins on the south edge. The SRAM clock pins hang one leaf buffer below the register tree, and the 186 clock gates of ``clk`` open with ``test_mode``. The generated tables give the insertion delay from the pin by sink group and corner, as ``make clock-report`` measures it on the final stage's extraction, the mean arrival at the registers on port paths with the port registers' largest distance from it, as sign-off measures it on its own extraction, and the clock tree path that the timing models state for each clock pin.
+
+.. include:: ../runs/handoff/clock_tree.rst
+
+The port budgets count from the mean arrival at the registers on port paths (339.1 ps at SS, 264.6 ps at TT and 222.4 ps at FF for ``clk``, 79.8, 61.6 and 51.2 ps for ``hclk``, r14). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (283.1 to 403.5 ps for ``clk`` in the slow model, r14). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric side of the register block. The fabric side then resets the core half of the clock-domain crossing itself, by a request that it holds until it sees that reset echoed back on ``hclk``. Both pins are active low and may be asserted and released at any time, in any order and each alone, because each is synchronized inside the slice. The slice resets synchronously and needs its clocks running while a reset is held. After ``hresetn`` both clocks must run until the hand-off of the crossing reset is complete, a few cycles of each after the pin rises.
 
-``rst_n`` must be held low for at least three ``clk`` cycles and ``hresetn`` for at least three ``hclk`` cycles (7.5 ns). A shorter pulse is not a defined reset. An ``hresetn`` pulse that the fabric side sees still resets the core half of the crossing through the hand-off, and one that it does not see changes nothing. Two ``hresetn`` pulses closer together than one round trip of the hand-off (about 2 ``clk`` + 2 ``hclk`` cycles), the second of them very short, are not covered: the access that follows them can be answered ERROR although it was done. The chip's reset control must not produce such a pair.
+=============================================== ========= ======================================================
+Synchronizer                                    Clock     Input
+=============================================== ========= ======================================================
+``u_core_reset_sync``                           ``clk``   ``rst_n``
+``u_fabric_reset_sync``                         ``hclk``  ``hresetn``
+``u_crossing_reset_sync``                       ``clk``   the fabric side's crossing reset request
+``u_regs.u_reset_echo_sync``                    ``hclk``  the crossing reset, echoed back
+``u_regs.u_req_sync``, ``u_regs.u_ack_sync``    ``clk``,  the request and acknowledge of a register access
+                                                ``hclk``
+=============================================== ========= ======================================================
+
+Each synchronizer is two plain flops (``first_stage``, then ``reset_out`` or ``sync_out``) without an asynchronous reset, because the kit's scan flops have none. A reset therefore reaches the logic two edges of its clock after it is sampled, both when it is asserted and when it is released. The constraints bound every path into a first stage to one period of its clock, with no hold check, so the top need not time ``rst_n`` or ``hresetn`` against either clock. Every synchronizer flop is a scan flop in the chain of its clock.
+
+``rst_n`` must be held low for at least three ``clk`` cycles and ``hresetn`` for at least three ``hclk`` cycles (7.5 ns). A shorter pulse is not a defined reset. An ``hresetn`` pulse that the fabric side sees still resets the core half of the crossing through the hand-off, and one that it does not see changes nothing. Two ``hresetn`` pulses closer together than one round trip of the hand-off (about 2 ``clk`` + 2 ``hclk`` cycles), the second of them very short, are not covered, and the access that follows them can be answered ERROR although it was done. The chip's reset control must not produce such a pair.
 
 While ``rst_n`` is held, ``cand<i>_ready`` and ``tok<i>_valid`` are low, and the match finder and the entropy coder see links that are not ready. After ``rst_n`` the literal price tables must be loaded again before a lane is enabled.
 
@@ -31,7 +70,7 @@ While the fabric-side reset is held, ``hreadyout`` is low. This lasts until abou
 Port timing
 -----------
 
-The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk`` or 2,500 ps ``hclk`` period that the chip top and the neighbouring block may use. The slice's own part assumes every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget.
+The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk``, 2,500 ps ``hclk`` or 10 ns shift period that the chip top and the neighbouring block may use, counted from the mean clock arrival at the slice's port registers. The slice's own part assumes every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +104,24 @@ The budgets are those of the *lzp_slice Specification*, section Timing budgets. 
      - hclk
      - 1,125 ps
      - 1,342 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in ``func``
+     - clk
+     - 333 ps (30%)
+     - 745 ps
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func``
+     - hclk
+     - 750 ps (30%)
+     - 1,717 ps
+   * - every port in ``shift``
+     - its chain's clock
+     - 3,000 ps (30%)
+     - 6,967 ps
 
-Minimum input and output delays are zero, so hold at the port flops depends on the skew between the slice's clock and that of the neighbouring block. The clock at the slice's pins must arrive within the skew that the chip's clock tree allows at block boundaries. ``rst_n`` and ``hresetn`` are not timed.
+Minimum input and output delays are zero, so hold at the port flops depends on the skew between the slice's port registers and the neighbouring block's registers. An input that the neighbour launches earlier than the slice's mean arrival loses that difference from its hold slack, and gains the neighbour's clock-to-output and wire delay. An output that the neighbour captures later than the mean arrival loses it from the output's hold slack, together with the neighbour's hold time. The generated table gives the slack left at the ports, with the port budgets and the driver and load above.
+
+.. include:: ../runs/handoff/port_slack.rst
+
+The smallest hold slacks are at the fast corner: 9.2 ps at the AHB inputs, 11.8 ps at the scan inputs and 11.9 ps at ``cand1``'s inputs (r14). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
 
 Starting a lane
 ---------------
@@ -98,16 +153,53 @@ New length or bucket prices need a stopped lane:
 Power and IR drop
 -----------------
 
-The slice is supplied through the M9 straps of its mesh, at the feed points given in the *lzp_slice Specification*, section Supply feed points. The chip top cannot route over the slice, because its signals use M1 to M7 and its supply mesh takes M8 and M9.
+The slice is supplied through the M9 straps of its mesh, which are its supply pins. VDD and VSS straps alternate, 1.7 um wide on a 5.4 um pitch for each net. The straps west of the notch run the full height of the L, and those under the notch end 1 um below its south edge (see the supply pins in the pin list). M8 carries the same mesh at right angles.
+
+The supply comes from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads, with bump centres at (20 + 40i, 20 + 40j) um from the slice's south-west corner, VDD where i + j is even and VSS where it is odd (*lzp_slice Specification*, section Supply feed points). Each bump feeds the M9 straps of its own net that pass under its pad, along the 16 um that the pad covers. The bumps over the notch feed nothing of the slice. The drop analysis assumed exactly the feed points in the table below, nine bumps for each rail, so the top must land the bumps on this grid, over the slice in this position. A bump moved, left out or not connected to the straps under it changes the drop, and the slice's figure no longer holds. The generated tables give the drop of the sign-off run, its worst points, the feed points and the SRAM power that it took.
 
 The IR limit of 2% per rail is shared between the levels of the chip, because their drops add. The slice is flat and takes the whole 2% at its own level, measured from its M9 supply pins. The chip top must therefore budget and check the drop of its own grid, from the bumps to the slice's supply pins, separately and in addition to the slice's 2%.
 
-For the chip's power budget, each of the eight SRAMs takes 3 mW at full activity, and the standard cells are analysed at the activity of the bench's workload run by the sign-off run, whose figures the README gives. The sign-off run's drop analysis adds those 3 mW to the SRAM's own Liberty power, 8.0 mW for each SRAM in all, so the slice's figure of 1.83% (r13, r14) is on the safe side for the SRAMs.
+.. include:: ../runs/handoff/ir_drop.rst
+
+The requirements take 3 mW for each 128x64 SRAM at full activity. The sign-off run's power check counts the SRAM's own Liberty power at the bench's workload and adds ``power.macro_mw`` of the sign-off configuration, which is those 3 mW. The drop analysis therefore took 7.97 mW for each SRAM (4.97 mW from Liberty and 3.00 mW added, r14), 63.8 mW for the eight, and 87.2 mW for the whole slice at the typical corner with the standard cells at the workload's activity. This is on the safe side of the requirement for the SRAMs. The SRAM's Liberty view is the kit's, which has no layout behind it, so the chip's power budget must take the power of the chip's own SRAM in place of both parts.
+
+SRAM merge
+----------
+
+The eight SRAMs are the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um, every signal pin on its west edge on M4, obstructions on M1 to M4 only), all placed R0. The kit gives this macro an abstract and a Liberty view but no layout. The slice's GDS therefore holds ``fakeregfile_128x64`` as an empty cell of that name, placed eight times, and the chip's own SRAM layout must replace it at the merge. Sign-off's DRC and LVS took these cells as black boxes with their abstract's pins, so nothing inside them and no connection to them has been checked on layout.
+
+=========== ======= =============================================== =======================================
+Row         Lanes   Cell origins, x (um)                            y (um)
+=========== ======= =============================================== =======================================
+A           0, 1    112.384, 125.776, 139.168, 152.560              73.44
+B           2, 3    220.384, 233.776, 247.168, 260.560              38.88
+=========== ======= =============================================== =======================================
+
+In each row the two candidate SRAMs stand west of the two price SRAMs (origins read from r14's GDS). The replacing layout must have exactly the abstract's size, pins and supply rails (horizontal M4 rails, which the slice's M5 straps cross over each macro), and no shape on M5 or above, because the slice's M5 to M9 grid and signal wires pass over every SRAM. The 64 write-mask pins of each SRAM share one tie cell. Timing at the SRAM pins uses the kit's typical-only Liberty with a 10% derate, so the chip's own SRAM timing views must be checked against the slice's paths to and from these pins before sign-off of the chip.
+
+Restricted cells
+----------------
+
+The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r14 has no removed cell and 7.3% SLVT (7,887 of 108,224 instances).
+
+The top must keep to the list wherever it touches the slice. It must not resynthesize, resize or buffer inside the slice with its own library, and any engineering change in the slice must use only listed cells. The top's own logic and fill take the same list as a dont-use list (the removed cells file, or ``dont_use.mk`` for an ORFS flow), and the top's final netlist is held to it with ``python3 flow/check_cells.py NETLIST --removed removed_cells.txt``, which fails on any removed cell and on an SLVT share above 32%.
 
 Test
 ----
 
-The slice has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. Each chain inverts at every stage, because the scan flops have only an inverted output. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
+The slice has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. No chain crosses a clock domain. Each chain inverts at every stage, because the scan flops have only an inverted output.
+
+======= ======== ================================= ============
+Chain   Clock    Ports                             Flops
+======= ======== ================================= ============
+0 to 5  ``clk``  ``scan_in[i]``, ``scan_out[i]``   2,315 each
+6       ``clk``  ``scan_in[6]``, ``scan_out[6]``   2,318
+7       ``hclk`` ``scan_in[7]``, ``scan_out[7]``   99
+======= ======== ================================= ============
+
+The lengths are those of r14's final netlist as ``make scan-sim`` traced them (16,307 scan flops, 186 clock gates on ``test_mode``), and the shift of a 2,382-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
+
+The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so both shift and capture are timed. The reset and crossing bounds are those of ``func`` with the shift period. In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
 
 Hand-off views
 --------------
@@ -115,12 +207,31 @@ Hand-off views
 ============ ======================================================== =====================================
 View         Contents                                                 State
 ============ ======================================================== =====================================
-GDS          layout with the SRAMs as empty cells                     written by make views (r14), not signed off
-LEF          abstract with the L outline, pins and obstructions       written by make views (r14), not signed off
+GDS          layout with the SRAMs as empty cells, pins on the pin    written by make views (r14), not signed off
+             purpose only
+LEF          abstract of the bounding box with pins and obstructions  written by make views (r14), not signed off
 Liberty      timing model at the slow and fast corners                written by make views (r14), not signed off
 Netlist      final netlist of the routed slice                        written by make views (r14), not signed off
 SPEF         extracted parasitics of the routed slice                 written by make views (r14), not signed off
 SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
 ============ ======================================================== =====================================
 
-The GDS holds the SRAMs as empty cells of the abstract's name, because the kit gives them no layout; the chip's own SRAM layout replaces them at the merge. The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session and without the input driver of the port budgets. The slice is not signed off while one hold miss at an SRAM pin is open (README). Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session. The abstract of r14 has the bounding box as its size and obstructs the whole box on every layer, notch included (see the pin list), so a tool that reads it takes the notch as blocked. The SDC files are the committed constraints, which take the reference register of the port budgets from the sign-off helper (``at_mean_arrival``), so a top that reads them without that helper must put the mean arrivals of the clock table in its place. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+
+Hand-off reports
+----------------
+
+``make reports`` runs ``flow/handoff_reports.py`` on one run and writes the generated excerpts into ``runs/handoff``: the static IR drop with its worst points, the feed points and the SRAM power (``ir_drop.rst``), the worst paths of each mode and corner (``timing_paths.txt``), the port slack (``port_slack.rst``), the clock insertion delay and skew (``clock_tree.rst``) and the pins with the notch clearance (``pins.rst``). It reads the sign-off command's folder (``SIGNOFF_OUT``, by default ``BUILD/signoff``), the clock report of the flow's reports folder, the views (``VIEWS``), the final GDS and the sign-off configuration, and a later run's excerpts come from ``make reports BUILD=build/NAME``. Each excerpt names its generator and the run folder it was made from.
+
+The script fails, and writes nothing, when a source file or a section of one is missing or a line cannot be read, when an output port has no slack of its own, and when the worst path of a timing report does not have the slack that sign-off recorded as the worst of that mode and corner. It was seen to fail on four altered copies of r14's sources: without ``ir/VSS.log``, with the percentage line removed from ``ir/VDD.log``, with an unreadable sink count in ``clock_tree_fast.txt``, and with the worst path cut from the fast corner's ``hold.rpt``.
+
+Open items
+----------
+
+* The slice is not signed off. One hold path misses by 9.5 ps at the fast corner in both modes, from ``u_regs.lit_write[3]`` to the write enable of lane 3's price SRAM (r14).
+* The abstract of r14 obstructs the notch. It must obstruct only the L before the top places the match finder there.
+* The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.136 to 0.180 um inside the edge. Either the views draw the pin shapes, or the top's wires must overlap the drawn metal as described under Outline and pins.
+* The handed-over SDCs still depend on the sign-off helper for the reference register.
+* For input ports, sign-off records only the worst path of each endpoint. An input path that is not its endpoint's worst is not in the port slack table, so the input figures are the worst seen, not a bound.
+* The SRAM timing and power rest on the kit's view of a macro without layout. The chip's own SRAM views replace them.
+* The IR figures hold only for the bump positions of the feed point table, and the chip's own grid takes its drop in addition.
