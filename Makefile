@@ -39,7 +39,7 @@ CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl 
   floorplan_plan.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl)
 ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl) flow/scripts/sram_clock.tcl flow/scripts/floorplan_plan.tcl
 DROUTE_INPUTS := flow/config.mk flow/late.mk flow/droute.mk flow/scripts/droute_rounds.tcl
-FINAL_INPUTS := flow/config.mk flow/late.mk flow/final.mk flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl flow/scripts/route_pre_grt.tcl \
+FINAL_INPUTS := flow/config.mk flow/late.mk flow/final.mk $(sort $(wildcard flow/scripts/eco_*.tcl)) flow/scripts/route_pre_grt.tcl \
   flow/scripts/pre_final_report.tcl
 
 .PHONY: ci ci-function ci-cells all lib cases synth floorplan place cts route droute final check-floorplan picture clock-report views signoff signoff-run signoff-own ci-flow ci-place ci-checks ci-signoff ci-floorplan clean FORCE
@@ -118,17 +118,11 @@ $(STAMPS)/droute.done: $(STAMPS)/droute.hash $(STAMPS)/route.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# hold round on the routed database (extraction in a session of its own, then
-# flow/scripts/eco_hold.tcl), then the flow's finish and GDS
+# repair round on the routed database with sign-off's extraction (flow/final.mk), then the
+# flow's finish and GDS
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/droute.done
-ifeq ($(LZP_ECO_ROUND),1)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold
-	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_route_pre_eco.odb
-else
-	cp $(RESULTS)/5_route_pre_eco.odb $(RESULTS)/5_route.odb
-endif
+	$(MAKE) --no-print-directory eco-round
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
