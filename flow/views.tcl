@@ -44,6 +44,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LZP_VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
+# the extraction comes before the SDC, whose port budgets pick their reference register by
+# its clock arrival, and again after it, since a load set later is timed wrongly until then;
+# with the SDC first, the func SDC's clk budgets counted from another register, 2.7 ps off (r14)
+read_spef $::env(LZP_VIEW_SPEF)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(LZP_VIEW_SPEF)
