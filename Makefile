@@ -243,7 +243,9 @@ gls-reset:
 	$(PYTHON) sim/gls.py reset --netlist $(NETLIST) --out $(GLS_BUILD)/reset
 
 # equivalence proofs of surviving traceback mutants, outside CI: the window_start mutant is
-# proved equal at the unit's outputs, and the link_length mutant that never writes must fail
+# proved equal at the unit's outputs, the link_length mutant that never writes must fail, the
+# link_length proof's lemmas run on random lane-like inputs first (where the mutant that never
+# writes must fail too), and an undecided link_length proof fails the target
 FORMAL_BUILD := $(abspath $(BUILD))/formal
 
 .PHONY: formal
@@ -253,3 +255,19 @@ formal:
 	cd formal && if sby -f -d $(FORMAL_BUILD)/link_length_never_bmc traceback.sby link_length_never_bmc; then \
 	  echo "the miter missed a mutant that changes the outputs"; exit 1; fi
 	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/link_length_never_bmc/logfile.txt
+	for mutant in link_length_always link_length_never; do \
+	  mkdir -p $(FORMAL_BUILD)/bench_$$mutant; \
+	  bash formal/mutate.sh $$mutant rtl/lzp_traceback.sv $(FORMAL_BUILD)/bench_$$mutant/lzp_traceback_mutant.sv; \
+	  verilator --binary --timing --assert --build-jobs 4 -DENVIRONMENT -DLEMMAS -DLINK_LENGTH --top-module miter_bench \
+	    --Mdir $(FORMAL_BUILD)/bench_$$mutant/obj -o miter_bench rtl/lzp_pkg.sv rtl/lzp_traceback.sv \
+	    $(FORMAL_BUILD)/bench_$$mutant/lzp_traceback_mutant.sv formal/traceback_miter.sv formal/miter_bench.sv \
+	    > $(FORMAL_BUILD)/bench_$$mutant/build.log; \
+	done
+	for seed in 1 2 3 4; do $(FORMAL_BUILD)/bench_link_length_always/obj/miter_bench +seed=$$seed; done \
+	  | tee $(FORMAL_BUILD)/bench_link_length_always/run.log
+	test $$(grep -c '^miter bench: seed' $(FORMAL_BUILD)/bench_link_length_always/run.log) -eq 4
+	if $(FORMAL_BUILD)/bench_link_length_never/obj/miter_bench +seed=1 > $(FORMAL_BUILD)/bench_link_length_never/run.log 2>&1; then \
+	  echo "the miter bench missed a mutant that changes the outputs"; exit 1; fi
+	grep -q 'Assertion failed in miter_bench.miter:' $(FORMAL_BUILD)/bench_link_length_never/run.log
+	cd formal && sby -f -d $(FORMAL_BUILD)/link_length_always_prove traceback.sby link_length_always_prove || { \
+	  echo "link_length_always_prove did not close: the link_length mutant is undecided"; exit 1; }

@@ -546,7 +546,7 @@ Three control mutants survive:
 * ``window_start`` not updated when a window's trace finishes, in the traceback.
 * ``link_length`` written in every cycle instead of only when a forced position becomes final, in the traceback.
 
-The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. For the ``window_start`` mutant, ``make formal`` also proves it: a miter of the original and the mutated traceback, both from reset with every flop at one power-up value and with unconstrained inputs, shows by k-induction that the four outputs are equal in every cycle (``formal/traceback.sby``, task ``window_start_kept_prove``, 165 s of solver time). The same miter finds the mutant that never writes ``link_length`` in six cycles, and ``make formal`` fails unless it does. For the ``link_length`` mutant no proof was completed. On the unit alone it is very likely not equivalent, since two forced positions 64 apart can leave a valid link at the index that the mutant overwrites, which the lane never produces. With the lane's guarantees on the inputs as assumptions (positions rise by one, a forced position at least every 28, lengths within the window), induction fails on an unreachable state where the trace lags 64 positions behind, and closing it needs invariants on the survivor store and the link chain that have not been written.
+The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. ``make formal`` compares each mutated traceback with the original in a miter that starts both copies from reset with every flop at one power-up value (``formal/traceback.sby``). For the ``window_start`` mutant it proves, with unconstrained inputs, that the four outputs are equal in every cycle (task ``window_start_kept_prove``, k-induction of depth 2 with Yices, passed on the frozen RTL in 135 s, 231 s of solver process time). The same miter finds the mutant that never writes ``link_length`` in six cycles (task ``link_length_never_bmc``), and ``make formal`` fails unless it does. The ``link_length`` mutant is not proved. It only rewrites the entry at ``last_forced``, whose link is not yet valid, so it can reach the ports only if that index still holds a valid link from 64 positions earlier, which needs the head to run 64 positions ahead of the trace. Nothing in the unit itself excludes this, but the lane does, so task ``link_length_always_prove`` takes the cost ring's guarantees on the traceback's inputs as assumptions. The final position counts up by one from 0 after a reset, the packer forces a position at most ``WINDOW`` positions after the last one, and a survivor steps back at least one position and never past the last forced position (sections Positions and windows, Pushes and Forced positions). The task asserts in the same run the invariants that the reasoning above rests on, with the windows numbered by registers of the miter. The head is at most ``WINDOW`` + 1 positions ahead of the trace, counting the positions of the current window still to be traced. Every window between ``window_end`` and ``last_forced`` has a valid link of its own length, and no other entry has one. Every survivor steps back inside its window, the cursor stays in the window being traced, and the register of the next window end holds the end of the window after ``window_end``. These lemmas held in random runs of the miter on inputs that obey the assumptions (``formal/miter_bench.sv`` in Verilator, four seeds of 400,000 cycles with 41,150 to 50,215 window starts, largest lag 29 positions), and the same bench fails within ten cycles on the mutant that never writes. A copy of the miter with the lag bound lowered to 28 failed it once, in its 45th cycle. The induction step of depth 1 did not finish within the task's limit of 540 s with Yices (earlier forms of the lemmas ran 25 minutes without a result), so the task ends by time-out and ``make formal`` fails. The ``link_length`` mutant is therefore shown by reasoning and simulation only.
 
 The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were each run once on a copy of the RTL that has the case's fault (``hreadyout`` high and no address capture in the fabric reset, ``cand_ready`` dropped at once on a disable, a pending swap not applied at idle, one held low half for all lanes, the core half's acknowledge low in its reset), and each failed its run.
 

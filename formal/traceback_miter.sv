@@ -137,32 +137,35 @@ module traceback_miter (
   end
 
 `ifdef ENVIRONMENT
-  // inputs as the cost ring and the packer drive them
-  logic       after_reset;
-  logic [7:0] previous_position;
-  logic [4:0] since_forced;
+  // inputs as the cost ring drives them. final_position is the ring's head position, which
+  // steps once for every final position from 0 after reset, and position 0 is forced. The
+  // packer forces a position at most WINDOW after the last one, and a survivor never reaches
+  // back past the last forced position, since the ring empties its slots there and truncation
+  // keeps every push inside the window.
+  logic [7:0] position;
+  logic [7:0] forced_position;
+  logic [7:0] window_span;
 
   always_ff @(posedge clk) begin
-    after_reset <= reset;
-    previous_position <= final_position;
     if (reset) begin
-      since_forced <= '0;
+      position <= '0;
+      forced_position <= '0;
     end else if (final_valid) begin
-      since_forced <= final_forced ? 5'd0 : since_forced + 5'd1;
+      position <= final_position;
+      if (final_forced) begin
+        forced_position <= final_position;
+      end
     end
   end
 
+  assign window_span = final_position - forced_position;
+
   always_comb begin
     if (started && !reset) begin
-      if (after_reset) begin
-        assume (final_position == 8'd0 && !final_valid);
-      end else begin
-        assume (final_position == previous_position + 8'(final_valid));
-      end
-      // a window is at most WINDOW positions long and no survivor reaches back past its start
+      assume (final_position == position + 8'(final_valid));
       if (final_valid) begin
-        assume (since_forced < 5'(lzp_pkg::WINDOW - 1) || final_forced);
-        assume (final_length != 6'd0 && final_length <= 6'(since_forced) + 6'd1);
+        assume (window_span < 8'(lzp_pkg::WINDOW) || (window_span == 8'(lzp_pkg::WINDOW) && final_forced));
+        assume (final_length != 6'd0 && 8'(final_length) <= window_span);
       end
     end
   end
@@ -209,6 +212,200 @@ module traceback_miter (
   always_comb begin
     if (started) begin
       assert (original_masked == mutant_masked);
+    end
+  end
+`endif
+
+
+`ifdef LINK_LENGTH
+  // invariants of the original copy under the lane's inputs, the copies being equal
+  logic [7:0]       window_length;
+  logic [7:0]       pending_length;
+  logic [7:0]       head_lag;
+  logic [7:0]       open_length;
+  logic [7:0]       trace_span;
+  logic [5:0]       cursor_distance;
+  logic [8:0]       trace_lag;
+
+  assign window_length = original.window_end - original.window_start;
+  assign pending_length = original.last_forced - original.window_end;
+  assign head_lag = position - original.window_end;
+  assign open_length = position - original.last_forced;
+  assign trace_span = position - original.window_start;
+  assign cursor_distance = original.cursor - original.window_start[5:0];
+  assign trace_lag = 9'(head_lag) + 9'(cursor_distance);
+
+  // windows numbered in stream order, window_count being the open one after last_forced and
+  // trace_window the one that starts at window_end
+  logic [7:0]       window_count;
+  logic [7:0]       trace_window;
+  logic [63:0][7:0] window_begin;
+  logic [63:0]      entry_written;
+  logic [63:0][7:0] entry_window;
+  logic [63:0][5:0] entry_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_count <= '0;
+      trace_window <= '0;
+      window_begin[0] <= '0;
+      entry_written <= '0;
+    end else begin
+      if (final_valid) begin
+        entry_written[final_position[5:0]] <= 1'b1;
+        entry_window[final_position[5:0]] <= window_count;
+        entry_base[final_position[5:0]] <= forced_position[5:0];
+      end
+      if (final_valid && final_forced) begin
+        window_count <= window_count + 8'd1;
+        window_begin[6'(window_count + 8'd1)] <= final_position;
+      end
+      if (original.start) begin
+        trace_window <= trace_window + 8'd1;
+      end
+    end
+  end
+
+  logic [7:0] pending_windows;
+  logic [7:0] first_live;
+  logic [7:0] live_windows;
+
+  assign pending_windows = window_count - trace_window;
+  assign first_live = original.tracing ? trace_window - 8'd1 : trace_window;
+  assign live_windows = window_count - first_live;
+
+  // distance between the trace and the head
+  always_comb begin
+    if (started) begin
+      assert (forced_position == original.last_forced);
+      assert (open_length < 8'(lzp_pkg::WINDOW));
+      assert (pending_length <= head_lag);
+      if (original.tracing) begin
+        assert (window_length != 0 && window_length <= 8'(lzp_pkg::WINDOW));
+        assert (cursor_distance != 0 && 8'(cursor_distance) <= window_length);
+        assert (trace_lag <= 9'(lzp_pkg::WINDOW + 1));
+      end else begin
+        assert (window_length == 0);
+        assert (head_lag <= 8'(lzp_pkg::WINDOW));
+      end
+    end
+  end
+
+  // window ends, links and the register holding the next window end
+  always_comb begin
+    if (started) begin
+      assert (window_begin[trace_window[5:0]] == original.window_end);
+      assert (window_begin[window_count[5:0]] == original.last_forced);
+      if (original.tracing) begin
+        assert (window_begin[6'(trace_window - 8'd1)] == original.window_start);
+      end
+      assert (pending_windows <= pending_length);
+      assert ((pending_windows == 0) == (pending_length == 0));
+      assert (original.next_found == (pending_length != 0));
+      assert (original.link_valid[original.window_end[5:0]] == original.next_found);
+      if (original.next_found) begin
+        assert (original.next_end == window_begin[6'(trace_window + 8'd1)]);
+        assert (original.next_end == original.window_end + 8'(original.link_length[original.window_end[5:0]]));
+      end
+      assert (!original.link_valid[original.last_forced[5:0]]);
+      if (entry_written[original.window_end[5:0]]) begin
+        assert (entry_window[original.window_end[5:0]] == trace_window - 8'd1);
+      end
+    end
+  end
+
+  for (genvar number = 0; number < 64; number++) begin : window
+    logic [5:0] distance;
+    logic       closed;
+    logic [7:0] first;
+    logic [7:0] last;
+    logic [5:0] length;
+
+    assign distance = 6'(number) - trace_window[5:0];
+    assign closed = 8'(distance) < pending_windows;
+    assign first = window_begin[number];
+    assign last = window_begin[(number + 1) % 64];
+    assign length = original.link_length[first[5:0]];
+
+    always_comb begin
+      if (started && closed) begin
+        assert (original.link_valid[first[5:0]]);
+        assert (length != 0 && length <= 6'(lzp_pkg::WINDOW));
+        assert (last == first + 8'(length));
+        assert (first - original.window_end < last - original.window_end);
+        assert (last - original.window_end <= pending_length);
+        assert (entry_written[last[5:0]] && entry_window[last[5:0]] == trace_window + 8'(distance));
+        if (distance != 0) begin
+          assert (entry_written[first[5:0]] && entry_window[first[5:0]] == trace_window + 8'(distance) - 8'd1);
+        end
+      end
+    end
+  end
+
+  // survivor entries: every written entry steps back to the start of its window or into it,
+  // and the entries of the windows not yet traced lie between window_start and the head
+  for (genvar index = 0; index < 64; index++) begin : entry
+    logic [5:0] step;
+    logic [5:0] source;
+    logic [5:0] offset;
+    logic [7:0] own_window;
+    logic [7:0] next_window;
+    logic [7:0] age;
+    logic       live;
+    logic [7:0] own_length;
+    logic [5:0] open_offset;
+    logic [5:0] trace_offset;
+
+    assign source = original.survivor_source[index];
+    assign step = 6'(index) - source;
+    assign offset = 6'(index) - entry_base[index];
+    assign own_window = entry_window[index];
+    assign next_window = own_window + 8'd1;
+    assign age = 8'(6'(position[5:0] - 6'(index)));
+    assign live = entry_written[index] && 8'(own_window - first_live) <= live_windows;
+    assign own_length = own_window == window_count ? open_length : window_begin[next_window[5:0]] - window_begin[own_window[5:0]];
+    assign open_offset = 6'(index) - original.last_forced[5:0];
+    assign trace_offset = 6'(index) - original.window_start[5:0];
+
+    always_comb begin
+      if (started && entry_written[index]) begin
+        assert (step != 0 && step <= offset);
+        assert (8'(window_count - own_window) <= age + 8'd1);
+      end
+      if (started && live) begin
+        assert (entry_base[index] == window_begin[own_window[5:0]][5:0]);
+        if (own_window == trace_window - 8'd1) begin
+          assert (entry_base[index] == original.window_start[5:0]);
+        end
+        assert (offset != 0 && 8'(offset) <= own_length);
+        assert (trace_offset != 0 && 8'(trace_offset) <= trace_span);
+        assert (source == entry_base[index] || (entry_written[source] && entry_window[source] == own_window));
+      end
+      if (started && open_offset != 0 && 8'(open_offset) <= open_length) begin
+        assert (entry_written[index] && own_window == window_count && entry_base[index] == original.last_forced[5:0]);
+      end
+      if (started && original.link_valid[index] && 6'(index) != original.window_end[5:0]) begin
+        assert (entry_written[index]);
+        assert (8'(next_window - trace_window) < pending_windows);
+        assert (window_begin[next_window[5:0]][5:0] == 6'(index));
+      end
+    end
+  end
+
+  // the cursor walks inside the window being traced
+  always_comb begin
+    if (started && original.tracing) begin
+      assert (entry_written[original.cursor]);
+      assert (entry_window[original.cursor] == trace_window - 8'd1);
+      assert (original.cursor != original.window_start[5:0]);
+      assert (entry_base[original.cursor] == original.window_start[5:0]);
+      assert (6'(original.first_source - original.window_start[5:0]) < cursor_distance);
+      if (!original.first_done) begin
+        assert (entry_written[original.first_source]);
+        assert (entry_window[original.first_source] == trace_window - 8'd1);
+        assert (entry_base[original.first_source] == original.window_start[5:0]);
+        assert (6'(original.second_source - original.window_start[5:0]) < 6'(original.first_source - original.window_start[5:0]));
+      end
     end
   end
 `endif
