@@ -169,7 +169,7 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 # the views come first, since sign-off compares the committed ones with them
 signoff: final
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-run signoff-own
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-run signoff-own
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
 SIGNOFF_JOBS ?= 4
