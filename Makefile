@@ -183,6 +183,7 @@ signoff-own: scan-sim gls-reset
 	$(PYTHON) flow/check_cells.py $(FINAL_NETLIST) --removed $(BUILD)/lib/removed_cells.txt
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views-qa
+	$(MAKE) --no-print-directory acceptance
 
 # the test command of the README: the model and its cases, the bench with mutants and coverage
 # under signoff, and the flow through global placement, the last two side by side
@@ -191,6 +192,7 @@ ci:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 	$(MAKE) --no-print-directory views-qa
+	$(MAKE) --no-print-directory acceptance-views
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-cells
 

@@ -19,16 +19,51 @@ ACCEPT_TAG_slow := SS
 ACCEPT_TAG_fast := FF
 ACCEPT_TAG_typical := TT
 
-.PHONY: acceptance acceptance-run acceptance-constraints acceptance-budgets acceptance-notch-self-check
+# the part of the test that reads the committed views alone, without a build folder
+ACCEPT_VIEWS_OUT ?= $(BUILD)/acceptance_views
+ACCEPT_FLAT ?= yes
+
+ACCEPT_VERDICTS := views\|constraints\|notch check\|routed\|every port\|model budgets\|FAIL\|[A-Z][A-Z] \(setup\|hold\)
+
+.PHONY: acceptance acceptance-run acceptance-constraints acceptance-budgets acceptance-notch-self-check \
+  acceptance-views acceptance-views-run
 acceptance:
 	rm -rf $(ACCEPT_DIR)
 	mkdir -p $(ACCEPT_DIR)
 	@echo "acceptance of $(ACCEPT_VIEWS) against $(ACCEPT_FLAT_ODB), corners $(strip $(ACCEPT_CORNERS))"
 	status=0; $(MAKE) --no-print-directory -k -j3 acceptance-run || status=1; \
-	  { grep -h '^\(views\|constraints\|notch check\|routed\|every port\|FAIL\|[A-Z][A-Z] \(setup\|hold\)\)' \
-	    $(ACCEPT_DIR)/*.log || true; } | tee $(ACCEPT_DIR)/summary.txt; \
+	  { grep -h '^\($(ACCEPT_VERDICTS)\)' $(ACCEPT_DIR)/*.log || true; } | tee $(ACCEPT_DIR)/summary.txt; \
 	  if [ $$status = 0 ]; then echo "ACCEPTANCE PASS" | tee -a $(ACCEPT_DIR)/summary.txt; \
 	  else echo "ACCEPTANCE FAIL" | tee -a $(ACCEPT_DIR)/summary.txt; exit 1; fi
+
+# without the routed layout there is no flat reference, so the model timing takes the
+# reference arrivals that the handed-over SDC implies and is held to the budgets only
+acceptance-views:
+	rm -rf $(abspath $(ACCEPT_VIEWS_OUT))
+	mkdir -p $(abspath $(ACCEPT_VIEWS_OUT))
+	@echo "acceptance of the views in $(ACCEPT_VIEWS) alone, corners $(strip $(ACCEPT_CORNERS)); the flat comparison is not part of it"
+	status=0; $(MAKE) --no-print-directory -k -j3 acceptance-views-run ACCEPT_FLAT=no ACCEPT_OUT=$(ACCEPT_VIEWS_OUT) \
+	  || status=1; \
+	  { grep -h '^\($(ACCEPT_VERDICTS)\)' $(abspath $(ACCEPT_VIEWS_OUT))/*.log || true; } \
+	    | tee $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; \
+	  echo "the flat comparison was not run: it needs the routed layout (make acceptance)" \
+	    | tee -a $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; \
+	  if [ $$status = 0 ]; then echo "ACCEPTANCE OF THE VIEWS PASS, WITHOUT THE FLAT COMPARISON" \
+	    | tee -a $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; \
+	  else echo "ACCEPTANCE OF THE VIEWS FAIL" | tee -a $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; exit 1; fi
+
+acceptance-views-run: $(ACCEPT_DIR)/physical.done $(ACCEPT_DIR)/model_budgets.done acceptance-constraints \
+  acceptance-notch-self-check
+
+$(ACCEPT_DIR)/handed_references.tsv: $(ACCEPT_DIR)/top.v
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py handed-references --views $(ACCEPT_VIEWS) --out $(ACCEPT_DIR) \
+	  --tolerance $(ACCEPT_SDC_TOLERANCE) > $(ACCEPT_DIR)/references.log 2>&1 || { cat $(ACCEPT_DIR)/references.log; exit 1; }
+
+$(ACCEPT_DIR)/model_budgets.done: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/model_$(corner).tsv)
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py model-budgets --out $(ACCEPT_DIR) --corners $(ACCEPT_CORNERS) \
+	  > $(ACCEPT_DIR)/model_budgets.log 2>&1 || { cat $(ACCEPT_DIR)/model_budgets.log; exit 1; }
+	cat $(ACCEPT_DIR)/model_budgets.log
+	touch $@
 
 # the flat and model tables are kept for the record
 .SECONDARY: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/flat_$(corner).tsv $(ACCEPT_DIR)/model_$(corner).tsv)
@@ -37,8 +72,9 @@ acceptance-run: $(ACCEPT_DIR)/physical.done $(ACCEPT_DIR)/port_slack.tsv accepta
 
 # views and their pins, the top netlist and the port budgets
 $(ACCEPT_DIR)/top.v:
-	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py prepare --views $(ACCEPT_VIEWS) --netlist $(ACCEPT_NETLIST) \
-	  --flat-odb $(ACCEPT_FLAT_ODB) --corners $(ACCEPT_CORNERS) --out $(ACCEPT_DIR) > $(ACCEPT_DIR)/prepare.log 2>&1 || { cat $(ACCEPT_DIR)/prepare.log; exit 1; }
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py prepare --views $(ACCEPT_VIEWS) \
+	  $(if $(filter yes,$(ACCEPT_FLAT)),--netlist $(ACCEPT_NETLIST) --flat-odb $(ACCEPT_FLAT_ODB)) \
+	  --corners $(ACCEPT_CORNERS) --out $(ACCEPT_DIR) > $(ACCEPT_DIR)/prepare.log 2>&1 || { cat $(ACCEPT_DIR)/prepare.log; exit 1; }
 	cat $(ACCEPT_DIR)/prepare.log
 
 acceptance-constraints:
@@ -82,12 +118,16 @@ $(ACCEPT_DIR)/flat_%.tsv: | $(ACCEPT_DIR)/top.v
 	grep -q '^flat timing written' $(ACCEPT_DIR)/flat_$*.log
 	mv $@.new $@
 
-# the slice's model in a top of one instance, with the budgets counted from the flat reference
-$(ACCEPT_DIR)/model_%.tsv: $(ACCEPT_DIR)/top.v $(ACCEPT_DIR)/flat_%.tsv
+# the slice's models in a top of one instance, with the budgets counted from the flat reference,
+# or from the handed-over SDC's reference without a flat layout
+ACCEPT_REFERENCES = $(if $(filter yes,$(ACCEPT_FLAT)),$(ACCEPT_DIR)/flat_%.tsv,$(ACCEPT_DIR)/handed_references.tsv)
+$(ACCEPT_DIR)/model_%.tsv: $(ACCEPT_DIR)/top.v $(ACCEPT_REFERENCES)
 	test -n "$(wildcard $(ACCEPT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(ACCEPT_TAG_$*)_nldm_*.lib.gz)" || \
 	  { echo "FAIL no driver library for the $* corner" | tee $(ACCEPT_DIR)/model_$*.log; exit 1; }
-	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py constraints --out $(ACCEPT_DIR) --corner $*
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py constraints --out $(ACCEPT_DIR) --corner $* \
+	  $(if $(filter yes,$(ACCEPT_FLAT)),,--references $(ACCEPT_DIR)/handed_references.tsv)
 	LZP_ACCEPT_MODEL=$(abspath $(ACCEPT_VIEWS))/lzp_slice_$*.lib \
+	  LZP_ACCEPT_EARLY_MODEL=$(abspath $(ACCEPT_VIEWS))/lzp_slice_$*_early.lib \
 	  LZP_ACCEPT_DRIVER_LIB="$(wildcard $(ACCEPT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(ACCEPT_TAG_$*)_nldm_*.lib.gz)" \
 	  LZP_ACCEPT_TOP=$(ACCEPT_DIR)/top.v LZP_ACCEPT_SDC=$(ACCEPT_DIR)/top_$*.sdc LZP_ACCEPT_OUT=$@.new \
 	  sta -no_splash -exit $(ACCEPT_SCRIPTS)/top.tcl > $(ACCEPT_DIR)/model_$*.log 2>&1 \

@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 EPSILON = 1e-6
 CORNERS = ("slow", "typical", "fast")
 COMMITTED = ["lzp_slice.lef", "lzp_slice_slow.lib", "lzp_slice_typical.lib", "lzp_slice_fast.lib",
+             "lzp_slice_slow_early.lib", "lzp_slice_typical_early.lib", "lzp_slice_fast_early.lib",
              "lzp_slice.func.sdc", "lzp_slice.shift.sdc", "removed_cells.txt"]
 BUILT_ONLY = ["lzp_slice.v", "lzp_slice.gds", "lzp_slice.spef"]
 

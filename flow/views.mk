@@ -19,7 +19,7 @@ VIEW_SESSIONS := slow:model:func slow:arrival:func slow:arrival:shift fast:model
 VIEW_WORK = $(BUILD)/views_work
 
 VIEW_FILES := lzp_slice.lef lzp_slice_slow.lib lzp_slice_typical.lib lzp_slice_fast.lib \
-  lzp_slice.func.sdc lzp_slice.shift.sdc removed_cells.txt
+  lzp_slice_slow_early.lib lzp_slice_typical_early.lib lzp_slice_fast_early.lib lzp_slice.func.sdc lzp_slice.shift.sdc removed_cells.txt
 VIEW_BUILT_ONLY := lzp_slice.v lzp_slice.gds lzp_slice.spef
 
 # the check on the restricted library keeps the flow's make from building it again under the run

@@ -83,18 +83,299 @@ if {$task == "arrival"} {
 }
 
 # timing model
+# write_timing_model sets the derates aside and writes one clock-to-output arc from the late
+# paths only. The model is therefore built on delays that carry the derates already (an SDF of
+# the session's own delays, scaled as the constraints derate them and read back), and the
+# early model for hold analysis gets the clock-to-output arcs of the early paths.
+set derates {}
+set stream [open $sdc]
+set sdc_lines [split [read $stream] \n]
+close $stream
+foreach line $sdc_lines {
+  if {![regexp {^\s*set_timing_derate\s} $line]} {
+    continue
+  }
+  if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*(\[get_lib_cells\s+(\S+)\])?\s*$} \
+         $line -> side factor kind -> pattern]} {
+    puts "FAIL set_timing_derate in a form the model session does not scale: $line"
+    exit 1
+  }
+  if {$pattern == ""} {
+    set key $kind
+  } elseif {$kind == "cell" && [regexp {^(?:\*/)?([A-Za-z0-9_]+)$} $pattern -> key]} {
+  } else {
+    puts "FAIL set_timing_derate on objects the model session does not scale: $line"
+    exit 1
+  }
+  dict set derates $key $side $factor
+}
+foreach key [dict keys $derates] {
+  if {![dict exists $derates $key early] || ![dict exists $derates $key late]} {
+    puts "FAIL no early and late derate for $key in $sdc"
+    exit 1
+  }
+}
+foreach key {cell net} {
+  if {![dict exists $derates $key]} {
+    dict set derates $key {early 1.0 late 1.0}
+  }
+}
+puts "derates scaled into the model: $derates"
+
+# the builder drops the output loads, so the delays are taken without them too
+set_load 0 [all_outputs]
+
+proc port_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {abs($slack) < 1e20} {
+        dict set slacks "[get_full_name $port] $side" $slack
+      }
+    }
+  }
+  return $slacks
+}
+set derated_slacks [port_slacks]
+
+# derated delays
+# IOPATH lines without a condition annotate every parallel arc of the pin pair, and the
+# reader misses some conditional lines, so each such line carries the earliest and latest
+# value of its group; timing checks are left to the delay calculator
+# an empty triple, (), stays empty
+set triple_pattern {\((?:(-?[0-9.]+):-?[0-9.]*:(-?[0-9.]+))?\)}
+proc scale_triples {line early late} {
+  set values {}
+  foreach {- low high} [regexp -all -inline $::triple_pattern $line] {
+    if {$low == ""} {
+      lappend values "" ""
+    } else {
+      lappend values [expr {$low * $early}] [expr {$high * $late}]
+    }
+  }
+  return $values
+}
+proc write_triples {line values} {
+  set index 0
+  set result ""
+  set last 0
+  foreach {range - -} [regexp -all -inline -indices $::triple_pattern $line] {
+    lassign $range from to
+    append result [string range $line $last [expr {$from - 1}]]
+    lassign [lrange $values $index [expr {$index + 1}]] low high
+    append result [expr {$low == "" ? "()" : [format "(%.4f::%.4f)" $low $high]}]
+    incr index 2
+    set last [expr {$to + 1}]
+  }
+  return "$result[string range $line $last end]"
+}
+proc write_cell {out type lines derates} {
+  set key [expr {[dict exists $derates $type] ? $type : "cell"}]
+  set early [dict get $derates $key early]
+  set late [dict get $derates $key late]
+  set net_early [dict get $derates net early]
+  set net_late [dict get $derates net late]
+  set merged {}
+  set conditional 0
+  set entries {}
+  foreach line $lines {
+    if {[regexp {^\s*\(COND\s} $line] && ![regexp {\(IOPATH\s} $line]} {
+      set conditional 1
+      lappend entries [list plain $line]
+      continue
+    }
+    if {[regexp {\(IOPATH\s+(\([a-z]+edge\s+\S+\)|\S+)\s+(\S+)\s} $line -> from to]} {
+      set values [scale_triples $line $early $late]
+      set pair "$from $to"
+      if {[dict exists $merged $pair]} {
+        set old [dict get $merged $pair]
+        set combined {}
+        for {set index 0} {$index < max([llength $old], [llength $values])} {incr index} {
+          set previous [lindex $old $index]
+          set value [lindex $values $index]
+          if {$previous == "" || $value == ""} {
+            lappend combined [expr {$previous == "" ? $value : $previous}]
+          } else {
+            lappend combined [expr {$index % 2 ? max($previous, $value) : min($previous, $value)}]
+          }
+        }
+        dict set merged $pair $combined
+      } else {
+        dict set merged $pair $values
+      }
+      lappend entries [list [expr {$conditional ? "conditional" : "default"}] $line $pair $values]
+      set conditional 0
+      continue
+    }
+    if {[regexp {\(INTERCONNECT\s} $line]} {
+      lappend entries [list plain [write_triples $line [scale_triples $line $net_early $net_late]]]
+      continue
+    }
+    lappend entries [list plain $line]
+  }
+  foreach entry $entries {
+    lassign $entry kind line pair values
+    if {$kind == "plain"} {
+      puts $out $line
+    } elseif {$kind == "default"} {
+      puts $out [write_triples $line [dict get $merged $pair]]
+    } else {
+      puts $out [write_triples $line $values]
+    }
+  }
+}
+
+set raw_sdf $::env(LZP_VIEW_WORK)/lzp_slice_$view_corner.sdf
+set derated_sdf $::env(LZP_VIEW_WORK)/lzp_slice_${view_corner}_derated.sdf
+write_sdf -digits 4 -no_timestamp $raw_sdf
+set in [open $raw_sdf]
+set out [open $derated_sdf w]
+set type ""
+set block {}
+set in_delay 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*\(CELLTYPE\s+"([^"]+)"\)} $line -> type]} {
+    puts $out $line
+  } elseif {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+    set depth 1
+    while {$depth > 0 && [gets $in line] >= 0} {
+      incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+    }
+  } elseif {[regexp {^\s*\(ABSOLUTE\s*$} $line]} {
+    puts $out $line
+    set in_delay 1
+    set block {}
+  } elseif {$in_delay && [regexp {^\s*\)\s*$} $line]} {
+    write_cell $out $type $block $derates
+    puts $out $line
+    set in_delay 0
+  } elseif {$in_delay} {
+    lappend block $line
+  } else {
+    puts $out $line
+  }
+}
+close $in
+close $out
+read_sdf $derated_sdf
+unset_timing_derate
+file delete $raw_sdf $derated_sdf
+
+# the annotated session must time every port as the derated one did
+set worst 0.0
+set worst_key ""
+set annotated_slacks [port_slacks]
+if {[lsort [dict keys $annotated_slacks]] != [lsort [dict keys $derated_slacks]]} {
+  puts "FAIL the annotated session times other port checks than the derated one"
+  exit 1
+}
+dict for {key slack} $derated_slacks {
+  set difference [expr {abs([dict get $annotated_slacks $key] - $slack)}]
+  if {$difference > $worst} {
+    set worst $difference
+    set worst_key $key
+  }
+}
+puts [format "annotated delays: %d port checks, largest difference %.4f ps from the derated timing %s" \
+  [dict size $derated_slacks] $worst $worst_key]
+if {$worst > 0.05} {
+  puts "FAIL the annotated delays do not reproduce the derated timing"
+  exit 1
+}
+
 # write_timing_model would include the source latency
 set_clock_latency -source 0 [all_clocks]
+
+# early and late clock-to-output of each output, from the launching clock edge
+set shifts {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] != "output"} {
+    continue
+  }
+  set name [get_full_name $port]
+  foreach rf {rise fall} {
+    set times {}
+    foreach side {max min} {
+      set ends [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1]
+      if {![llength $ends]} {
+        break
+      }
+      set end [lindex $ends 0]
+      if {[get_property $end startpoint_clock] == ""} {
+        break
+      }
+      lappend times [get_property [lindex [get_property $end points] end] arrival]
+    }
+    if {[llength $times] == 2} {
+      dict set shifts $name $rf [expr {[lindex $times 1] - [lindex $times 0]}]
+    }
+  }
+}
+
 set model $::env(LZP_VIEW_DIR)/lzp_slice_$view_corner.lib
 write_timing_model $model.raw
 set stream [open $model.raw]
 set text [read $stream]
 close $stream
+file delete $model.raw
 set stream [open $model w]
-puts $stream "/* generated by flow/views.tcl (make views): timing model of lzp_slice at the $view_corner corner, inputs undriven */"
+puts $stream "/* generated by flow/views.tcl (make views): timing model of lzp_slice at the $view_corner corner, inputs undriven, derated delays, late clock-to-output */"
 puts -nonewline $stream $text
 close $stream
-file delete $model.raw
+
+# early model
+# the same model with each clock-to-output table moved by the early path's difference
+# from the late one, for the top's minimum (hold) analysis
+set output {}
+set pin ""
+set depth 0
+set arc_depth -1
+set arcs 0
+set renamed 0
+set lines [split $text \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  # a library name of its own, so that a top can load both models
+  if {[regsub {^library\s*\(\s*lzp_slice\s*\)} $line {library (lzp_slice_early)} line]} {
+    incr renamed
+  }
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  if {[regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line]} {
+    if {![dict exists $shifts $pin rise] || ![dict exists $shifts $pin fall]} {
+      puts "FAIL no early and late clock-to-output of $pin"
+      exit 1
+    }
+    incr arcs
+    set arc_depth $depth
+  }
+  if {$arc_depth >= 0 && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail] \
+        && [regexp {^\s*cell_(rise|fall)\(} [lindex $lines [expr {$index - 2}]] -> rf]} {
+    set shift [dict get $shifts $pin $rf]
+    set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+  }
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth < $arc_depth} {
+    set arc_depth -1
+  }
+  lappend output $line
+}
+if {$renamed != 1} {
+  puts "FAIL the model does not begin with library (lzp_slice)"
+  exit 1
+}
+if {$arcs != [dict size $shifts]} {
+  puts "FAIL $arcs clock-to-output arcs in the model, [dict size $shifts] outputs with early and late paths"
+  exit 1
+}
+set early_model $::env(LZP_VIEW_DIR)/lzp_slice_${view_corner}_early.lib
+set stream [open $early_model w]
+puts $stream "/* generated by flow/views.tcl (make views): early timing model of lzp_slice at the $view_corner corner for minimum analysis, inputs undriven, derated delays, early clock-to-output */"
+puts -nonewline $stream [join $output \n]
+close $stream
+set spread [lmap value [concat {*}[lmap {pin rf} $shifts {dict values $rf}]] {expr {-$value}}]
+puts [format "early model: %d clock-to-output arcs %.1f to %.1f ps earlier than the late ones" \
+  $arcs [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 if {$view_corner != "slow"} {
   puts "views written"

@@ -135,6 +135,18 @@ committed = "views/lzp_slice_fast.lib"
 built = "$build/views/lzp_slice_fast.lib"
 
 [[rebuilt]]
+committed = "views/lzp_slice_slow_early.lib"
+built = "$build/views/lzp_slice_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_typical_early.lib"
+built = "$build/views/lzp_slice_typical_early.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_fast_early.lib"
+built = "$build/views/lzp_slice_fast_early.lib"
+
+[[rebuilt]]
 committed = "views/lzp_slice.func.sdc"
 built = "$build/views/lzp_slice.func.sdc"
 

@@ -21,13 +21,19 @@ class Failure(Exception):
 def view_files(views, netlist, corners):
     files = {
         "abstract": views / "lzp_slice.lef",
-        "netlist": netlist,
         "func constraints": views / "lzp_slice.func.sdc",
         "shift constraints": views / "lzp_slice.shift.sdc",
     }
+    if netlist is not None:
+        files["netlist"] = netlist
     for corner in corners:
         files[f"{corner} model"] = views / f"lzp_slice_{corner}.lib"
+        files[f"{corner} early model"] = views / f"lzp_slice_{corner}_early.lib"
     return files
+
+
+def model_kinds(corners):
+    return [f"{corner}{side} model" for corner in corners for side in ("", " early")]
 
 
 def bits(name, width):
@@ -102,6 +108,28 @@ def netlist_ports(path):
     return ports, buses
 
 
+def abstract_ports(signals):
+    """Ports and buses of the top as the abstract gives them, for a views folder without a netlist."""
+    groups = {}
+    for name, direction in signals.items():
+        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (found.group(1), int(found.group(2))) if found else (name, None)
+        groups.setdefault(base, []).append((index, direction))
+    ports, buses = {}, []
+    for base, members in sorted(groups.items()):
+        directions = {direction for _, direction in members}
+        indices = sorted(index for index, _ in members if index is not None)
+        if len(directions) != 1 or (indices and (len(indices) != len(members)
+                                                 or indices != list(range(indices[0], indices[-1] + 1)))):
+            raise Failure(f"abstract pins {base} do not form one port or one bus")
+        direction = directions.pop()
+        width = f"[{indices[-1]}:{indices[0]}]" if indices else ""
+        buses.append((direction, width, base))
+        for index in reversed(indices) if indices else [None]:
+            ports[base if index is None else f"{base}[{index}]"] = direction
+    return ports, buses
+
+
 # budgets of the func mode, from the sign-off configuration and its limits
 
 def read_config(path):
@@ -164,7 +192,8 @@ def check_manifest(views, files, flat_odb):
     """Every view read here, and the flat layout, must be those that the views' manifest names."""
     manifest = views / "manifest.tsv"
     if not manifest.is_file():
-        print(f"views: no manifest in {views}, so the netlist and the flat layout are taken as given")
+        given = "the views are" if flat_odb is None else "the netlist and the flat layout are"
+        print(f"views: no manifest in {views}, so {given} taken as given")
         return
     entries = {}
     for line in manifest.read_text().splitlines():
@@ -180,6 +209,9 @@ def check_manifest(views, files, flat_odb):
             raise Failure(f"the manifest does not list {name}")
         if hashlib.sha256(path.read_bytes()).hexdigest() != entries[name][0]:
             raise Failure(f"{path} is not the {name} that the manifest lists")
+    if flat_odb is None:
+        print(f"views: {len(files)} files as the manifest lists them, written from {entries['lzp_slice.lef'][1]}")
+        return
     source = (ROOT / entries["lzp_slice.lef"][1]).resolve()
     if source != flat_odb.resolve():
         raise Failure(f"the views were written from {entries['lzp_slice.lef'][1]}, not from {flat_odb}")
@@ -189,24 +221,30 @@ def check_manifest(views, files, flat_odb):
 def prepare(arguments):
     views, out = Path(arguments.views), Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    files = view_files(views, Path(arguments.netlist), arguments.corners)
+    netlist_path = Path(arguments.netlist) if arguments.netlist else None
+    files = view_files(views, netlist_path, arguments.corners)
     missing = [f"{kind} {path}" for kind, path in files.items() if not path.is_file()]
     if missing:
         raise Failure("missing views: " + ", ".join(missing))
-    check_manifest(views, files, Path(arguments.flat_odb))
+    check_manifest(views, files, Path(arguments.flat_odb) if arguments.flat_odb else None)
 
-    # pins of every view
+    # pins of every view, held to the netlist, or to the abstract when there is none
     lef, supplies = lef_pins(files["abstract"])
-    netlist, buses = netlist_ports(files["netlist"])
+    if netlist_path is None:
+        netlist, buses = abstract_ports(lef)
+        reference = "abstract"
+    else:
+        netlist, buses = netlist_ports(files["netlist"])
+        reference = "netlist"
     models = {}
-    for corner in arguments.corners:
-        pins, related = liberty_pins(files[f"{corner} model"])
-        models[corner] = ({name: direction for name, direction in pins.items() if name not in supplies}, related)
+    for kind in model_kinds(arguments.corners):
+        pins, related = liberty_pins(files[kind])
+        models[kind] = ({name: direction for name, direction in pins.items() if name not in supplies}, related)
     mismatches = []
-    for kind, pins in [("abstract", lef)] + [(f"{corner} model", models[corner][0]) for corner in arguments.corners]:
+    for kind, pins in [("abstract", lef)] + [(kind, models[kind][0]) for kind in model_kinds(arguments.corners)]:
         for name in sorted(set(pins) | set(netlist)):
             if pins.get(name) != netlist.get(name):
-                mismatches.append(f"{name}: netlist {netlist.get(name)}, {kind} {pins.get(name)}")
+                mismatches.append(f"{name}: {reference} {netlist.get(name)}, {kind} {pins.get(name)}")
     if mismatches:
         raise Failure(f"{len(mismatches)} pins differ between views, first: " + "; ".join(mismatches[:5]))
 
@@ -215,16 +253,16 @@ def prepare(arguments):
     connections = ",\n".join(f"    .{name}({name})" for _, _, name in buses)
     names = ", ".join(name for _, _, name in buses)
     (out / "top.v").write_text(
-        f"// generated by {GENERATOR} from {files['netlist'].name}\n"
+        f"// generated by {GENERATOR} from {files.get('netlist', files['abstract']).name}\n"
         f"module lzp_top ({names});\n" + "\n".join(declarations) + "\n\n"
         f"  lzp_slice u_slice (\n{connections}\n  );\nendmodule\n")
 
     # port budgets, with the clock that the slow model relates each pin to
     config = read_config(ROOT / arguments.config)
-    clocks, driver, load, budgets = func_budgets(config, netlist, models["slow"][1])
-    for corner in arguments.corners:
-        if models[corner][1] != models["slow"][1]:
-            raise Failure(f"the {corner} model relates its pins to other clocks than the slow model")
+    clocks, driver, load, budgets = func_budgets(config, netlist, models["slow model"][1])
+    for kind in model_kinds(arguments.corners):
+        if models[kind][1] != models["slow model"][1]:
+            raise Failure(f"the {kind} relates its pins to other clocks than the slow model")
     with (out / "budgets.tsv").open("w") as table:
         table.write(f"# generated by {GENERATOR} from {arguments.config}\n")
         for name, (period, hold, setup) in sorted(clocks.items()):
@@ -232,8 +270,8 @@ def prepare(arguments):
         table.write(f"drive\t{driver}\t{load:g}\n")
         for port, (side, clock, low, high) in sorted(budgets.items()):
             table.write(f"port\t{port}\t{side}\t{clock or NO_PATH}\t{low:g}\t{high:g}\n")
-    print(f"views: {len(netlist)} signal pins alike in the abstract, both models and the netlist; "
-          f"{len(budgets)} with a func budget")
+    print(f"views: {len(netlist)} signal pins alike in the abstract, {len(models)} models"
+          f"{' and the netlist' if netlist_path else ''}; {len(budgets)} with a func budget")
 
 
 def standalone(arguments):
@@ -289,14 +327,73 @@ def read_slacks(path):
     return references, slacks
 
 
+def read_references(path):
+    if not path.is_file():
+        raise Failure(f"no file {path}")
+    references = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference":
+            if len(fields) != 5:
+                raise Failure(f"{path.name}: unparsed line '{line}'")
+            references[fields[1]] = (float(fields[3]), float(fields[4]))
+    return references
+
+
+def handed_references(arguments):
+    """Without a flat layout, the reference arrivals are the ones that the handed-over func SDC implies,
+    each port delay less its budget, which must be one figure for each clock and bound."""
+    out = Path(arguments.out)
+    _, ports, _ = read_budgets(out)
+    delays = sdc_delays(Path(arguments.views) / "lzp_slice.func.sdc")
+    implied, failures = {}, []
+    for port, (side, clock, low, high) in sorted(ports.items()):
+        if clock == NO_PATH:
+            continue
+        for bound, budget in (("-max", high), ("-min", low)):
+            found = [value for (pattern, entry_side, entry_bound), value in delays.items()
+                     if entry_side == side and entry_bound == bound and sdc_match(port, pattern)]
+            if len(found) != 1:
+                failures.append(f"{port}: {len(found)} {side} delays {bound} in the handed-over SDC")
+                continue
+            sdc_clock, value = found[0]
+            if sdc_clock != clock:
+                failures.append(f"{port}: {side} delay on {sdc_clock}, the model relates it to {clock}")
+                continue
+            implied.setdefault((clock, bound), []).append(value - budget if side == "input" else budget - value)
+    lines = [f"# generated by {GENERATOR} from lzp_slice.func.sdc and budgets.tsv"]
+    for clock in sorted({clock for clock, _ in implied}):
+        figures = []
+        for bound in ("-max", "-min"):
+            values = implied.get((clock, bound))
+            if not values:
+                failures.append(f"no {bound} port delay on {clock} in the handed-over SDC")
+                figures.append(0.0)
+                continue
+            spread = max(values) - min(values)
+            if spread > arguments.tolerance:
+                failures.append(f"the {bound} port delays on {clock} imply reference arrivals "
+                                f"{min(values):.3f} to {max(values):.3f} ps")
+            figures.append(sum(values) / len(values))
+            print(f"constraints: {len(values)} {bound} port delays on {clock} of the handed-over func SDC imply a "
+                  f"reference arrival of {figures[-1]:.3f} ps, spread {spread:.3f} ps")
+        lines.append(f"reference\t{clock}\thanded-over\t{figures[0]:.3f}\t{figures[1]:.3f}")
+    for line in failures[:12]:
+        print(f"FAIL {line}")
+    if failures:
+        raise Failure(f"{len(failures)} port delays of the handed-over SDC do not follow the budgets")
+    (out / "handed_references.tsv").write_text("\n".join(lines) + "\n")
+
+
 def constraints(arguments):
     """The top's constraints at one corner: the budgets, counted from the flat layout's reference register."""
     out = Path(arguments.out)
     clocks, ports, (driver, load) = read_budgets(out)
-    references, _ = read_slacks(out / f"flat_{arguments.corner}.tsv")
+    source = Path(arguments.references) if arguments.references else out / f"flat_{arguments.corner}.tsv"
+    references = read_references(source)
     if set(references) != set(clocks):
-        raise Failure(f"flat_{arguments.corner}.tsv gives reference arrivals for {sorted(references)}")
-    lines = [f"# generated by {GENERATOR} from budgets.tsv and flat_{arguments.corner}.tsv",
+        raise Failure(f"{source.name} gives reference arrivals for {sorted(references)}")
+    lines = [f"# generated by {GENERATOR} from budgets.tsv and {source.name}",
              "set_units -time ps -capacitance fF", ""]
     for name, (period, hold, setup) in sorted(clocks.items()):
         lines += [f"create_clock -name {name} -period {period:g} [get_ports {name}]",
@@ -450,14 +547,52 @@ def compare(arguments):
     print(f"every port within {tolerance:g} ps of the flat layout at every corner")
 
 
+def model_budgets(arguments):
+    """Without a flat layout, the models' port timing at the top: every port that the models relate to a
+    clock must be timed at every corner and no other, setup must meet the budgets with the slow model and
+    hold with the fast early model, the corners whose reference arrivals the handed-over SDC carries."""
+    out = Path(arguments.out)
+    _, ports, _ = read_budgets(out)
+    judged = {("slow", "setup"), ("fast", "hold")}
+    failures = []
+    for corner in arguments.corners:
+        _, model = read_slacks(out / f"model_{corner}.tsv")
+        worst = {}
+        for port, (side, clock, low, high) in sorted(ports.items()):
+            if port not in model:
+                failures.append(f"{corner} {port}: not timed at the top")
+                continue
+            for check, slack in zip(("setup", "hold"), model[port]):
+                if (clock == NO_PATH) != (slack is None):
+                    failures.append(f"{corner} {check} {port}: slack {slack} with "
+                                    f"{'no clock' if clock == NO_PATH else 'clock ' + clock} in the model")
+                    continue
+                if slack is not None and (check not in worst or slack < worst[check][0]):
+                    worst[check] = (slack, port)
+        for check in ("setup", "hold"):
+            if check not in worst:
+                failures.append(f"{corner} {check}: no port timed")
+                continue
+            slack, port = worst[check]
+            verdict = "judged" if (corner, check) in judged else "not judged"
+            print(f"model budgets {CORNERS[corner]} {check}: worst port slack {slack:.1f} ps at {port} ({verdict})")
+            if (corner, check) in judged and slack < 0:
+                failures.append(f"{corner} {check} {port}: {slack:.1f} ps, the model misses the budget")
+    for line in failures[:12]:
+        print(f"FAIL {line}")
+    if failures:
+        raise Failure(f"{len(failures)} port checks of the model timing failed")
+    print(f"model budgets: every port with a model path timed at {len(arguments.corners)} corners")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
     step = steps.add_parser("prepare", help="check the view files and their pins, write the top netlist and budgets")
     step.add_argument("--views", required=True)
     step.add_argument("--config", default="signoff/lzp_slice.toml")
-    step.add_argument("--netlist", required=True)
-    step.add_argument("--flat-odb", required=True)
+    step.add_argument("--netlist", help="netlist view; without it, the ports are taken from the abstract")
+    step.add_argument("--flat-odb", help="routed layout that the views must have been written from")
     step.add_argument("--corners", nargs="+", choices=sorted(CORNERS), required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=prepare)
@@ -467,7 +602,17 @@ def main():
     step = steps.add_parser("constraints", help="write the top's constraints for one corner")
     step.add_argument("--out", required=True)
     step.add_argument("--corner", choices=sorted(CORNERS), required=True)
+    step.add_argument("--references", help="reference arrivals in place of the flat layout's")
     step.set_defaults(run=constraints)
+    step = steps.add_parser("handed-references", help="reference arrivals that the handed-over SDC implies")
+    step.add_argument("--views", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--tolerance", type=float, required=True)
+    step.set_defaults(run=handed_references)
+    step = steps.add_parser("model-budgets", help="judge the model timing at the top without a flat layout")
+    step.add_argument("--out", required=True)
+    step.add_argument("--corners", nargs="+", choices=sorted(CORNERS), required=True)
+    step.set_defaults(run=model_budgets)
     step = steps.add_parser("handed-budgets", help="compare the handed-over SDC's port delays with the budgets")
     step.add_argument("--views", required=True)
     step.add_argument("--out", required=True)
