@@ -3,7 +3,7 @@ lzp_slice Integration Notes
 
 The slice ``lzp_slice`` is the LZ optimal-parse selector of the compression chip. It sits between the match finder, which abuts it at the notch of its L-shaped outline, and the entropy coder at its west edge, and it is configured over AHB-Lite from the fabric. The chip carries 14 slices. Each has four lanes that take one byte position per core cycle, so a slice parses 28.8 Gb/s and 14 slices parse 14 x 28.8 = 403.2 Gb/s, above the chip's 400 Gb/s.
 
-Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. The slice is not signed off yet (see Open items below). Figures are those of run r14. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. The slice is signed off (run r15, release 1.0), and figures are r15's. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
 
 Outline and pins
 ----------------
@@ -16,12 +16,12 @@ The candidate links of lanes 0 and 1 arrive on M4 at the notch's west edge, thos
 
 The 45 pins without drawn metal inside are the reserved candidate bits 63:53 of every lane and ``htrans[0]``, which the slice does not read. The top may leave them open or drive them.
 
-In the GDS every signal pin is drawn on its layer's pin purpose, and the slice's drawn wire ends 0.136 to 0.180 um inside the edge (r14). The pin purpose is not drawing, so the top's wire on the pin's layer must run over the whole pin shape to its inner end and overlap the slice's drawn wire there. A wire that stops at the notch or outline edge, or at the pin's centre, leaves the merged layout open. Sign-off's LVS, which traces the GDS's metal to the cells' pins and checks each port's label on its pin, passed on this layout.
+In the GDS every signal pin is drawn on its layer's pin purpose, and the slice's drawn wire ends 0.136 to 0.180 um inside the edge (r15). The pin purpose is not drawing, so the top's wire on the pin's layer must run over the whole pin shape to its inner end and overlap the slice's drawn wire there. A wire that stops at the notch or outline edge, or at the pin's centre, leaves the merged layout open. Sign-off's LVS, which traces the GDS's metal to the cells' pins and checks each port's label on its pin, passed on this layout.
 
 The notch
 ---------
 
-The notch belongs to the match finder. The slice puts nothing in it: no cell, row, pin, supply or signal wire, which the floorplan check confirms on the final database (``floorplan_notch_empty``, r14). The table of the nearest drawn metal above gives how close the slice comes to the notch on each layer. Its cells and their M1 rails stay 1.07 um away, M2 and M3 keep about 0.33 um, M6 and M7 about 0.3 um, M8 1.47 um and M9 1.0 um. On M4 and M5 the nearest shapes are the ends of the candidate pins' drawn wires, 0.18 and 0.136 um inside the edges. These distances exceed the minimum spacing of every layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), so the top may place cells and route on every layer right up to the notch edges, and its candidate wires run onto the pins as described above.
+The notch belongs to the match finder. The slice puts nothing in it: no cell, row, pin, supply or signal wire, which the floorplan check confirms on the final database (``floorplan_notch_empty``, r15). The table of the nearest drawn metal above gives how close the slice comes to the notch on each layer. Its cells and their M1 rails stay 1.07 um away, M2 and M3 keep about 0.33 um, M6 and M7 about 0.3 um, M8 1.47 um and M9 1.0 um. On M4 and M5 the nearest shapes are the ends of the candidate pins' drawn wires, 0.18 and 0.136 um inside the edges. These distances exceed the minimum spacing of every layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), so the top may place cells and route on every layer right up to the notch edges, and its candidate wires run onto the pins as described above.
 
 The top cannot route over the slice. Its signals use M1 to M7 everywhere inside the L, and M8 and M9 carry the slice's supply mesh, whose M9 straps are the slice's supply pins. The flow closes the last 0.2 um before the notch's west edge on M5 and M7 and before its south edge on M4 and M6, so no wire of the slice runs along a notch edge on those layers.
 
@@ -41,7 +41,7 @@ Both trees of the slice start at their pins on the south edge. The SRAM clock pi
 
 .. include:: ../runs/handoff/clock_tree.rst
 
-The port budgets count from the mean arrival at the registers on port paths (339.1 ps at SS, 264.6 ps at TT and 222.4 ps at FF for ``clk``, 79.8, 61.6 and 51.2 ps for ``hclk``, r14). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (283.1 to 403.5 ps for ``clk`` in the slow model, r14). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
+The port budgets count from the mean arrival at the registers on port paths (341.9 ps at SS, 267.3 ps at TT and 225.0 ps at FF for ``clk``, 79.5, 61.4 and 51.0 ps for ``hclk``, r15). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (258.1 to 381.4 ps for ``clk`` in the slow model, r15). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
 
 Resets
 ------
@@ -121,7 +121,7 @@ Minimum input and output delays are zero, so hold at the port flops depends on t
 
 .. include:: ../runs/handoff/port_slack.rst
 
-The smallest hold slacks are at the fast corner: 9.2 ps at the AHB inputs, 11.8 ps at the scan inputs and 11.9 ps at ``cand1``'s inputs (r14). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
+The smallest hold slacks are at the fast corner: 9.2 ps at the AHB inputs, 10.2 ps at the scan inputs and 12.0 ps at ``cand3``'s inputs (r15). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
 
 Starting a lane
 ---------------
@@ -161,7 +161,7 @@ The IR limit of 2% per rail is shared between the levels of the chip, because th
 
 .. include:: ../runs/handoff/ir_drop.rst
 
-The requirements take 3 mW for each 128x64 SRAM at full activity. The sign-off run's power check counts the SRAM's own Liberty power at the bench's workload and adds ``power.macro_mw`` of the sign-off configuration, which is those 3 mW. The drop analysis therefore took 7.97 mW for each SRAM (4.97 mW from Liberty and 3.00 mW added, r14), 63.8 mW for the eight, and 87.2 mW for the whole slice at the typical corner with the standard cells at the workload's activity. This is on the safe side of the requirement for the SRAMs. The SRAM's Liberty view is the kit's, which has no layout behind it, so the chip's power budget must take the power of the chip's own SRAM in place of both parts.
+The requirements take 3 mW for each 128x64 SRAM at full activity. The sign-off run's power check counts the SRAM's own Liberty power at the bench's workload and adds ``power.macro_mw`` of the sign-off configuration, which is those 3 mW. The drop analysis therefore took 7.97 mW for each SRAM (4.97 mW from Liberty and 3.00 mW added, r15), 63.8 mW for the eight, and 87.2 mW for the whole slice at the typical corner with the standard cells at the workload's activity. This is on the safe side of the requirement for the SRAMs. The SRAM's Liberty view is the kit's, which has no layout behind it, so the chip's power budget must take the power of the chip's own SRAM in place of both parts.
 
 SRAM merge
 ----------
@@ -175,12 +175,12 @@ A           0, 1    112.384, 125.776, 139.168, 152.560              73.44
 B           2, 3    220.384, 233.776, 247.168, 260.560              38.88
 =========== ======= =============================================== =======================================
 
-In each row the two candidate SRAMs stand west of the two price SRAMs (origins read from r14's GDS). The replacing layout must have exactly the abstract's size, pins and supply rails (horizontal M4 rails, which the slice's M5 straps cross over each macro), and no shape on M5 or above, because the slice's M5 to M9 grid and signal wires pass over every SRAM. The 64 write-mask pins of each SRAM share one tie cell. Timing at the SRAM pins uses the kit's typical-only Liberty with a 10% derate, so the chip's own SRAM timing views must be checked against the slice's paths to and from these pins before sign-off of the chip.
+In each row the two candidate SRAMs stand west of the two price SRAMs (origins read from r15's GDS). The replacing layout must have exactly the abstract's size, pins and supply rails (horizontal M4 rails, which the slice's M5 straps cross over each macro), and no shape on M5 or above, because the slice's M5 to M9 grid and signal wires pass over every SRAM. The 64 write-mask pins of each SRAM share one tie cell. Timing at the SRAM pins uses the kit's typical-only Liberty with a 10% derate, so the chip's own SRAM timing views must be checked against the slice's paths to and from these pins before sign-off of the chip.
 
 Restricted cells
 ----------------
 
-The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r14 has no removed cell and 7.3% SLVT (7,887 of 108,224 instances).
+The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r15 has no removed cell and 7.3% SLVT (7,900 of 108,146 instances).
 
 The top must keep to the list wherever it touches the slice. It must not resynthesize, resize or buffer inside the slice with its own library, and any engineering change in the slice must use only listed cells. The top's own logic and fill take the same list as a dont-use list (the removed cells file, or ``dont_use.mk`` for an ORFS flow), and the top's final netlist is held to it with ``python3 flow/check_cells.py NETLIST --removed removed_cells.txt``, which fails on any removed cell and on an SLVT share above 32%.
 
@@ -197,26 +197,38 @@ Chain   Clock    Ports                             Flops
 7       ``hclk`` ``scan_in[7]``, ``scan_out[7]``   99
 ======= ======== ================================= ============
 
-The lengths are those of r14's final netlist as ``make scan-sim`` traced them (16,307 scan flops, 186 clock gates on ``test_mode``), and the shift of a 2,382-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
+The lengths are those of r15's final netlist as ``make scan-sim`` traced them (16,307 scan flops, 186 clock gates on ``test_mode``), and the shift of a 2,382-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
 
 The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so both shift and capture are timed. The reset and crossing bounds are those of ``func`` with the shift period. In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
 
 Hand-off views
 --------------
 
-============ ======================================================== =====================================
-View         Contents                                                 State
-============ ======================================================== =====================================
-GDS          layout with the SRAMs as empty cells, pins on the pin    written by make views (r14), not signed off
-             purpose only
-LEF          abstract of the bounding box with pins and obstructions  written by make views (r14), not signed off
-Liberty      timing model at the slow and fast corners                written by make views (r14), not signed off
-Netlist      final netlist of the routed slice                        written by make views (r14), not signed off
-SPEF         extracted parasitics of the routed slice                 written by make views (r14), not signed off
-SDC          constraints of the ``func`` and ``shift`` modes          kept in the repository
-============ ======================================================== =====================================
+================ ====================================================== ==================================
+View             Contents                                               Where
+================ ====================================================== ==================================
+LEF              abstract of the 270 x 135 um box, obstructions on the  ``views/lzp_slice.lef``
+                 L only, signal pins, supply pins on the M9 straps
+Liberty, late    timing models at SS, TT and FF for setup (``-max``)    ``views/lzp_slice_<corner>.lib``
+Liberty, early   timing models at SS, TT and FF for hold (``-min``)     ``views/lzp_slice_<corner>_early.lib``
+SDC              stand-alone constraints of ``func`` and ``shift``      ``views/lzp_slice.<mode>.sdc``
+removed cells    the cells that the restricted list removes             ``views/removed_cells.txt``
+manifest         every view with its size and checksum                  ``views/manifest.tsv``
+netlist          final netlist of the routed slice                      rebuilt by ``make views``
+GDS              layout with the SRAMs as empty cells, pins on the pin  rebuilt by ``make views``
+                 purpose only
+SPEF             extraction of the routed slice                         rebuilt by ``make views``
+================ ====================================================== ==================================
 
-The abstract and the timing model are written by ``flow/views.tcl``, one corner to a session. The abstract of r14 has the bounding box as its size and obstructs the whole box on every layer, notch included (see the pin list), so a tool that reads it takes the notch as blocked. The SDC files are the committed constraints, which take the reference register of the port budgets from the sign-off helper (``at_mean_arrival``), so a top that reads them without that helper must put the mean arrivals of the clock table in its place. Until the slice is signed off, any timing figure at the SRAM pins rests on the kit's typical-only SRAM model and is an estimate.
+The committed views are those of r15, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r15's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r15.
+
+Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``, r15). The models cover the ``func`` mode only. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
+
+The handed-over SDCs stand alone. Each port delay is the budget with the clock arrival at the budget's reference register written in, the late arrival at SS for maximum delays and the early arrival at FF for minimum delays, so their figures are exact for setup at SS and hold at FF only.
+
+The abstract's obstructions are two rectangles on every layer, (0, 0) to (270, 74.52) um and (0, 74.52) to (162, 135) um. ``write_abstract_lef -bloat_occupied_layers`` had obstructed the whole box, notch included, so ``flow/views.tcl`` writes the L's rectangles itself and stops if the tool writes anything else.
+
+The views QA test (``make views-qa``, ``flow/check_views.py``) holds the committed views to the floorplan: size and site, the notch free of obstructions and pins, every pin on its edge, layer and track in lane order, the pins and directions of abstract, models, RTL and netlist alike, each model written alone, no input driver in the arcs, and each port's arc with its budget within the period. It is seen to fail on an obstruction in the notch, a model written with both corners loaded and a moved pin (``make views-qa-faults``). The acceptance test (``make acceptance``, *Acceptance Test of the Hand-off Views*) places the abstract in a larger die with a blockage standing for the history buffer in the notch, routes a net from the die edge to every pin with no marker, and times a top of one slice instance with the models against flat timing. Its part that needs no build folder (``make acceptance-views``) runs in CI on the committed views.
 
 Hand-off reports
 ----------------
@@ -228,10 +240,8 @@ The script fails, and writes nothing, when a source file or a section of one is 
 Open items
 ----------
 
-* The slice is not signed off. One hold path misses by 9.5 ps at the fast corner in both modes, from ``u_regs.lit_write[3]`` to the write enable of lane 3's price SRAM (r14).
-* The abstract of r14 obstructs the notch. It must obstruct only the L before the top places the match finder there.
-* The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.136 to 0.180 um inside the edge. Either the views draw the pin shapes, or the top's wires must overlap the drawn metal as described under Outline and pins.
-* The handed-over SDCs still depend on the sign-off helper for the reference register.
+* The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.136 to 0.180 um inside the edge. The top's wires must overlap the drawn metal as described under Outline and pins.
 * For input ports, sign-off records only the worst path of each endpoint. An input path that is not its endpoint's worst is not in the port slack table, so the input figures are the worst seen, not a bound.
+* The timing models cover the ``func`` mode only, and the worst model-to-flat difference in r15 is 8.7 ps (setup at SS at the scan inputs), close to the test's 10 ps tolerance.
 * The SRAM timing and power rest on the kit's view of a macro without layout. The chip's own SRAM views replace them.
 * The IR figures hold only for the bump positions of the feed point table, and the chip's own grid takes its drop in addition.

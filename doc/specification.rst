@@ -279,7 +279,7 @@ Clock trees
 
 Both trees are built by the flow's tree builder from the clock pins on the south edge, after placement, and timing is repaired after the tree with the SDC read again, so that port budgets count from the mean clock arrival at the registers. Clock nets are routed on M4 to M7, and before routing their resistance is estimated as M5's, which M4 matches within 5%. The SRAMs are clocked from the register tree. Their clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own at the mouth of its channel. It is driven from the branch of the nearest ungated leaf of the ``clk`` tree, one buffer above that leaf's buffer, so the SRAM is clocked at the mean of the registers around it. Hanging it on a register leaf instead added up to 62 um of wire and two macro pins to that leaf, whose slew then missed the limit (run r11). The tree builder would otherwise put them on a macro tree of their own, balanced against the registers only coarsely with delay buffers.
 
-The SRAM's own leaf buffer drives two macro clock pins and the channel's wire, so it is slower than a register leaf buffer. As a sibling of that leaf buffer (runs r06 to r14) it clocked the SRAM 25 ps after the ungated registers' mean at FF in r14, and 11 to 70 ps after the registers that launch the SRAM's inputs, on average over each SRAM's inputs. Together with the SRAM's own hold time of 50 ps, this made the SRAM inputs the closest hold paths of the slice (the one miss of r14, -9.5 ps at FF). The inputs have setup to spare (at least 187 ps at SS in r14), so the SRAM is balanced against the mean of the registers, not against its launching registers. One level up, its clock pins arrived 28 ps earlier at FF, 7 ps after the ungated registers' mean (a trial of the tree on r14's placement). The offsets that remain are repaired with hold buffers, to the SRAM's own margin given under Layers and supply.
+The SRAM's own leaf buffer drives two macro clock pins and the channel's wire, so it is slower than a register leaf buffer. As a sibling of that leaf buffer (runs r06 to r14) it clocked the SRAM 25 ps after the ungated registers' mean at FF in r14, and 11 to 70 ps after the registers that launch the SRAM's inputs, on average over each SRAM's inputs. Together with the SRAM's own hold time of 50 ps, this made the SRAM inputs the closest hold paths of the slice (the one miss of r14, -9.5 ps at FF). The inputs have setup to spare (at least 187 ps at SS in r14), so the SRAM is balanced against the mean of the registers, not against its launching registers. One level up, its clock pins arrived 28 ps earlier at FF, 7 ps after the ungated registers' mean (a trial of the tree on r14's placement), and in the routed layout of r15 2.4 ps after it, where the smallest hold slack at an SRAM input was 26.4 ps at FF. The offsets that remain are repaired with hold buffers, to the SRAM's own margin given under Layers and supply.
 
 Skew, insertion delay and the SRAM inputs' clock offsets are measured by ``make clock-report`` (``flow/clock_report.tcl``), with one corner loaded at a time. It reports the ungated registers, the gated registers, the SRAM clock pins and the clock gates of each clock, and for each SRAM the offset of its clock against the register that launches the worst hold path of each input. The run records give the figures.
 
