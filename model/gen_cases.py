@@ -487,9 +487,16 @@ def write_cases(root, window):
     return [generate(root, name, builder, window, bound) for name, builder in builders.items()]
 
 
+def generated_files(root, folders):
+    return {path.relative_to(root) for folder in folders for path in (root / folder).rglob("*") if path.is_file()}
+
+
+# the folders of tests/cases that this model writes; others there (views/) have generators of their own
 def differences(fresh, committed):
-    fresh_files = {path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file()}
-    committed_files = {path.relative_to(committed) for path in committed.rglob("*") if path.is_file()}
+    folders = sorted(path.name for path in fresh.iterdir() if path.is_dir())
+    fresh_files = generated_files(fresh, folders)
+    committed_files = generated_files(committed, folders)
+    committed_files |= {path.relative_to(committed) for path in committed.iterdir() if path.is_file()}
     found = [f"missing {path}" for path in sorted(fresh_files - committed_files)]
     found += [f"not generated {path}" for path in sorted(committed_files - fresh_files)]
     for path in sorted(fresh_files & committed_files):
@@ -516,8 +523,12 @@ def main():
         print(f"tests/cases is current with WINDOW {window}")
         return
 
-    if CASES.exists():
-        shutil.rmtree(CASES)
+    with tempfile.TemporaryDirectory() as scratch:
+        write_cases(Path(scratch), window)
+        folders = [path.name for path in Path(scratch).iterdir() if path.is_dir()]
+    for folder in folders:
+        if (CASES / folder).exists():
+            shutil.rmtree(CASES / folder)
     summary = write_cases(CASES, window)
     print(f"WINDOW {window}, per lane: words, tokens, errors, idle cycles")
     for line in summary:
