@@ -101,4 +101,12 @@ Own checks
 * ``make views-qa``: pass on the views committed from this run.
 * ``make acceptance``: pass. The abstract routes to all 512 pins with no marker, and every port's setup and hold slack from the late and early models lies within 10 ps of flat timing at SS, TT and FF.
 
+Release run
+-----------
+
+``signoff run signoff/lzp_slice.toml -D build=build --release --out build/signoff_release -j 8`` on commit 4c48efc, which adds this run's ``runs/signoff.csv``, in the same build folder (21 minutes)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lzp_slice: 30 passed; not applicable: lock, frozen, antenna, levels
+
 Not run in this build: ``make formal`` (outside ``make signoff``; its ``link_length`` proof is undecided, see the specification, section Verification).
