@@ -85,7 +85,7 @@ Latency and throughput
 
 A lane takes one word in every cycle in which the match finder offers one, with no stall between windows or blocks, as long as the entropy coder keeps ``tok<i>_ready`` high. The four lanes together take 4 positions per cycle.
 
-With ``tok<i>_ready`` held high, the last token of a block leaves no later than 3 x WINDOW + 32 cycles after the block's last-byte word is taken, whether or not more words follow. The only input stall is the token backlog rule: a lane lowers ``cand<i>_ready`` when its next position would be 128 or more positions ahead of the oldest token that the emitter has not yet read from its token store. Up to three tokens past that point are held in the emitter's output stages, so at the port a lane can be up to 128 positions plus the length of those three tokens ahead of the oldest token not yet taken. The stall can happen only while ``tok<i>_ready`` is held low.
+With ``tok<i>_ready`` held high, the last token of a block leaves no later than 3 x WINDOW + 32 cycles after the block's last-byte word is taken, whether or not more words follow. The only input stall is the token backlog rule: a lane lowers ``cand<i>_ready`` when its next position would be 128 or more positions ahead of the oldest position that the emitter has not yet read. Up to three tokens that are not yet taken lie behind that point, the one that the emitter is reading and two in its output stages, so at the port a lane can be up to 128 positions plus the length of those three tokens ahead of the oldest token not yet taken. The stall can happen only while ``tok<i>_ready`` is held low.
 
 Register map
 ------------

@@ -74,10 +74,10 @@ Units
      - head loop, candidate pushes, survivors, forced positions
    * - Traceback
      - ``lzp_traceback``
-     - survivor store, window links, two steps a cycle, token store
+     - survivor store, window-end queue, two steps a cycle, token store of start marks
    * - Token emitter
      - ``lzp_token_emitter``
-     - forward walk of the tokens, candidate SRAM read, token formatting, output skid buffer
+     - forward walk of the traced positions, candidate SRAM read, token formatting, output skid buffer
    * - Register block
      - ``lzp_regs``
      - AHB-Lite slave, clock-domain crossing, lane control, status and tables
@@ -135,32 +135,43 @@ The packer keeps the furthest match target of the open block, counted from the c
 Survivor store
 ~~~~~~~~~~~~~~
 
-The survivor of each position is written into the survivor store in the cycle after the position becomes the head. The store has 64 entries in flops, indexed by position modulo 64. An entry has 8 bits: the candidate that won, the position of the predecessor modulo 64 (6 bits, the entry's position less the step length) and a block-end bit.
-
-Window ends are found without a search. Each entry also has a link bit and a 6-bit link distance. When a forced position becomes final, the entry of the previous forced position gets a valid link and the distance to the new one. One register holds the end of the next window to be traced. A trace starts from that register, which is then reloaded from the link of the new window end, or from the link being written in the same cycle.
+The survivor of each position is written into the survivor store in the cycle after the position becomes the head. The store has 64 entries in flops, indexed by position modulo 64. An entry has 7 bits: the candidate that won and the position of the predecessor modulo 64 (6 bits, the entry's position less the step length). The store holds no block-end bit, because the emitter reads the block's end from the candidate word (section Emitter).
 
 The store must hold the window being traced, from s to f, plus the positions that become final while it is traced. With the traceback idle, the first read of a window follows its forced position becoming final by d cycles, and the trace takes at most ``WINDOW`` / 2 cycles at two steps a cycle, during which one position a cycle becomes final. The store therefore needs
 
    (``WINDOW`` + 1) + d + ``WINDOW`` / 2 = 1.5 x ``WINDOW`` + d + 1 entries.
 
-That is 46 at ``WINDOW`` 28 with d = 3, and at ``WINDOW`` 40 it fits in 64 only with d of 3 or less. Assertions in the RTL check that d never exceeds 3 when a trace starts with the traceback idle, and that no survivor is written more than 64 positions beyond the start of the window being traced. A trace that has to wait for the previous one needs fewer entries, because the previous window's entries are free by the time it starts. The margin beyond the window follows the register-held survivor memory with extra stages for the traceback delay in *A Study on the Cost-effective Architecture Design of High-speed Soft-decision Viterbi Decoder for Multi-band OFDM Systems*, section III.2.
+That is 46 at ``WINDOW`` 28 with d = 3, and at ``WINDOW`` 40 it fits in 64 only with d of 3 or less. A trace that has to wait for the previous one needs fewer entries. With the start delay A defined under Window-end queue, a waiting window of m positions and the positions that become final during its wait and its trace span at most m + A + ``WINDOW`` / 2, and m + A is at most ``WINDOW`` / 2, so the span stays within ``WINDOW`` + d + 1. The store is kept at 64 entries, a power of two, so that the two steps of a cycle use plain 6-bit arithmetic in the trace loop. Assertions in the RTL check that d never exceeds 3 when a trace starts with the traceback idle, and that no survivor is written more than 64 positions beyond the start of the window being traced. The margin beyond the window follows the register-held survivor memory with extra stages for the traceback delay in *A Study on the Cost-effective Architecture Design of High-speed Soft-decision Viterbi Decoder for Multi-band OFDM Systems*, section III.2.
+
+Window-end queue
+~~~~~~~~~~~~~~~~
+
+Each forced position that becomes final is written into a queue of window ends, and a trace starts from the queue's oldest entry and removes it. An entry holds the position modulo 64. The full 8-bit window end is rebuilt from the previous one, because a window is at most ``WINDOW`` positions long.
+
+The queue holds the ends that are final and not yet traced. A trace of m positions keeps the traceback busy for n = ceil(m / 2) cycles before the next trace can start, which is never more than m cycles, and window ends become final at most one position a cycle. Let A be the start delay of a window, the cycles by which its trace starts later than it could with the traceback idle. A window's delay is at most the previous window's delay plus that window's n, less the length of the window itself, and never below zero. A + n therefore never grows from one window to the next, and it starts at most at ceil(``WINDOW`` / 2). The ends waiting at one time became final in distinct cycles within the last A + 1 cycles, so at most ceil(``WINDOW`` / 2) ends wait. The case that reaches it is a full window followed by single-position windows (blocks of one byte), which arrive at one a cycle while the full window is traced. The queue has ceil(``WINDOW`` / 2) + 1 entries (15 at ``WINDOW`` 28), one more than the bound so that a write in a cycle with a full count of waiting ends still has a place before the read of that cycle is counted. An assertion in the RTL checks that the queue never overflows.
 
 Traceback
 ~~~~~~~~~
 
 Traceback starts at a window's end and takes two steps a cycle. Each step reads one survivor entry and moves to its predecessor, and the second step of a cycle reads the entry that the first one pointed at. This is the several-steps-a-cycle traceback of the reference named above. The trace of a window ends when a step reaches the window's start, which is held in a register. The next trace can start in the cycle after the previous one ends. A window of m positions then takes at most m cycles (one cycle for a single position, about m / 2 otherwise), and traceback keeps up with one position a cycle for any mix of block lengths.
 
-Each step gives one token, which is written at its start position into the token store. The store has 128 entries in flops, indexed by position modulo 128 like the candidate SRAM. An entry has 8 bits: the candidate, the length (6 bits, where 1 means a literal) and the last-of-block bit. Only the token that ends at a block's end has the last-of-block bit set.
+Each step gives one token. It writes a start mark and the candidate that won at the token's start position into the token store. When a trace ends, the end of the traced windows is moved to the window's end in the same cycle as the trace's last marks are written.
+
+The token store holds only what the emitter cannot read elsewhere. The length of a token is the distance from its start to the next start mark, and the next window's start is always a start. The literal byte and the candidates' offsets are in the candidate SRAM word of the token's start position, and the last-of-block flag is in the word of the token's last position. The store therefore has 2 bits a position. Since non-start positions must read as unmarked, the mark of each position is cleared when the position becomes final, before its window is traced.
+
+The store must keep the mark of every position from the emitter's next read up to the newest final position. The newest final position is at least 5 positions behind the packer's next position, and the stall rule keeps the packer fewer than 128 positions ahead of the emitter, so up to 124 positions are in use at once. The store has 128 entries indexed by position modulo 128. The emitter reads one mark and one candidate bit a cycle, so no full-width token multiplexer is needed.
 
 Emitter
 ~~~~~~~
 
-The emitter walks the traced positions forward from the oldest unsent one at one token a cycle, with no bubble between windows. For each token it reads the token store and the candidate SRAM word of the token's start position, and forms the token word from the literal byte or from the length and the offset of the winning candidate. The token passes a fetch register and leaves from a two-entry output skid buffer, and ``tok<i>_ready`` goes only into the skid buffer's flops.
+The emitter walks the traced positions forward, one position a cycle, from the oldest unsent one up to the end of the traced windows, with no bubble between windows. For each position it reads the candidate SRAM word, the candidate bit of the position and the start mark of the next position. The next position is also a start when it is the end of the traced windows, which is always forced. At a token's start it keeps the literal byte and the offset of the winning candidate, and it counts the positions of the token as it walks them. At the token's last position, the one before the next start, the token is complete. Its word is formed from the kept literal byte, or from the counted length and the kept offset, with the last-of-block flag from bit 52 of the current word, and it enters a two-entry output skid buffer. ``tok<i>_ready`` goes only into the skid buffer's flops. The walk stops only while the skid buffer is full and the current position completes a token.
+
+A token that spans m positions leaves m cycles after its start is read, so a match leaves later than with a token store of lengths, but the emitter still handles one position a cycle, which is all that the lane's input can bring.
 
 Stall rule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It lowers ``cand<i>_ready`` when its next position would reach the oldest unsent position plus 128, which protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's read pointer into the token store. A token that the emitter has read no longer needs its store entry or its SRAM word, and up to three such tokens wait beyond the pointer, in the fetch register and the two entries of the output skid buffer. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (69 at ``WINDOW`` 28, 93 at 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
+Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It lowers ``cand<i>_ready`` when its next position would reach the oldest unsent position plus 128, which protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's next read position. A position that the emitter has read no longer needs its store entry or its SRAM word, and up to three tokens that are not yet taken lie behind the read position: the one being walked and the two entries of the output skid buffer. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (69 at ``WINDOW`` 28, 93 at 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
 
 The slice sustains 4 positions per cycle, which is 3.6 G positions/s and 28.8 Gb/s at 900 MHz. The bench's workload run measures it.
 
@@ -175,7 +186,7 @@ Part                                                        Cycles at most
 last-byte word at P0 to its forced position at the head     5
 forced position to its first traceback read (d)             3
 traceback of the windows ahead of it and of its own         ``WINDOW``
-tokens ahead of it and its own at the emitter               ``WINDOW``
+positions ahead of it and its own at the emitter            ``WINDOW``
 emitter read, token format and output register              4
 total                                                       2 x ``WINDOW`` + 12
 =========================================================== ====================
@@ -196,7 +207,7 @@ bucket prices, flops            1        16 prices of 16 bits, buckets 0 to 15
 
 Both SRAMs are the kit's two-port 128 x 64 macro (``fakeregfile_128x64``) behind ``lzp_sram_2p_128x64``, with both ports on ``clk`` and the write mask tied to all ones. The kit's simulation model of this macro has other ports, so the project uses its own model with the ports of the kit's abstract and Liberty.
 
-The candidate SRAM is written by the packer at P1 at address p modulo 128 and read by the emitter at the start position of each token. It holds the windows in flight (filling, tracing and emitting). The stall rule keeps the written position fewer than 128 ahead of the oldest unsent one, which keeps a read and a write off one address.
+The candidate SRAM is written by the packer at P1 at address p modulo 128 and read by the emitter at every traced position. It holds the windows in flight (filling, tracing and emitting). The stall rule keeps the written position fewer than 128 ahead of the oldest unsent one, which keeps a read and a write off one address.
 
 The literal price SRAM holds two tables. Pricing reads the current bank at {``BANK``, byte[7:2]} and selects the price with byte[1:0], lowest byte in bits 15:0. The register block writes whole 64-bit words into the other bank at {not ``BANK``, word}. An armed swap is attached to the first word with the last-byte flag that the lane takes on its link after the swap is armed. The bank flips after that word's price read at P1, so the word still reads the old table, and the new table applies from the first byte of the following block. A last-byte word already taken when the swap is armed, and still waiting in the skid buffer, does not carry it. An armed swap also takes effect as soon as the lane is disabled and idle. A write while a swap is armed is refused. The bank being written then cannot become the read bank in the middle of a load, and a read and a write do not meet on one address. The wrapper has an assertion that no read and write meet on one address in a cycle, for both SRAMs.
 
@@ -267,7 +278,7 @@ each length price entry             ``clk``     a write to that entry
 each bucket price entry             ``clk``     a write to that entry
 pricing stages                      ``clk``     a word in P2, P3 or at H
 cost ring                           ``clk``     a word at H, a push in flight, or a survivor being written
-emitter                             ``clk``     a traced token not yet read, or a token in the emitter's stages
+emitter                             ``clk``     a traced position not yet read, or a token in the emitter's stages
 crossing capture and response       ``clk``     the core half taking or answering an access
 held low half, error count          ``clk``     a low-half write, or a count or clear, of that lane
 =================================== =========== =================================================================
@@ -295,13 +306,16 @@ Size
 
 ``WINDOW`` is 28. The requirements planned 32 and accepted 28 to 40 once the first synthesis gave the area. At 32 that synthesis gave about 108,000 cells against the estimate of about 54,000. About 68,000 cells do not depend on ``WINDOW``, most of them the traceback's token and survivor stores in flops with their write decoders and read multiplexers, and each position of the window adds about 1,250 cells. No value from 28 to 40 comes near the estimate, so ``WINDOW`` was set to 28, the value nearest to it. The figures are given in the run records. ``WINDOW`` changes the ring, the one-hot targets and the length price table, but not the stores, the SRAMs or the throughput.
 
+In release 1.0 the four traceback units took 54,436 cells of a hierarchical synthesis (r01), half of the slice, with a survivor store of 8 bits an entry, a 64-entry store of window links and a token store of 8 bits an entry read through a 128-way multiplexer. Release 1.1 keeps only what the sections Survivor store, Window-end queue and Traceback derive, and has two size targets after synthesis at ``WINDOW`` 28: the four traceback units together at most 27,218 cells, and the slice at most 85,000 cells.
+
 =============================== ============================= ==================
 Flop array (per lane)           Bits                          At ``WINDOW`` 28
 =============================== ============================= ==================
 cost ring                       16 + (``WINDOW`` - 1) x 23    637
-survivor store                  64 x 8                        512
-window links                    64 x 7                        448
-token store                     128 x 8                       1,024
+survivor store                  64 x 7                        448
+window-end queue                (``WINDOW`` / 2 + 1) x 6      90
+token store                     128 x 2                       256
+open token in the emitter       6 + 8 + 16 + 1                31
 length prices                   (``WINDOW`` - 3) x 16         400
 bucket prices                   16 x 16                       256
 =============================== ============================= ==================
