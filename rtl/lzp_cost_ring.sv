@@ -15,8 +15,7 @@ module lzp_cost_ring
   output logic [7:0]           final_position,
   output logic                 final_select,
   output logic [5:0]           final_length,
-  output logic                 final_forced,
-  output logic                 final_block_end
+  output logic                 final_forced
 );
 
   // the word at H always steps the ring, so a push target is counted from the next head and
@@ -103,7 +102,6 @@ module lzp_cost_ring
       final_select <= literal_wins ? 1'b0 : slot_select[1];
       final_length <= literal_wins ? 6'd1 : slot_length[1];
       final_forced <= forced_next;
-      final_block_end <= block_last;
     end
   end
 

@@ -63,13 +63,12 @@ module lzp_lane
   logic              final_select;
   logic [5:0]        final_length;
   logic              final_forced;
-  logic              final_block_end;
 
   logic [7:0]        traced_end;
-  logic [6:0]        token_index;
-  logic              token_select;
-  logic [5:0]        token_length;
-  logic              token_last;
+  logic [6:0]        mark_index;
+  logic              mark_read;
+  logic [6:0]        select_index;
+  logic              select_read;
   logic [7:0]        emitter_position;
   logic              emitter_busy;
 
@@ -168,8 +167,7 @@ module lzp_lane
     .final_position  (final_position),
     .final_select    (final_select),
     .final_length    (final_length),
-    .final_forced    (final_forced),
-    .final_block_end (final_block_end)
+    .final_forced    (final_forced)
   );
 
   lzp_traceback u_traceback (
@@ -180,12 +178,11 @@ module lzp_lane
     .final_select      (final_select),
     .final_length      (final_length),
     .final_forced      (final_forced),
-    .final_block_end   (final_block_end),
     .oldest_unsent     (emitter_position),
-    .token_read_index  (token_index),
-    .token_read_select (token_select),
-    .token_read_length (token_length),
-    .token_read_last   (token_last),
+    .mark_index        (mark_index),
+    .mark_read         (mark_read),
+    .select_index      (select_index),
+    .select_read       (select_read),
     .traced_end        (traced_end)
   );
 
@@ -194,10 +191,10 @@ module lzp_lane
     .reset                  (reset),
     .test_mode              (test_mode),
     .traced_end             (traced_end),
-    .token_index            (token_index),
-    .token_select           (token_select),
-    .token_length           (token_length),
-    .token_last             (token_last),
+    .mark_index             (mark_index),
+    .mark_read              (mark_read),
+    .select_index           (select_index),
+    .select_read            (select_read),
     .candidate_read_enable  (candidate_read_enable),
     .candidate_read_address (candidate_read_address),
     .candidate_read_data    (candidate_read_data),

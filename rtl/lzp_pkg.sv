@@ -10,6 +10,8 @@ package lzp_pkg;
 
   localparam int MIN_MATCH_LENGTH = 4;
 
+  localparam int END_QUEUE_DEPTH = (WINDOW + 1) / 2 + 1;
+
   localparam int LANES = 4;
 
   localparam int SCAN_CHAINS = 8;

@@ -5,10 +5,10 @@ module lzp_token_emitter
   input  logic        reset,
   input  logic        test_mode,
   input  logic [7:0]  traced_end,
-  output logic [6:0]  token_index,
-  input  logic        token_select,
-  input  logic [5:0]  token_length,
-  input  logic        token_last,
+  output logic [6:0]  mark_index,
+  input  logic        mark_read,
+  output logic [6:0]  select_index,
+  input  logic        select_read,
   output logic        candidate_read_enable,
   output logic [6:0]  candidate_read_address,
   input  logic [63:0] candidate_read_data,
@@ -24,23 +24,29 @@ module lzp_token_emitter
 
   logic        available;
   logic        issue;
-  logic        fetch_valid;
-  logic        fetch_select;
-  logic [5:0]  fetch_length;
-  logic        fetch_last;
-  logic        fetch_moves;
-  logic        fetch_match;
-  logic [15:0] fetch_offset;
-  logic [31:0] fetch_word;
+  logic [7:0]  following_position;
+
+  logic        word_valid;
+  logic        word_next_start;
+  logic        word_select;
+  logic        word_start;
+  logic        word_moves;
+  logic [15:0] word_offset;
+
+  logic        token_open;
+  logic [5:0]  token_length;
+  logic [15:0] token_offset;
+  logic        token_moves;
+  logic [31:0] token_word;
 
   logic        spare_valid;
   logic [31:0] spare_data;
   logic        output_free;
 
   assign available = next_position != traced_end;
-  assign busy = fetch_valid | tok_valid | spare_valid;
+  assign busy = word_valid | token_open | tok_valid | spare_valid;
 
-  // clocked while a traced token is not yet sent
+  // clocked while a traced position is not yet read or a token is not yet sent
   assign emitter_enable = reset | available | busy;
 
   lzp_clock_gate u_emitter_gate (
@@ -50,46 +56,64 @@ module lzp_token_emitter
     .gated_clk   (emitter_clk)
   );
 
-  // forward walk, one token a cycle
-  assign fetch_moves = fetch_valid & ~spare_valid;
-  assign issue = available & (~fetch_valid | fetch_moves);
-  assign token_index = next_position[6:0];
+  // forward walk, one position a cycle. The word of a position completes its token when the
+  // next position is marked as a start or is the end of the traced windows, which is forced.
+  assign word_start = ~token_open;
+  assign token_moves = word_valid & word_next_start & ~spare_valid;
+  assign word_moves = word_valid & (~word_next_start | ~spare_valid);
+  assign issue = available & (~word_valid | word_moves);
+  assign following_position = next_position + 8'd1;
+  assign mark_index = following_position[6:0];
+  assign select_index = next_position[6:0];
   assign candidate_read_enable = issue;
   assign candidate_read_address = next_position[6:0];
 
   always_ff @(posedge emitter_clk) begin
     if (reset) begin
       next_position <= '0;
-      fetch_valid <= 1'b0;
+      word_valid <= 1'b0;
+      token_open <= 1'b0;
     end else begin
       if (issue) begin
-        next_position <= next_position + 8'(token_length);
+        next_position <= following_position;
       end
-      fetch_valid <= issue | (fetch_valid & ~fetch_moves);
+      word_valid <= issue | (word_valid & ~word_moves);
+      if (word_moves) begin
+        token_open <= ~word_next_start;
+      end
     end
   end
 
   always_ff @(posedge emitter_clk) begin
     if (issue) begin
-      fetch_select <= token_select;
-      fetch_length <= token_length;
-      fetch_last <= token_last;
+      word_next_start <= mark_read | (following_position == traced_end);
+      word_select <= select_read;
     end
   end
 
-  // token word, the candidate word stays on the SRAM output until the next read
-  assign fetch_match = fetch_length != 6'd1;
-  assign fetch_offset = fetch_select ? candidate_read_data[51:36] : candidate_read_data[29:14];
+  // the token keeps its start's offset and counts its positions, the candidate word stays on
+  // the SRAM output until the next read
+  assign word_offset = word_select ? candidate_read_data[51:36] : candidate_read_data[29:14];
 
+  always_ff @(posedge emitter_clk) begin
+    if (word_moves) begin
+      token_length <= word_start ? 6'd1 : token_length + 6'd1;
+      if (word_start) begin
+        token_offset <= word_offset;
+      end
+    end
+  end
+
+  // token word, a token that starts and ends on one position is a literal
   always_comb begin
-    fetch_word = '0;
-    fetch_word[31] = fetch_match;
-    fetch_word[30] = fetch_last;
-    if (fetch_match) begin
-      fetch_word[21:16] = fetch_length;
-      fetch_word[15:0] = fetch_offset;
+    token_word = '0;
+    token_word[31] = ~word_start;
+    token_word[30] = candidate_read_data[52];
+    if (word_start) begin
+      token_word[7:0] = candidate_read_data[7:0];
     end else begin
-      fetch_word[7:0] = candidate_read_data[7:0];
+      token_word[21:16] = token_length + 6'd1;
+      token_word[15:0] = token_offset;
     end
   end
 
@@ -102,23 +126,23 @@ module lzp_token_emitter
       tok_data <= '0;
       spare_valid <= 1'b0;
     end else if (output_free) begin
-      tok_valid <= spare_valid | fetch_moves;
+      tok_valid <= spare_valid | token_moves;
       if (spare_valid) begin
         tok_data <= spare_data;
-      end else if (fetch_moves) begin
-        tok_data <= fetch_word;
+      end else if (token_moves) begin
+        tok_data <= token_word;
       end else begin
         tok_data <= '0;
       end
       spare_valid <= 1'b0;
     end else begin
-      spare_valid <= spare_valid | fetch_moves;
+      spare_valid <= spare_valid | token_moves;
     end
   end
 
   always_ff @(posedge emitter_clk) begin
-    if (fetch_moves) begin
-      spare_data <= fetch_word;
+    if (token_moves) begin
+      spare_data <= token_word;
     end
   end
 

@@ -8,32 +8,33 @@ module lzp_traceback
   input  logic        final_select,
   input  logic [5:0]  final_length,
   input  logic        final_forced,
-  input  logic        final_block_end,
   input  logic [7:0]  oldest_unsent,
-  input  logic [6:0]  token_read_index,
-  output logic        token_read_select,
-  output logic [5:0]  token_read_length,
-  output logic        token_read_last,
+  input  logic [6:0]  mark_index,
+  output logic        mark_read,
+  input  logic [6:0]  select_index,
+  output logic        select_read,
   output logic [7:0]  traced_end
 );
+
+  localparam int QUEUE_POINTER_BITS = $clog2(END_QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_BITS = $clog2(END_QUEUE_DEPTH + 1);
 
   // survivor store, indexed by position modulo 64, holds the predecessor position
   logic [63:0]            survivor_select;
   logic [63:0][5:0]       survivor_source;
-  logic [63:0]            survivor_block_end;
-
-  // a forced entry links to the next forced position once that one is final
-  logic [63:0]            link_valid;
-  logic [63:0][5:0]       link_length;
-  logic [7:0]             last_forced;
-  logic                   linked;
-  logic                   next_found;
-  logic [7:0]             next_end;
-  logic                   after_found;
-  logic [7:0]             after_end;
 
   logic [5:0]             write_index;
   logic [5:0]             write_source;
+
+  // window ends that are final and not yet traced, modulo 64
+  logic [END_QUEUE_DEPTH-1:0][5:0] end_queue;
+  logic [QUEUE_POINTER_BITS-1:0]   queue_write;
+  logic [QUEUE_POINTER_BITS-1:0]   queue_read;
+  logic [QUEUE_COUNT_BITS-1:0]     queue_count;
+  logic                            queue_push;
+  logic                            waiting;
+  logic [5:0]                      queue_head;
+  logic [7:0]                      next_end;
 
   logic                   tracing;
   logic [5:0]             cursor;
@@ -42,7 +43,6 @@ module lzp_traceback
 
   logic                   first_select;
   logic [5:0]             first_source;
-  logic                   first_block_end;
   logic                   first_done;
   logic                   second_select;
   logic [5:0]             second_source;
@@ -53,21 +53,18 @@ module lzp_traceback
   logic                   first_token_valid;
   logic [5:0]             first_token_start;
   logic                   first_token_select;
-  logic [5:0]             first_token_length;
-  logic                   first_token_last;
   logic                   second_token_valid;
   logic [5:0]             second_token_start;
   logic                   second_token_select;
-  logic [5:0]             second_token_length;
   logic                   token_window_done;
   logic [7:0]             token_window_start;
   logic [7:0]             token_window_end;
   logic [7:0]             first_token_position;
   logic [7:0]             second_token_position;
 
+  // token store, indexed by position modulo 128
+  logic [127:0]           token_mark;
   logic [127:0]           token_select;
-  logic [127:0][5:0]      token_length;
-  logic [127:0]           token_last;
 
   logic [1:0]             end_age;
   logic [7:0]             survivor_span;
@@ -82,62 +79,40 @@ module lzp_traceback
     if (final_valid) begin
       survivor_select[write_index] <= final_select;
       survivor_source[write_index] <= write_source;
-      survivor_block_end[write_index] <= final_block_end;
     end
   end
 
-  // window links
-  assign linked = final_valid & final_forced;
+  // window-end queue
+  assign queue_push = final_valid & final_forced;
+  assign waiting = queue_count != '0;
+  assign queue_head = end_queue[queue_read];
+  assign next_end = window_end + 8'(6'(queue_head - window_end[5:0]));
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      end_queue[queue_write] <= final_position[5:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      link_valid <= '0;
-      last_forced <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
     end else begin
-      if (linked) begin
-        link_valid[last_forced[5:0]] <= 1'b1;
-        last_forced <= final_position;
+      if (queue_push) begin
+        queue_write <= (queue_write == QUEUE_POINTER_BITS'(END_QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
       end
       if (start) begin
-        link_valid[window_end[5:0]] <= 1'b0;
+        queue_read <= (queue_read == QUEUE_POINTER_BITS'(END_QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (linked) begin
-      link_length[last_forced[5:0]] <= 6'(final_position - last_forced);
-    end
-  end
-
-  // the end of the window after window_end is kept in a register, so a trace can start from
-  // flops. At a start it is reloaded from the link of the new window_end, or from the link
-  // being written in the same cycle.
-  assign after_found = link_valid[next_end[5:0]];
-  assign after_end = next_end + 8'(link_length[next_end[5:0]]);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      next_found <= 1'b0;
-      next_end <= '0;
-    end else if (start) begin
-      if (linked & (last_forced == next_end)) begin
-        next_found <= 1'b1;
-        next_end <= final_position;
-      end else begin
-        next_found <= after_found;
-        next_end <= after_end;
-      end
-    end else if (linked & (last_forced == window_end)) begin
-      next_found <= 1'b1;
-      next_end <= final_position;
+      queue_count <= queue_count + QUEUE_COUNT_BITS'(queue_push) - QUEUE_COUNT_BITS'(start);
     end
   end
 
   // two steps a cycle
   assign first_select = survivor_select[cursor];
   assign first_source = survivor_source[cursor];
-  assign first_block_end = survivor_block_end[cursor];
   assign first_done = first_source == window_start[5:0];
   assign second_select = survivor_select[first_source];
   assign second_source = survivor_source[first_source];
@@ -145,7 +120,7 @@ module lzp_traceback
   assign finishing = tracing & (first_done | second_done);
 
   // next window, it starts in the cycle after the previous one ends
-  assign start = (~tracing | finishing) & next_found;
+  assign start = (~tracing | finishing) & waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -166,7 +141,7 @@ module lzp_traceback
 
   always_ff @(posedge clk) begin
     if (start) begin
-      cursor <= next_end[5:0];
+      cursor <= queue_head;
     end else if (tracing) begin
       cursor <= second_source;
     end
@@ -188,29 +163,27 @@ module lzp_traceback
   always_ff @(posedge clk) begin
     first_token_start <= first_source;
     first_token_select <= first_select;
-    first_token_length <= cursor - first_source;
-    first_token_last <= first_block_end;
     second_token_start <= second_source;
     second_token_select <= second_select;
-    second_token_length <= first_source - second_source;
     token_window_start <= window_start;
     token_window_end <= window_end;
   end
 
-  // token store, indexed by position modulo 128
+  // start marks, cleared when a position becomes final and set by the trace of its window
   assign first_token_position = token_window_start + 8'(6'(first_token_start - token_window_start[5:0]));
   assign second_token_position = token_window_start + 8'(6'(second_token_start - token_window_start[5:0]));
 
   always_ff @(posedge clk) begin
+    if (final_valid) begin
+      token_mark[final_position[6:0]] <= 1'b0;
+    end
     if (first_token_valid) begin
+      token_mark[first_token_position[6:0]] <= 1'b1;
       token_select[first_token_position[6:0]] <= first_token_select;
-      token_length[first_token_position[6:0]] <= first_token_length;
-      token_last[first_token_position[6:0]] <= first_token_last;
     end
     if (second_token_valid) begin
+      token_mark[second_token_position[6:0]] <= 1'b1;
       token_select[second_token_position[6:0]] <= second_token_select;
-      token_length[second_token_position[6:0]] <= second_token_length;
-      token_last[second_token_position[6:0]] <= 1'b0;
     end
   end
 
@@ -222,12 +195,11 @@ module lzp_traceback
     end
   end
 
-  assign token_read_select = token_select[token_read_index];
-  assign token_read_length = token_length[token_read_index];
-  assign token_read_last = token_last[token_read_index];
+  assign mark_read = token_mark[mark_index];
+  assign select_read = token_select[select_index];
 
   // checks: survivors kept until traced, first read of an idle trace within 3 cycles of its
-  // forced position becoming final, tokens kept until sent
+  // forced position becoming final, queue bound, marks kept until read
   always_ff @(posedge clk) begin
     if (reset | (final_valid & final_forced)) begin
       end_age <= '0;
@@ -245,13 +217,18 @@ module lzp_traceback
       assert (survivor_span <= 8'd64);
     end
     if (!reset && start && !tracing) begin
-      assert (next_end == last_forced && end_age == 2'd0);
+      assert (queue_count == QUEUE_COUNT_BITS'(1) && end_age == 2'd0);
+    end
+    if (!reset && queue_push) begin
+      assert (queue_count < QUEUE_COUNT_BITS'(END_QUEUE_DEPTH));
     end
     if (!reset && first_token_valid) begin
       assert (!first_token_backlog[7]);
+      assert (!(final_valid && final_position[6:0] == first_token_position[6:0]));
     end
     if (!reset && second_token_valid) begin
       assert (!second_token_backlog[7]);
+      assert (!(final_valid && final_position[6:0] == second_token_position[6:0]));
     end
   end
 
