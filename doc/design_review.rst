@@ -147,3 +147,33 @@ The reset of the crossing's core half was changed during implementation, and the
      - high
      - The fabric reset sets a crossing reset request, which is synchronized into ``clk`` as the core half's reset. The fabric side holds the request until it sees that reset back on ``hclk``, and raises no new access request until the echo reads low again. The access request has no reset and falls only on the acknowledge, which the core half holds high during its reset and until it sees the request low. Address phases are captured whenever the fabric reset is held. Two ``hresetn`` pulses closer together than one round trip (about 2 ``clk`` + 2 ``hclk`` cycles), the second very short, remain open in theory.
      - ``+test=fabric_reset`` (short ``hresetn`` pulses around a ``SWAP``, pulses after the core acted, address phases during the reset)
+
+Review of the traceback storage for release 1.1
+-----------------------------------------------
+
+Release 1.1 derives the traceback's and the emitter's storage from what must be held (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback, Emitter and Stall rule and throughput). The changed sections were worked through with the requirements alone, by cycle-level models of the trace timing, the queue and the emitter's walk, with about 170,000 tokens recovered and every store entry checked by tag. The claims that held are the start-delay bound A + n of at most ceil(``WINDOW`` / 2), the survivor span (largest 44 entries at ``WINDOW`` 28 and 62 at 40, against 64), the 6-bit queue entries, the recovery of length, offset, literal and last-of-block flag by the walk, at most three untaken tokens behind the read position, the backlog with ``tok<i>_ready`` high (largest 49 positions at ``WINDOW`` 28 and 67 at 40) and the latency table. The three findings below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The queue bound left out d. A full window of literals (a trace of 14 cycles at ``WINDOW`` 28) followed by one-byte blocks word after word leaves 16 ends final and not yet traced at one time, for 15 entries, when an end is written in the cycle its position becomes final and leaves the queue at the trace's first read.
+     - medium
+     - The cycles of d are fixed. An end is written with its survivor and leaves the queue in the cycle before the trace's first read, so it waits at most A + 1 cycles and the queue needs exactly ceil(``WINDOW`` / 2) + 1 entries. Any other choice, or d above 3, needs more. The RTL asserts that the queue never overflows.
+     - the assertion in every bench run, and the directed case ``queue_bound`` of ``make unit``, which must reach the bound
+   * - T2
+     - The plan claimed that the newest final position is at least 5 behind the packer's next position, so at most 124 positions are in use. A block's forced position becomes final without the next word, so with ``tok<i>_ready`` held low from reset the positions from the emitter's read at 2 to the final position 129 are in use, 128 of them.
+     - low
+     - The argument is restated: the newest final position is at most the packer's next position, and the strict comparison of the stall rule leaves one position of margin. A rule that let the packer reach 128 positions ahead would overwrite an SRAM word that the emitter has not read.
+     - ``+test=backpressure`` (``tok_ready`` low for 500 cycles, then checked token by token), the case ``full_stall`` of ``make unit``
+   * - T3
+     - Core reset of the traceback and emitter was not specified. The emitter knows that a position starts a token only from the mark read at the position before, so an open token kept over a reset joins the first token after it. Position 0, forced after a reset, would also have been queued as a window end.
+     - low
+     - The reset values are stated: the queue is emptied, the trace stopped, the window start and the end of the traced windows set to 0, the emitter's read set to 0 with no token open, and the skid buffer emptied. Position 0 is not queued. The stores need no reset.
+     - ``+test=core_reset``, the case ``reset_in_match`` of ``make unit``

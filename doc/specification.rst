@@ -148,7 +148,9 @@ Window-end queue
 
 Each forced position that becomes final is written into a queue of window ends, and a trace starts from the queue's oldest entry and removes it. An entry holds the position modulo 64. The full 8-bit window end is rebuilt from the previous one, because a window is at most ``WINDOW`` positions long.
 
-The queue holds the ends that are final and not yet traced. A trace of m positions keeps the traceback busy for n = ceil(m / 2) cycles before the next trace can start, which is never more than m cycles, and window ends become final at most one position a cycle. Let A be the start delay of a window, the cycles by which its trace starts later than it could with the traceback idle. A window's delay is at most the previous window's delay plus that window's n, less the length of the window itself, and never below zero. A + n therefore never grows from one window to the next, and it starts at most at ceil(``WINDOW`` / 2). The ends waiting at one time became final in distinct cycles within the last A + 1 cycles, so at most ceil(``WINDOW`` / 2) ends wait. The case that reaches it is a full window followed by single-position windows (blocks of one byte), which arrive at one a cycle while the full window is traced. The queue has ceil(``WINDOW`` / 2) + 1 entries (15 at ``WINDOW`` 28), one more than the bound so that a write in a cycle with a full count of waiting ends still has a place before the read of that cycle is counted. An assertion in the RTL checks that the queue never overflows.
+The queue holds the ends that are final and not yet traced. An end is written into the queue together with its survivor, in the cycle after its forced position becomes the head. A trace takes the oldest end from the queue in the cycle before its first survivor read, which is the next cycle when the traceback is idle and the last cycle of the previous trace when it is busy. d is then 2 for an idle traceback.
+
+A trace of m positions keeps the traceback busy for n = ceil(m / 2) cycles before the next trace can start, which is never more than m cycles, and window ends become final at most one position a cycle. Let A be the start delay of a window, the cycles by which its trace starts later than it could with the traceback idle. A window's delay is at most the previous window's delay plus that window's n, less the length of the window itself, and never below zero. A + n therefore never grows from one window to the next, and it starts at most at ceil(``WINDOW`` / 2). An end waits in the queue at most A + 1 cycles, and the ends waiting at one time were written in distinct cycles, so with the write of the current cycle the queue holds at most ceil(``WINDOW`` / 2) + 1 ends. The queue has exactly that many entries (15 at ``WINDOW`` 28). The bound is reached by a full window of literals followed by blocks of one byte, word after word, which arrive at one a cycle while the full window is traced. A different choice of the cycles of d needs one or two more entries, and so does any d above 3. An assertion in the RTL checks that the queue never overflows, and a directed test of the traceback drives the case that reaches the bound.
 
 Traceback
 ~~~~~~~~~
@@ -159,12 +161,14 @@ Each step gives one token. It writes a start mark and the candidate that won at 
 
 The token store holds only what the emitter cannot read elsewhere. The length of a token is the distance from its start to the next start mark, and the next window's start is always a start. The literal byte and the candidates' offsets are in the candidate SRAM word of the token's start position, and the last-of-block flag is in the word of the token's last position. The store therefore has 2 bits a position. Since non-start positions must read as unmarked, the mark of each position is cleared when the position becomes final, before its window is traced.
 
-The store must keep the mark of every position from the emitter's next read up to the newest final position. The newest final position is at least 5 positions behind the packer's next position, and the stall rule keeps the packer fewer than 128 positions ahead of the emitter, so up to 124 positions are in use at once. The store has 128 entries indexed by position modulo 128. The emitter reads one mark and one candidate bit a cycle, so no full-width token multiplexer is needed.
+The store must keep the mark of every position from the emitter's next read up to the newest final position. The newest final position is at most the packer's next position, because a block's forced position becomes final without the next word. The stall rule keeps the packer's next position fewer than 128 positions ahead of the emitter's next read r, so positions r to r + 127 can be in use at once. The store has 128 entries indexed by position modulo 128. The clear of position r + 127 falls on the entry of r - 1, whose mark has already been read. The comparison of the stall rule must be strict, because one more position would also let the packer overwrite the SRAM word of r before the emitter reads it. The emitter reads one mark and one candidate bit a cycle, so no full-width token multiplexer is needed.
 
 Emitter
 ~~~~~~~
 
 The emitter walks the traced positions forward, one position a cycle, from the oldest unsent one up to the end of the traced windows, with no bubble between windows. For each position it reads the candidate SRAM word, the candidate bit of the position and the start mark of the next position. The next position is also a start when it is the end of the traced windows, which is always forced. At a token's start it keeps the literal byte and the offset of the winning candidate, and it counts the positions of the token as it walks them. At the token's last position, the one before the next start, the token is complete. Its word is formed from the kept literal byte, or from the counted length and the kept offset, with the last-of-block flag from bit 52 of the current word, and it enters a two-entry output skid buffer. ``tok<i>_ready`` goes only into the skid buffer's flops. The walk stops only while the skid buffer is full and the current position completes a token.
+
+A core reset empties the window-end queue, stops any trace and sets the window start and the end of the traced windows to 0. The emitter's next read goes to 0 with no token open, so position 0 starts a token, and the open token and the output skid buffer are dropped. Position 0 is forced after a reset, but it is the start of the first window and is not written into the queue. The survivor store, the token store and the candidate SRAM need no reset, because each entry is written or cleared before it is read.
 
 A token that spans m positions leaves m cycles after its start is read, so a match leaves later than with a token store of lengths, but the emitter still handles one position a cycle, which is all that the lane's input can bring.
 
@@ -308,17 +312,17 @@ Size
 
 In release 1.0 the four traceback units took 54,436 cells of a hierarchical synthesis (r01), half of the slice, with a survivor store of 8 bits an entry, a 64-entry store of window links and a token store of 8 bits an entry read through a 128-way multiplexer. Release 1.1 keeps only what the sections Survivor store, Window-end queue and Traceback derive, and has two size targets after synthesis at ``WINDOW`` 28: the four traceback units together at most 27,218 cells, and the slice at most 85,000 cells.
 
-=============================== ============================= ==================
-Flop array (per lane)           Bits                          At ``WINDOW`` 28
-=============================== ============================= ==================
-cost ring                       16 + (``WINDOW`` - 1) x 23    637
-survivor store                  64 x 7                        448
-window-end queue                (``WINDOW`` / 2 + 1) x 6      90
-token store                     128 x 2                       256
-open token in the emitter       6 + 8 + 16 + 1                31
-length prices                   (``WINDOW`` - 3) x 16         400
-bucket prices                   16 x 16                       256
-=============================== ============================= ==================
+=============================== ================================= ==================
+Flop array (per lane)           Bits                              At ``WINDOW`` 28
+=============================== ================================= ==================
+cost ring                       16 + (``WINDOW`` - 1) x 23        637
+survivor store                  64 x 7                            448
+window-end queue                (ceil(``WINDOW`` / 2) + 1) x 6    90
+token store                     128 x 2                           256
+open token in the emitter       6 + 16 + 1                        23
+length prices                   (``WINDOW`` - 3) x 16             400
+bucket prices                   16 x 16                           256
+=============================== ================================= ==================
 
 The cells come from the restricted cell list, which a script builds from the installed kit at build time and all steps of the flow use, repair and fill included. It removes the smallest fractional drive of each function in each threshold voltage, all cells with four devices in series, and all SLVT flops, latches and clock gates. SLVT cells may make up at most 32% of the instances, and LVT is not restricted.
 

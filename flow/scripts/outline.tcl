@@ -48,7 +48,11 @@ set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 set width [expr {2.0 * $height}]
 set notch_x [expr {round((1.0 - $notch_width) * $width / (4 * $site_width)) * 4 * $site_width}]
-set notch_y [expr {round((1.0 - $notch_height) * $height / (2 * $row_height)) * 2 * $row_height}]
+
+# row A stands on the notch's inner corner, so the corner less the margin must lie on the 2.16 um
+# grid of rows and M4 tracks that an SRAM's bottom needs
+set sram_y_step 2.16
+set notch_y [expr {$margin + round(((1.0 - $notch_height) * $height - $margin) / $sram_y_step) * $sram_y_step}]
 
 set die_polygon [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core_polygon [list $margin $margin [expr {$width - $margin}] $margin \
