@@ -244,6 +244,32 @@ scan-sim:
 gls-reset:
 	$(PYTHON) sim/gls.py reset --netlist $(NETLIST) --out $(GLS_BUILD)/reset
 
+# unit bench of a lane's back half, the traceback and the token emitter with the candidate
+# memory, fed with the cost ring's outputs for chosen parses. UNIT_TRACEBACK and UNIT_EMITTER
+# take other copies of the two units.
+UNIT_BUILD := $(abspath $(BUILD))/unit
+UNIT_TRACEBACK ?= rtl/lzp_traceback.sv
+UNIT_EMITTER ?= rtl/lzp_token_emitter.sv
+UNIT_RUNS := queue_bound:1 reset_in_match:1 reset_in_match:2 full_stall:1 full_stall:2 random:1 random:2 random:3
+
+.PHONY: unit
+unit:
+	rm -rf $(UNIT_BUILD) && mkdir -p $(UNIT_BUILD)
+	verilator --binary --timing --assert --build-jobs 4 --timescale 1ns/1ps --top-module lane_back_tb \
+	  --Mdir $(UNIT_BUILD)/obj -o lane_back_tb rtl/lzp_pkg.sv rtl/lzp_clock_gate.sv rtl/lzp_sram_2p_128x64.sv \
+	  sim/fakeregfile_128x64.sv $(UNIT_TRACEBACK) $(UNIT_EMITTER) tests/unit/cell_models.sv tests/unit/lane_back_tb.sv \
+	  > $(UNIT_BUILD)/build.log
+	for run in $(UNIT_RUNS); do \
+	  name=$${run%:*}; seed=$${run#*:}; log=$(UNIT_BUILD)/$$name.$$seed.log; \
+	  if $(UNIT_BUILD)/obj/lane_back_tb +case=$$name +seed=$$seed > $$log 2>&1 \
+	    && grep -q "^lane_back_tb: case $$name seed $$seed PASS" $$log; then \
+	    echo "PASS $$name seed $$seed: $$(grep -h '^lane_back_tb: [0-9]* tokens checked' $$log | cut -d' ' -f2-)"; \
+	  else \
+	    echo "FAIL $$name seed $$seed: $$log"; grep -h -m 5 'FAIL\|Error' $$log || true; \
+	  fi; \
+	done | tee $(UNIT_BUILD)/summary.txt; \
+	! grep -q '^FAIL' $(UNIT_BUILD)/summary.txt
+
 # equivalence proofs of surviving traceback mutants, outside CI: the window_start mutant is
 # proved equal at the unit's outputs, the link_length mutant that never writes must fail, the
 # link_length proof's lemmas run on random lane-like inputs first (where the mutant that never

@@ -312,6 +312,21 @@ Size
 
 In release 1.0 the four traceback units took 54,436 cells of a hierarchical synthesis (r01), half of the slice, with a survivor store of 8 bits an entry, a 64-entry store of window links and a token store of 8 bits an entry read through a 128-way multiplexer. Release 1.1 keeps only what the sections Survivor store, Window-end queue and Traceback derive, and has two size targets after synthesis at ``WINDOW`` 28: the four traceback units together at most 27,218 cells, and the slice at most 85,000 cells.
 
+Synthesis of the release 1.1 RTL at ``WINDOW`` 28 with release 1.0's settings (run r16) gives 74,109 cells and 10,500 um\ :sup:`2` flat, against 106,752 cells and 14,100 um\ :sup:`2` for release 1.0 (r15), so both targets are met. A hierarchical run of the same RTL gives the counts by unit below. The four traceback units take 25,158 cells, 46% of r01's count. Most of what is left is the survivor store's two chained 64-way reads of 7 bits and its write decoder, and the token store's three write ports.
+
+=============================== ================ ================
+Unit (four lanes)               r01              r16
+=============================== ================ ================
+traceback                       54,436           25,158
+token emitter                   not counted      2,092
+cost ring                       31,192           25,991
+pricing                         18,477           17,684
+input packer                    not counted      3,832
+register block                  not counted      1,883
+=============================== ================ ================
+
+r01's hierarchical run was made with the first complete RTL, and its record does not give its ``WINDOW``, so only the traceback's count, which hardly depends on ``WINDOW``, is compared.
+
 =============================== ================================= ==================
 Flop array (per lane)           Bits                              At ``WINDOW`` 28
 =============================== ================================= ==================
@@ -382,47 +397,51 @@ Outline
 
 The outline is an L inside a 2:1 bounding box of width W = 2H and height H, with its north-east corner notched for the match finder's history buffer. The notch is 0.4 W wide and 0.45 H tall, so it takes 0.4 x 0.45 = 0.18 of the box and the L holds 0.82 of it, that is 1.64 H\ :sup:`2`.
 
-The size follows from the synthesized area at the starting utilization of 53%. The floorplan step takes the cell area of the synthesized netlist, with every flop counted at the size of its scan flop, adds the SRAM area and divides by 0.53. It then solves for the box height that gives the L's core this area inside a core margin of 1.08 um, rounds the height up to two cell rows and puts the notch's corner on whole sites and double rows. The die is built as a rectilinear die, a six-vertex polygon. With the current netlist at ``WINDOW`` 28, 13,108 um\ :sup:`2` of cells (1,189 um\ :sup:`2` of it for scan) and 2,247 um\ :sup:`2` of SRAM, the figures are as follows.
+The size follows from the synthesized area at the starting utilization of 53%. The floorplan step takes the cell area of the synthesized netlist, with every flop counted at the size of its scan flop, adds the SRAM area and divides by 0.53. It then solves for the box height that gives the L's core this area inside a core margin of 1.08 um, rounds the height up to two cell rows and puts the notch's corner on whole sites and double rows. The die is built as a rectilinear die, a six-vertex polygon. The notch's inner corner is rounded so that the corner less the core margin lies on the 2.16 um grid that an SRAM's bottom needs (section SRAM rows), because row A stands on it. With the release 1.1 netlist at ``WINDOW`` 28 (run r16), 9,172 um\ :sup:`2` of cells (841 um\ :sup:`2` of it for scan) and 2,247 um\ :sup:`2` of SRAM, the figures are as follows. Release 1.0 had a box of 270.00 x 135.00 um for 13,108 um\ :sup:`2` of cells.
 
 =============================== ==========================================================
 Figure                          Value
 =============================== ==========================================================
-bounding box                    270.00 x 135.00 um
-notch                           108.00 x 60.48 um, inner corner at (162.00, 74.52) um
+bounding box                    233.28 x 116.64 um
+notch                           93.31 x 52.92 um, inner corner at (139.97, 63.72) um
 core margin                     1.08 um
-core area of the L              29,048 um\ :sup:`2`
-starting utilization            52.9%
+core area of the L              21,561 um\ :sup:`2`
+starting utilization            53.0%
 =============================== ==========================================================
 
-Lane regions
-~~~~~~~~~~~~
+Lane areas
+~~~~~~~~~~
 
-The data flows from the notch to the west edge. Each lane is an east-west stripe, lane 0 to the north. The stripe boundaries are set by area over the whole L rather than by the arm and band shapes. The core left after the two SRAM rows with their channels and the register block is shared between the lanes in proportion to their cell area, about 3,200 um\ :sup:`2` each, so every lane starts near 52%.
+The data flows from the notch to the west edge. The core left after the two SRAM rows with their channels is shared between the lanes in proportion to their cell area, about 4,480 um\ :sup:`2` each, so every lane starts near 53%. The areas follow the unfenced placement of run r16, in which each lane gathered around its SRAMs and pins. Lane 3, whose SRAMs stand in row B and whose candidate pins take the east half of the notch's south edge, lies at the east end of the south band. Lane 2 lies along the south edge west of it, lane 1 above lane 2 and in the bottom of the arm, and lane 0 in the top of the arm, next to its SRAMs in row A and its candidate pins at the top of the notch's west edge. ``flow/scripts/lane_regions.tcl`` draws them by area: lane 3 from the east edge westwards over the band's height, lane 0 from the top of the arm downwards, lane 2 from the south edge upwards west of lane 3, and lane 1 in the rest.
 
-=========== =================== =================================================================
-Lane        y (um)              Region
-=========== =================== =================================================================
-0           88.02 to 133.92     the top of the north-west arm
-1           51.57 to 88.02      the rest of the arm and the top of the south band, around the notch's inner corner
-2           25.92 to 51.57      the south band below lane 1
-3           1.08 to 25.92       the south band below lane 2, beside the register block
-=========== =================== =================================================================
+=========== =======================================================================
+Lane        Area (x0, y0, x1, y1 in um)
+=========== =======================================================================
+0           (1.08, 74.25, 138.89, 115.56)
+1           (1.08, 62.64, 138.89, 74.25) and (1.08, 35.91, 130.03, 62.64)
+2           (1.08, 1.08, 130.03, 35.91)
+3           (130.03, 1.08, 232.20, 62.64)
+=========== =======================================================================
 
-The stripes are stored in the database as regions, but the placer does not enforce them, and where a lane's cells end up follows from its pins and its SRAMs. Three ways of holding the placer to the regions have failed. With every lane's cells grouped into exclusive regions (r02), and with the register block's box alone as an exclusive region with a cell group, global placement counted every fixed object of the core against the region and diverged. As inclusive regions without groups, the regions changed nothing (see the record of the trials on r14). The floorplan check therefore still finds lane 1's stripe above its ceiling after the clock tree and the register block's box below its target, and both stand in the pending list.
+Release 1.0 drew east-west stripes, lane 0 to the north. The placer followed them for lane 0 only, and at r16's placement the stripes held 66%, 42%, 38% and 26% of their own lanes' cells, with lane 3's stripe at 46% utilization and lane 1's at 62.5% on the final database of r15. The areas above hold 68%, 51%, 77% and 77% of r16's placed cells. Where the areas meet, cells of neighbouring lanes mix.
+
+The areas are stored in the database as regions without groups, as guides, and the placer does not read them. Three ways of fencing the lanes failed. With every lane's cells grouped into exclusive regions (r02), and with a register-block box alone as an exclusive region with a cell group, global placement counted every fixed object of the core against the region and diverged. As inclusive regions without groups, the regions changed nothing (see the record of the trials on r14). The floorplan check holds each area's utilization within 6 points of the L's own utilization at the same stage, since the taps, the clock tree and repair add cells everywhere after placement.
+
+The register block has no box of its own. Its 1,758 cells (265 um\ :sup:`2`, 3% of the cell area) serve the AHB pins, the write ports of the four price SRAMs in both rows and the lanes' length and bucket price registers. In r16's unfenced placement its fabric half and the crossing gathered at the AHB pins, within 43 um of them, and its per-lane held halves and counters in the middle of the south band, so 91% of its cells lie in the south band from row A's channels to the east edge. That band section is its region, and the floorplan check requires at least 85% of its cells there and every register on ``hclk`` no farther from the AHB pins than the pin row is long (52.6 um).
 
 SRAM rows
 ~~~~~~~~~
 
-The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. Because it is taller than a lane stripe, the eight SRAMs stand upright in two rows of four rather than inside the stripes, all placed R0 with their pins to the west. A channel of 5.032 um is kept in front of each macro's pin edge for its pin nets, so a row is 4 x (8.36 + 5.032) = 53.568 um wide and 33.6 um tall. The SRAM pitch of 13.392 um is 279 M5 pitches, so every pin edge lies 16 nm past an M5 track, and each row's bottom is a multiple of 2.16 um (8 rows of 0.27 um, 45 M4 pitches), so that it stands on a row boundary and every M4 pin lies on an M4 track. The router left violations at every pin edge of a row whose pins were 6 nm off the M4 tracks (r10), and found no way into the pins of an SRAM whose pin edge was on an M5 track (r07, r08). The channels hold no standard-cell rows, so no cell, rail or rail via stack stands between the M4 pins and the routes that leave them, and the pin buffers and hold buffers stand at the channel mouths. About 210 pin nets of one SRAM leave its channel on M3 and M5, on about 240 tracks. The 64 write-mask pins of an SRAM, which are tied high, share one tie cell and one net. In each row the two candidate SRAMs stand west of the two price SRAMs.
+The SRAM is 8.36 x 33.6 um with every signal pin on its west edge on M4 and obstructions on M1 to M4 only. The eight SRAMs stand upright in two rows of four, all placed R0 with their pins to the west. A channel of 5.032 um is kept in front of each macro's pin edge for its pin nets, so a row is 4 x (8.36 + 5.032) = 53.568 um wide and 33.6 um tall. The SRAM pitch of 13.392 um is 279 M5 pitches, so every pin edge lies 16 nm past an M5 track, and each row's bottom is a multiple of 2.16 um (8 rows of 0.27 um, 45 M4 pitches), so that it stands on a row boundary and every M4 pin lies on an M4 track. The router left violations at every pin edge of a row whose pins were 6 nm off the M4 tracks (r10), and found no way into the pins of an SRAM whose pin edge was on an M5 track (r07, r08). The channels hold no standard-cell rows, so no cell, rail or rail via stack stands between the M4 pins and the routes that leave them, and the pin buffers and hold buffers stand at the channel mouths. About 210 pin nets of one SRAM leave its channel on M3 and M5, on about 240 tracks. The 64 write-mask pins of an SRAM, which are tied high, share one tie cell and one net. In each row the two candidate SRAMs stand west of the two price SRAMs.
 
 =========== =========== ======================= ======================= ======================================================
 Row         Lanes       x (um), channels incl.  y (um)                  Place
 =========== =========== ======================= ======================= ======================================================
-A           0 and 1     107.352 to 160.92       73.44 to 107.04         against the notch's west edge, level with the notch's inner corner
-B           2 and 3     215.352 to 268.92       38.88 to 72.48          under the notch, flush with the east core edge
+A           0 and 1     85.320 to 138.888       62.64 to 96.24          against the notch's west edge, level with the notch's inner corner
+B           2 and 3     178.632 to 232.200      28.08 to 61.68          under the notch, flush with the east core edge
 =========== =========== ======================= ======================= ======================================================
 
-The register block sits at the south edge under row B, aligned with its east end, above the AHB pins. The candidate buses pass over the rows on M5 to M7 or beside them.
+The AHB pins lie on the south edge under row B. The candidate buses pass over the rows on M5 to M7 or beside them.
 
 Pins
 ~~~~
@@ -436,7 +455,7 @@ token links                                 west edge, in lane order, lane 0 to 
 AHB, clocks, resets, scan and test          south edge
 =========================================== =========================================================
 
-The candidate buses of lanes 2 and 3 cross lane 1's stripe to reach their packers.
+Each lane's token pins take a share of the west edge in proportion to its cell area, lane 0 at the north. Lane 3's token bus therefore runs west along the south edge from its area, and the candidate buses of lanes 0 and 1 reach their packers across the arm.
 
 Layers and supply
 ~~~~~~~~~~~~~~~~~

@@ -434,8 +434,43 @@ set obstacles [lmap inst $macros {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   list [expr {$x0 - $channel}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]
 }]
-# lane stripes: density of every cell whose centre lies in the stripe, against the free area, and how
-# much of the stripe and of the lane is the lane's own (its region members)
+# lane areas: density of every cell whose centre lies in the area, against the free area, and how
+# much of the area and of the lane is the lane's own (its region members)
+proc in_boxes {x y boxes} {
+  foreach box $boxes {
+    if {$x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the port that a clock pin is driven from, through buffers, inverters and clock gates
+proc clock_source_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -446,8 +481,11 @@ foreach inst [$block getInsts] {
       [plan_um [plan_um [$master getArea]]] [expr {$region == "NULL" ? "" : [$region getName]}]]
   }
 }
-set ceiling [expr {$target + $tolerance}]
-foreach name {lane0 lane1 lane2 lane3 regs} {
+# each lane area within the tolerance of the L's own utilization, since taps, the clock tree and repair
+# add cells everywhere after placement
+set floor [expr {$utilization - $tolerance}]
+set ceiling [expr {$utilization + $tolerance}]
+foreach name {lane0 lane1 lane2 lane3} {
   set key floorplan_${name}_utilization
   set region [$block findRegion $name]
   if {$region == "NULL"} {
@@ -469,38 +507,100 @@ foreach name {lane0 lane1 lane2 lane3 regs} {
   set inside 0
   foreach cell $cells {
     lassign $cell x y cell_area owner
-    set in_stripe 0
-    foreach box $boxes {
-      if {$x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3]} {
-        set in_stripe 1
-        break
-      }
-    }
+    set in_area [in_boxes $x $y $boxes]
     if {$owner == $name} {
       incr members
-      incr inside $in_stripe
+      incr inside $in_area
     }
-    if {$in_stripe} {
+    if {$in_area} {
       set area [expr {$area + $cell_area}]
       if {$owner == $name} {
         set own_area [expr {$own_area + $cell_area}]
       }
     }
   }
-  set utilization [expr {$free > 0 ? $area / $free : 1.0}]
+  set lane_utilization [expr {$free > 0 ? $area / $free : 1.0}]
+  set ok [expr {$members > 0 && $lane_utilization <= $ceiling && $lane_utilization >= $floor}]
   if {$members == 0} {
     set verdict "no cell belongs to the region"
-  } elseif {$utilization > $ceiling} {
-    set verdict [format "above the ceiling of %.0f%%" [expr {100 * $ceiling}]]
-  } elseif {$utilization < $target - $tolerance} {
-    set verdict [format "missed: below the target of %.0f%% by more than %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
   } else {
-    set verdict [format "within %.0f to %.0f%%" [expr {100 * ($target - $tolerance)}] [expr {100 * $ceiling}]]
+    set verdict [format "%s %.1f to %.1f%%" [expr {$ok ? "within" : "outside"}] [expr {100 * $floor}] [expr {100 * $ceiling}]]
   }
-  result $key [expr {$members > 0 && $utilization <= $ceiling && $utilization >= $target - $tolerance}] \
-    [format "stripe %s: %.0f um2 of cells on %.0f um2 free, utilization %.1f%%, %s; holds %d of its %d cells (%.0f%%), its own cells are %.0f%% of its cell area" \
-      $name $area $free [expr {100 * $utilization}] $verdict $inside $members \
+  result $key $ok \
+    [format "area %s: %.0f um2 of cells on %.0f um2 free, utilization %.1f%%, %s; holds %d of its %d cells (%.0f%%), its own cells are %.0f%% of its cell area" \
+      $name $area $free [expr {100 * $lane_utilization}] $verdict $inside $members \
       [expr {$members ? 100.0 * $inside / $members : 0}] [expr {$area > 0 ? 100 * $own_area / $area : 0}]]
+}
+
+# register block: most of its cells in its part of the south band, the lane-side ends of the table
+# write paths being the rest, and every register on hclk no farther from the AHB pins than the
+# pin row is long
+set regs_share 0.85
+set region [$block findRegion regs]
+if {$region == "NULL"} {
+  result floorplan_regs_area 0 "region regs is missing"
+} else {
+  set boxes [lmap box [$region getBoundaries] {box_um $box}]
+  set members 0
+  set inside 0
+  foreach cell $cells {
+    lassign $cell x y cell_area owner
+    if {$owner == "regs"} {
+      incr members
+      incr inside [in_boxes $x $y $boxes]
+    }
+  }
+  set share [expr {$members ? double($inside) / $members : 0.0}]
+  result floorplan_regs_area [expr {$members > 0 && $share >= $regs_share}] \
+    [format "%d of the register block's %d cells (%.1f%%) in its area, at least %.0f%% required" \
+      $inside $members [expr {100 * $share}] [expr {100 * $regs_share}]]
+}
+
+set ahb_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^h(sel|addr|trans|write|size|wdata|ready|readyout|rdata|resp)} [$bterm getName]]} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend ahb_x [plan_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
+set fabric 0
+set far {}
+set farthest 0.0
+if {[llength $ahb_x] == 0} {
+  result floorplan_regs_fabric_side 0 "no AHB pin is placed"
+} else {
+  set ahb_west [::tcl::mathfunc::min {*}$ahb_x]
+  set ahb_east [::tcl::mathfunc::max {*}$ahb_x]
+  set reach [expr {$ahb_east - $ahb_west}]
+  foreach inst [$block getInsts] {
+    if {[plan_owner [$inst getName]] != "regs" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin == "" || [clock_source_port $clock_pin] != "hclk"} {
+      continue
+    }
+    incr fabric
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set distance [expr {max(0.0, $ahb_west - $x, $x - $ahb_east) + $y}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach} {
+      lappend far [$inst getName]
+    }
+  }
+  result floorplan_regs_fabric_side [expr {$fabric > 0 && [llength $far] == 0}] \
+    [format "%d registers on hclk, farthest %.1f um from the AHB pins (row of %.1f um), %d beyond%s" \
+      $fabric $farthest $reach [llength $far] [expr {[llength $far] ? ": [lrange $far 0 4]" : ""}]]
 }
 
 puts "$passed passed, $skipped not judged, $open open, $failed failed"

@@ -8,11 +8,16 @@ target=$3
 
 case $mutant in
   window_start_kept)
-    line=162 from='window_start <= window_end;' to='window_start <= window_start;' ;;
-  link_length_always)
-    line=108 from='if (linked) begin' to="if (1'b1) begin" ;;
-  link_length_never)
-    line=108 from='if (linked) begin' to="if (1'b0) begin" ;;
+    module=lzp_traceback line=137
+    from='window_start <= window_end;' to='window_start <= window_start;' ;;
+  token_length_bit5)
+    module=lzp_token_emitter line=100
+    from="token_length <= word_start ? 6'd1 : token_length + 6'd1;"
+    to="token_length <= (word_start ? 6'd1 : token_length + 6'd1) \\& 6'h1F;" ;;
+  token_length_bit4)
+    module=lzp_token_emitter line=100
+    from="token_length <= word_start ? 6'd1 : token_length + 6'd1;"
+    to="token_length <= (word_start ? 6'd1 : token_length + 6'd1) \\& 6'h2F;" ;;
   *)
     echo "unknown mutant $mutant" >&2
     exit 1 ;;
@@ -24,7 +29,7 @@ if [[ "$(sed -n "${line}p" "$source")" != *"$from"* ]]; then
   exit 1
 fi
 
-sed -e "${line}s/${from}/${to}/" -e 's/^module lzp_traceback$/module lzp_traceback_mutant/' "$source" > "$target"
+sed -e "${line}s/${from}/${to}/" -e "s/^module ${module}\$/module ${module}_mutant/" "$source" > "$target"
 
 if [[ $(diff "$source" "$target" | grep -c '^>') -ne 2 ]]; then
   echo "mutation of $source did not change exactly two lines" >&2

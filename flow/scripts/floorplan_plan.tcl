@@ -125,22 +125,7 @@ proc plan_overlap {a b} {
   return [expr {$width * $height}]
 }
 
-# register block under the lanes 2 and 3 SRAM row, at the south edge
-proc plan_regs_box {outline slots regs_area} {
-  set row [plan_row_box $slots b]
-  set margin [dict get $outline margin]
-  set width [expr {[lindex $row 2] - [lindex $row 0]}]
-  set room [expr {[lindex $row 1] - $margin}]
-  set height [expr {$regs_area / $::env(LZP_UTILIZATION) / $width}]
-  if {$height > $room} {
-    set height $room
-    set width [expr {$regs_area / $::env(LZP_UTILIZATION) / $height}]
-  }
-  set height [expr {ceil($height / 0.27) * 0.27}]
-  return [list [expr {[lindex $row 2] - $width}] $margin [lindex $row 2] [expr {$margin + $height}]]
-}
-
-# placeable area of a box: the L core less the SRAM rows, their channels and the register block
+# placeable area of a box: the L core less the SRAM rows and their channels
 proc plan_free_area {box blocked} {
   set area 0.0
   foreach core [plan_core_boxes [plan_outline]] {
@@ -152,7 +137,7 @@ proc plan_free_area {box blocked} {
   return $area
 }
 
-# east-west lane stripes, lane 0 at the north, each sized by its share of the cell area
+# shares of the west edge for the token pins, lane 0 at the north, each by its share of the cell area
 proc plan_stripes {lane_areas blocked} {
   set outline [plan_outline]
   set margin [dict get $outline margin]
@@ -176,28 +161,58 @@ proc plan_stripes {lane_areas blocked} {
   return $boundaries
 }
 
-# region boxes of a stripe: its slices of the L core, less the register block
-proc plan_stripe_boxes {y_top y_bottom regs_box} {
-  set boxes {}
-  foreach core [plan_core_boxes [plan_outline]] {
-    lassign $core x0 y0 x1 y1
-    set y0 [expr {max($y0, $y_bottom)}]
-    set y1 [expr {min($y1, $y_top)}]
-    if {$y1 <= $y0} {
-      continue
-    }
-    set box [list $x0 $y0 $x1 $y1]
-    if {[plan_overlap $box $regs_box] > 0} {
-      lassign $regs_box rx0 ry0 rx1 ry1
-      if {$ry1 < $y1} {
-        lappend boxes [list $x0 $ry1 $x1 $y1]
-      }
-      lappend boxes [list $x0 $y0 $rx0 [expr {min($y1, $ry1)}]]
-      continue
-    }
-    lappend boxes $box
+# lane areas, each sized by its lane's share of the cell area. The unfenced placement of run r16
+# put lane 3 around its SRAMs and candidate pins at the east end of the south band, lane 2 along
+# the south edge west of it, lane 1 above lane 2 and in the bottom of the arm, and lane 0 in the
+# top of the arm, so the areas are drawn that way rather than as stripes.
+proc plan_lane_areas {lane_areas blocked} {
+  set outline [plan_outline]
+  dict with outline {}
+  set band_top [expr {$notch_y - $margin}]
+  set arm_east [expr {$notch_x - $margin}]
+  set top [expr {$height - $margin}]
+  set east [expr {$width - $margin}]
+  set row_height 0.27
+  set column_width 0.216
+  set total_area [::tcl::mathop::+ {*}$lane_areas]
+  set free [plan_free_area [list 0 0 $width $height] $blocked]
+  foreach lane {0 1 2 3} {
+    set share($lane) [expr {$free * [lindex $lane_areas $lane] / $total_area}]
   }
-  return $boxes
+
+  set x3 $east
+  set taken 0.0
+  while {$taken < $share(3) && $x3 > $margin} {
+    set taken [expr {$taken + [plan_free_area [list [expr {$x3 - $column_width}] $margin $x3 $band_top] $blocked]}]
+    set x3 [expr {$x3 - $column_width}]
+  }
+
+  set y0 $top
+  set taken 0.0
+  while {$taken < $share(0) && $y0 > $band_top} {
+    set taken [expr {$taken + [plan_free_area [list $margin [expr {$y0 - $row_height}] $arm_east $y0] $blocked]}]
+    set y0 [expr {$y0 - $row_height}]
+  }
+
+  set y2 $margin
+  set taken 0.0
+  while {$taken < $share(2) && $y2 < $band_top} {
+    set taken [expr {$taken + [plan_free_area [list $margin $y2 $x3 [expr {$y2 + $row_height}]] $blocked]}]
+    set y2 [expr {$y2 + $row_height}]
+  }
+
+  return [dict create \
+    0 [list [list $margin $y0 $arm_east $top]] \
+    1 [list [list $margin $band_top $arm_east $y0] [list $margin $y2 $x3 $band_top]] \
+    2 [list [list $margin $margin $x3 $y2]] \
+    3 [list [list $x3 $margin $east $band_top]]]
+}
+
+# the register block's cells serve the AHB pins under row B and the write ports of the price
+# SRAMs in both rows, so its place is the south band from row A's channels to the east edge
+proc plan_regs_area {outline slots} {
+  dict with outline {}
+  return [list [lindex [plan_row_box $slots a] 0] $margin [expr {$width - $margin}] [expr {$notch_y - $margin}]]
 }
 
 # owner of every standard cell: by hierarchical name, else by the nearest named cell along its nets

@@ -10,9 +10,9 @@ set areas [plan_owner_areas $owners]
 utl::info FLW 830 [format "cell area by owner: lanes %.0f %.0f %.0f %.0f, regs %.0f, top %.0f um2" \
   {*}[lmap owner {0 1 2 3 regs top} {dict get $areas $owner}]]
 
-set regs_box [plan_regs_box $outline $slots [dict get $areas regs]]
-set blocked [list [plan_row_box $slots a] [plan_row_box $slots b] $regs_box]
-set stripes [plan_stripes [lmap lane {0 1 2 3} {dict get $areas $lane}] $blocked]
+set regs_area [plan_regs_area $outline $slots]
+set blocked [list [plan_row_box $slots a] [plan_row_box $slots b]]
+set lane_areas [plan_lane_areas [lmap lane {0 1 2 3} {dict get $areas $lane}] $blocked]
 
 # the placers cannot hold these regions as fences: global placement bounds a group by the box
 # around its region, which takes in the notch and the SRAM rows, and counts every blockage in
@@ -33,12 +33,12 @@ proc make_region {name boxes} {
   return $region
 }
 
-set regions [dict create regs [make_region regs [list $regs_box]]]
+set regions [dict create regs [make_region regs [list $regs_area]]]
+utl::info FLW 833 [format "register block in the south band from x %.2f to %.2f um" [lindex $regs_area 0] [lindex $regs_area 2]]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set y_top [lindex $stripes $lane]
-  set y_bottom [lindex $stripes [expr {$lane + 1}]]
-  dict set regions $lane [make_region lane$lane [plan_stripe_boxes $y_top $y_bottom $regs_box]]
-  utl::info FLW 831 [format "lane %d stripe from y %.2f to %.2f um" $lane $y_bottom $y_top]
+  set boxes [dict get $lane_areas $lane]
+  dict set regions $lane [make_region lane$lane $boxes]
+  utl::info FLW 831 "lane $lane area [join [lmap box $boxes {format {(%.2f %.2f %.2f %.2f)} {*}$box}]] um"
 }
 
 set counts [dict create 0 0 1 0 2 0 3 0 regs 0]

@@ -149,12 +149,11 @@ proc nearest_track {tracks value} {
   return $best
 }
 
-# lane stripes decide where each lane's token pins sit on the west edge
+# each lane's token pins take a share of the west edge by its cell area
 set outline [plan_outline]
 set slots [plan_sram_slots $outline]
 set areas [plan_owner_areas [plan_owners]]
-set regs_box [plan_regs_box $outline $slots [dict get $areas regs]]
-set blocked [list [plan_row_box $slots a] [plan_row_box $slots b] $regs_box]
+set blocked [list [plan_row_box $slots a] [plan_row_box $slots b]]
 set lane_areas [lmap lane {0 1 2 3} {dict get $areas $lane}]
 set stripes [plan_stripes $lane_areas $blocked]
 set pin_inset 1.0
@@ -176,16 +175,16 @@ set south_middle [expr {($notch_x + $south_end) / 2.0}]
 spread_pins [lane_pins cand 2] M5 [expr {$notch_x + $pin_inset}] $notch_y $south_middle $notch_y -1
 spread_pins [lane_pins cand 3] M5 $south_middle $notch_y $south_end $notch_y -1
 
-# AHB under the register block, clocks, resets and scan west of it, all on the south edge
+# AHB under row B, clocks, resets and scan west of it, all on the south edge
 set ahb [concat [pins_matching {^hsel$}] [pins_matching {^htrans}] [pins_matching {^hwrite$}] \
   [pins_matching {^hsize}] [pins_matching {^hready$}] [pins_matching {^haddr}] [pins_matching {^hwdata}] \
   [pins_matching {^hreadyout$}] [pins_matching {^hresp$}] [pins_matching {^hrdata}]]
-spread_pins $ahb M5 [lindex $regs_box 0] 0 [expr {$width - $margin - $pin_inset}] 0 1
+spread_pins $ahb M5 [lindex $row_b 0] 0 [expr {$width - $margin - $pin_inset}] 0 1
 set control [concat [pins_matching {^scan_in}] [pins_matching {^scan_en$}] [pins_matching {^test_mode$}] \
   [pins_matching {^scan_out}] [pins_matching {^rst_n$}] [pins_matching {^clk$}] \
   [pins_matching {^hresetn$}] [pins_matching {^hclk$}]]
 set control_pitch 0.8
-set control_end [expr {[lindex $regs_box 0] - $pin_inset}]
+set control_end [expr {[lindex $row_b 0] - $pin_inset}]
 spread_pins $control M5 [expr {$control_end - $control_pitch * [llength $control]}] 0 $control_end 0 1
 
 # every port must have been placed by one of the rules above
