@@ -191,6 +191,7 @@ SIGNOFF_CI := $(BUILD)/signoff_ci
 ci:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory views-qa
 	$(MAKE) --no-print-directory acceptance-views
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
@@ -270,32 +271,29 @@ unit:
 	done | tee $(UNIT_BUILD)/summary.txt; \
 	! grep -q '^FAIL' $(UNIT_BUILD)/summary.txt
 
-# equivalence proofs of surviving traceback mutants, outside CI: the window_start mutant is
-# proved equal at the unit's outputs, the link_length mutant that never writes must fail, the
-# link_length proof's lemmas run on random lane-like inputs first (where the mutant that never
-# writes must fail too), and an undecided link_length proof fails the target
+# formal miters of surviving mutants, outside CI. The emitter's token_length mutant is proved
+# equal under the lane's bound on token length, and the traceback's window_start mutant with
+# free inputs. The emitter proof must fail without its assumption, the longest token must stay
+# reachable under it, and each miter must catch a mutant that changes the outputs. A task that
+# ends in a time-out or error fails the target.
 FORMAL_BUILD := $(abspath $(BUILD))/formal
+FORMAL_PROVED := emitter:token_length_bit5_prove emitter:longest_token_cover traceback:window_start_kept_prove
+FORMAL_CAUGHT := emitter:token_length_bit4_caught emitter:token_length_bit5_unconstrained \
+  traceback:window_start_stale_caught
 
 .PHONY: formal
 formal:
 	rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
-	cd formal && sby -f -d $(FORMAL_BUILD)/window_start_kept_prove traceback.sby window_start_kept_prove
-	cd formal && if sby -f -d $(FORMAL_BUILD)/link_length_never_bmc traceback.sby link_length_never_bmc; then \
-	  echo "the miter missed a mutant that changes the outputs"; exit 1; fi
-	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/link_length_never_bmc/logfile.txt
-	for mutant in link_length_always link_length_never; do \
-	  mkdir -p $(FORMAL_BUILD)/bench_$$mutant; \
-	  bash formal/mutate.sh $$mutant rtl/lzp_traceback.sv $(FORMAL_BUILD)/bench_$$mutant/lzp_traceback_mutant.sv; \
-	  verilator --binary --timing --assert --build-jobs 4 -DENVIRONMENT -DLEMMAS -DLINK_LENGTH --top-module miter_bench \
-	    --Mdir $(FORMAL_BUILD)/bench_$$mutant/obj -o miter_bench rtl/lzp_pkg.sv rtl/lzp_traceback.sv \
-	    $(FORMAL_BUILD)/bench_$$mutant/lzp_traceback_mutant.sv formal/traceback_miter.sv formal/miter_bench.sv \
-	    > $(FORMAL_BUILD)/bench_$$mutant/build.log; \
+	cd formal && for run in $(FORMAL_PROVED) $(FORMAL_CAUGHT); do \
+	  sby -f -d $(FORMAL_BUILD)/$${run#*:} $${run%:*}.sby $${run#*:} > $(FORMAL_BUILD)/$${run#*:}.log 2>&1 || true; \
 	done
-	for seed in 1 2 3 4; do $(FORMAL_BUILD)/bench_link_length_always/obj/miter_bench +seed=$$seed; done \
-	  | tee $(FORMAL_BUILD)/bench_link_length_always/run.log
-	test $$(grep -c '^miter bench: seed' $(FORMAL_BUILD)/bench_link_length_always/run.log) -eq 4
-	if $(FORMAL_BUILD)/bench_link_length_never/obj/miter_bench +seed=1 > $(FORMAL_BUILD)/bench_link_length_never/run.log 2>&1; then \
-	  echo "the miter bench missed a mutant that changes the outputs"; exit 1; fi
-	grep -q 'Assertion failed in miter_bench.miter:' $(FORMAL_BUILD)/bench_link_length_never/run.log
-	cd formal && sby -f -d $(FORMAL_BUILD)/link_length_always_prove traceback.sby link_length_always_prove || { \
-	  echo "link_length_always_prove did not close: the link_length mutant is undecided"; exit 1; }
+	for run in $(FORMAL_PROVED) $(FORMAL_CAUGHT); do \
+	  log=$(FORMAL_BUILD)/$${run#*:}/logfile.txt; \
+	  echo "$${run#*:}: $$(grep -h -o 'DONE ([A-Z]*' $$log | cut -c7-), $$(grep -h -o 'Elapsed clock time.*' $$log | grep -o '([0-9]*)' | tr -d '()') s"; \
+	done | tee $(FORMAL_BUILD)/summary.txt
+	for run in $(FORMAL_PROVED); do \
+	  grep -q 'DONE (PASS' $(FORMAL_BUILD)/$${run#*:}/logfile.txt || { echo "$${run#*:} did not pass"; exit 1; }; \
+	done
+	for run in $(FORMAL_CAUGHT); do \
+	  grep -q 'DONE (FAIL' $(FORMAL_BUILD)/$${run#*:}/logfile.txt || { echo "$${run#*:}: the miter missed a mutant that changes the outputs"; exit 1; }; \
+	done

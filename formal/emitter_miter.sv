@@ -76,7 +76,7 @@ module emitter_miter
   end
 
 `ifdef ENVIRONMENT
-  // a token never spans more than WINDOW positions. In the lane every window start carries a
+  // lane environment: no token spans more than WINDOW positions. Every window start carries a
   // start mark and the end of the traced windows counts as a start, so the walk meets a start
   // at least every WINDOW positions. token_span counts the positions of the open token that
   // were read before the current one.
@@ -108,6 +108,7 @@ module emitter_miter
   end
 
 `ifdef LONGEST_TOKEN
+  // a match of WINDOW positions still leaves
   always_comb begin
     if (started) begin
       cover (original_outputs.tok_valid && original_outputs.tok_data[31] && original_outputs.tok_data[21:16] == 6'(WINDOW));

@@ -10,6 +10,9 @@ case $mutant in
   window_start_kept)
     module=lzp_traceback line=137
     from='window_start <= window_end;' to='window_start <= window_start;' ;;
+  window_start_stale)
+    module=lzp_traceback line=133
+    from='window_start <= window_end;' to='window_start <= window_start;' ;;
   token_length_bit5)
     module=lzp_token_emitter line=100
     from="token_length <= word_start ? 6'd1 : token_length + 6'd1;"
