@@ -563,27 +563,30 @@ random          random tables, streams and timing, with encodings that mean no c
 disable         ``ENABLE`` cleared in mid-block on two lanes, table writes refused until idle
 =============== =========================================================================================
 
-All twelve runs pass under ``signoff run --only lock,design,bench,mutants,coverage``, with the results below (run of commit aa4dcf4).
+All twelve runs pass under ``signoff run --only lock,design,bench,mutants,coverage``, with the results below (release 1.1 RTL, commit c439859).
 
 =============================== ======================================================
 Check                           Result
 =============================== ======================================================
 bench                           12 of 12 runs pass, 4.0 positions a cycle in workload
-line coverage                   99.40%
-branch coverage                 99.19%
+line coverage                   99.39%
+branch coverage                 99.22%
 mutants, general draw           29 of 30 caught
-mutants, control logic          17 of 20 caught
+mutants, control logic          18 of 20 caught, 1 more proved equal by the command
 =============================== ======================================================
 
-The complete sign-off runs of r12 and r13 drew the same control mutants and caught 30 of 30 in the general draw. In the run of aa4dcf4 one mutant of the general draw survived. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. A copy of the RTL with a check on every landing (every slot, both ports, all lanes) ran all twelve runs: 54,560 landings, 418 of them at slot 24, every one within that range, and the mutant's landing length never differed from the original's. The same fault at slot 10, where bit 4 is clear, fails 8 of the twelve runs. No formal proof was run.
+The largest last-token latency of the bench was 46 cycles, against the bound of 116, and the largest backlog under ``tok_ready`` held low was 147 positions at the port.
 
-Three control mutants survive:
+One mutant of the general draw survives, as in release 1.0. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. In release 1.0 a copy of the RTL with a check on every landing ran all twelve runs, with 418 landings at slot 24, all within that range. No formal proof was run.
+
+Two control mutants survive:
 
 * The crossing's request flop no longer held off by the fabric reset. It only adds two or three wait states to the first access after a short fabric reset, and the interface leaves the number of wait states free.
-* ``window_start`` not updated when a window's trace finishes, in the traceback.
-* ``link_length`` written in every cycle instead of only when a forced position becomes final, in the traceback.
+* Bit 5 of the emitter's token length forced to 0. A token spans at most ``WINDOW`` positions, 28, so bit 5 of its length is never set.
 
-The two traceback mutants change nothing at the ports. This is shown by reasoning on the RTL and by simulating each mutated unit in lock-step with the original over all twelve runs. ``make formal`` compares each mutated traceback with the original in a miter that starts both copies from reset with every flop at one power-up value (``formal/traceback.sby``). For the ``window_start`` mutant it proves, with unconstrained inputs, that the four outputs are equal in every cycle (task ``window_start_kept_prove``, k-induction of depth 2 with Yices, passed on the frozen RTL in 135 s, 231 s of solver process time). The same miter finds the mutant that never writes ``link_length`` in six cycles (task ``link_length_never_bmc``), and ``make formal`` fails unless it does. The ``link_length`` mutant is not proved. It only rewrites the entry at ``last_forced``, whose link is not yet valid, so it can reach the ports only if that index still holds a valid link from 64 positions earlier, which needs the head to run 64 positions ahead of the trace. Nothing in the unit itself excludes this, but the lane does, so task ``link_length_always_prove`` takes the cost ring's guarantees on the traceback's inputs as assumptions. The final position counts up by one from 0 after a reset, the packer forces a position at most ``WINDOW`` positions after the last one, and a survivor steps back at least one position and never past the last forced position (sections Positions and windows, Pushes and Forced positions). The task asserts in the same run the invariants that the reasoning above rests on, with the windows numbered by registers of the miter. The head is at most ``WINDOW`` + 1 positions ahead of the trace, counting the positions of the current window still to be traced. Every window between ``window_end`` and ``last_forced`` has a valid link of its own length, and no other entry has one. Every survivor steps back inside its window, the cursor stays in the window being traced, and the register of the next window end holds the end of the window after ``window_end``. These lemmas held in random runs of the miter on inputs that obey the assumptions (``formal/miter_bench.sv`` in Verilator, four seeds of 400,000 cycles with 41,150 to 50,215 window starts, largest lag 29 positions), and the same bench fails within ten cycles on the mutant that never writes. A copy of the miter with the lag bound lowered to 28 failed it once, in its 45th cycle. The induction step of depth 1 did not finish within the task's limit of 540 s with Yices (earlier forms of the lemmas ran 25 minutes without a result), so the task ends by time-out and ``make formal`` fails. The ``link_length`` mutant is therefore shown by reasoning and simulation only.
+``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion under the ring's guarantees did not close (abc pdr reached frame 17 in 600 s, and a bounded check reached depth 30 of the about 45 cycles that the bound case needs), so it is not part of ``make formal``.
+
+``make unit`` (``tests/unit/lane_back_tb.sv``, in CI) drives the traceback and the emitter with the cost ring's outputs for chosen parses and a model of the packer's stall rule and candidate SRAM writes, and checks every token. Its runs are ``queue_bound`` (a full window of literals, then one-byte blocks, which must fill the queue to its ``END_QUEUE_DEPTH`` of 15 entries), ``reset_in_match`` (core resets while a match is walked and a trace runs with ends waiting), ``full_stall`` (``tok_ready`` held low until the stall at 128 positions) and ``random``, 227,413 tokens in all. It failed on a traceback copy with a 14-entry queue (the overflow assertion) and on an emitter copy whose reset keeps the open token. With the 14-entry copy built without assertions the tokens were still right: at the bound the 15th end is written in the cycle in which the oldest leaves, and the queue's count register reaches 14. The overflow assertion counts the write before the read, so the queue keeps one entry (6 flops a lane) more than a write into the slot being read would need.
 
 The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were each run once on a copy of the RTL that has the case's fault (``hreadyout`` high and no address capture in the fabric reset, ``cand_ready`` dropped at once on a disable, a pending swap not applied at idle, one held low half for all lanes, the core half's acknowledge low in its reset), and each failed its run.
 
