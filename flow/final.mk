@@ -12,6 +12,7 @@ LZP_ECO_SESSIONS = 4
 export LZP_ECO_SLVT_LIMIT = 0.32
 # the slowest buffer of the restricted set, which has none of the HB delay cells
 export LZP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# the buffer step's router call: pass 0 and at most this many repair passes around its markers
 export LZP_ECO_DROUTE_END = 5
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2) \
@@ -38,7 +39,8 @@ eco-round:
 	if [ $$changes -ne 0 ]; then echo "the swaps did not settle in $(LZP_ECO_SESSIONS) sessions" >&2; exit 1; fi
 	$(call ECO_RUN,eco_route,5_4_eco_route) LZP_ECO_STATE=$(RESULTS)/5_eco_state.tsv \
 	  LZP_ECO_SHORT_FILES="$(foreach mode,$(LZP_ECO_MODES),$(RESULTS)/5_eco_short_$(mode).tsv)" \
-	  LZP_ECO_CHANGES=$(RESULTS)/5_eco_changes.tsv LZP_ECO_ROUTE_LOG=5_4_eco_route.log
+	  LZP_ECO_CHANGES=$(RESULTS)/5_eco_changes.tsv LZP_ECO_ROUTE=$(RESULTS)/5_eco_route.tsv \
+	  LZP_ECO_ROUTE_LOG=5_4_eco_route.log
 	grep -q '^repair round written' $(LOGS)/5_4_eco_route.log
 	$(call ECO_RUN,eco_extract,5_4_eco_extract_after) LZP_ECO_ODB=5_route.odb LZP_ECO_SPEF=5_eco_after.spef
 	grep -q '^extraction written' $(LOGS)/5_4_eco_extract_after.log
@@ -49,6 +51,6 @@ eco-round:
 	    LZP_ECO_MEASURE=$(RESULTS)/5_eco_after_$$mode.tsv LZP_ECO_SHORT=$(RESULTS)/5_eco_short_after_$$mode.tsv; \
 	  grep -q "^eco $$mode session done: 0 changes, 0 swaps held" $(LOGS)/5_4_eco_check_$$mode.log; \
 	done
-	tclsh flow/scripts/eco_report.tcl $(REPORTS)/5_eco.rpt $(RESULTS)/5_eco_changes.tsv \
+	tclsh flow/scripts/eco_report.tcl $(REPORTS)/5_eco.rpt $(RESULTS)/5_eco_changes.tsv -route $(RESULTS)/5_eco_route.tsv \
 	  $(foreach mode,$(LZP_ECO_MODES),$(mode) $(RESULTS)/5_eco_before_$(mode).tsv $(RESULTS)/5_eco_after_$(mode).tsv \
 	  $(RESULTS)/5_eco_short_after_$(mode).tsv)

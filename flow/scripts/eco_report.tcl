@@ -1,10 +1,15 @@
 # report of the repair round, and its verdict
-# tclsh eco_report.tcl REPORT CHANGES MODE BEFORE_MEASURE AFTER_MEASURE AFTER_SHORT [MODE ...]
+# tclsh eco_report.tcl REPORT CHANGES [-route ROUTE] MODE BEFORE_MEASURE AFTER_MEASURE AFTER_SHORT [MODE ...]
 # Before is the routed database as detailed routing left it, after is the repaired one, each
-# timed on its own extraction. The exit code is 1 if anything is left short.
+# timed on its own extraction. ROUTE is the buffer step's record of its route. The exit code
+# is 1 if anything is left short.
 set arguments [lassign $argv report_name changes_name]
+set route_name ""
+if {[lindex $arguments 0] eq "-route"} {
+  set arguments [lassign $arguments - route_name]
+}
 if {[llength $arguments] == 0 || [llength $arguments] % 4 != 0} {
-  puts stderr "usage: tclsh eco_report.tcl REPORT CHANGES MODE BEFORE_MEASURE AFTER_MEASURE AFTER_SHORT ..."
+  puts stderr "usage: tclsh eco_report.tcl REPORT CHANGES \[-route ROUTE\] MODE BEFORE_MEASURE AFTER_MEASURE AFTER_SHORT ..."
   exit 2
 }
 
@@ -94,6 +99,39 @@ foreach change $changes {
     }
     puts $out $line
   }
+}
+
+# buffer step's route
+if {$route_name ne "" && [file exists $route_name] && [file size $route_name] > 0} {
+  set nets {}
+  set passes {}
+  foreach row [rows $route_name] {
+    set values [lrange $row 1 end]
+    switch -- [lindex $row 0] {
+      net { lappend nets $values }
+      pass { lappend passes $values }
+      default { set route([lindex $row 0]) $values }
+    }
+  }
+  puts $out ""
+  puts $out "Route of the buffer step"
+  puts $out "$route(buffers) buffers, $route(moved) other cells moved by legalization"
+  puts $out "[llength $nets] nets lost their wires and were routed again:"
+  foreach net $nets {
+    puts $out "  [lindex $net 0] ([lindex $net 1])"
+  }
+  lassign $route(held) held patches seconds
+  puts $out "other nets without wires: $route(unrouted); nets held as special nets during the call: $held, with $patches patches ($seconds s)"
+  puts $out "guides set aside during the call: $route(guides_cleared) nets"
+  puts $out "pin access, track assignment and set-up: [lindex $route(prepare) end] s"
+  foreach pass $passes {
+    lassign $pass number markers seconds
+    puts $out [format "  pass %-2s %6s markers %10.1f s" $number $markers $seconds]
+  }
+  lassign $route(router) seconds last markers attempts
+  puts $out "router: $seconds s in $attempts call(s), passes 0 to $last, $markers markers left"
+  lassign $route(check) found box
+  puts $out "design-rule check around the buffers with fill ($box um): $found markers"
 }
 
 puts $out ""

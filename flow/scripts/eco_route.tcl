@@ -1,8 +1,9 @@
 # the repaired database: held swaps, then one hold buffer before each endpoint that the
-# swaps left short, with an incremental route of the buffers' nets alone
+# swaps left short, with an incremental route of exactly the nets that the buffers change
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set changes_file [open $::env(LZP_ECO_CHANGES) w]
+set route_file [open $::env(LZP_ECO_ROUTE) w]
 
 # held swaps
 set swaps {}
@@ -39,6 +40,7 @@ foreach file $::env(LZP_ECO_SHORT_FILES) {
 if {[llength $swaps] == 0 && [dict size $short] == 0} {
   file copy -force $results/5_route_pre_eco.odb $results/5_route.odb
   close $changes_file
+  close $route_file
   puts "nothing to repair: 5_route.odb is 5_route_pre_eco.odb unchanged"
   puts "repair round written"
   exit
@@ -60,6 +62,17 @@ foreach swap $swaps {
 utl::info FLW 881 "[llength $swaps] cells swapped"
 global_connect
 
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 if {[dict size $short] > 0} {
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] route_pre_grt.tcl]
@@ -76,8 +89,7 @@ if {[dict size $short] > 0} {
 
   global_route -start_incremental
   set units [$block getDbUnitsPerMicron]
-  set count 0
-  set touched {}
+  set buffers {}
   dict for {pin_name slack} $short {
     set iterm [$block findITerm $pin_name]
     set net [$iterm getNet]
@@ -91,23 +103,24 @@ if {[dict size $short] > 0} {
       error "no driver on the net of $pin_name"
     }
     lassign [$driver getLocation] x y
-    incr count
     # both names are given, because insert_buffer crashes without them; it appends a number
     set buffer [insert_buffer -buffer_cell $::env(LZP_ECO_HOLD_BUFFER) -net [get_nets [$net getName]] \
       -load_pins [get_pins $pin_name] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name eco_hold_buffer -net_name eco_hold_net]
     set buffer [sta::sta_to_db_inst $buffer]
-    set buffer_name [$buffer getName]
-    foreach iterm [$buffer getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-    puts $changes_file [join [list buffer $buffer_name - $::env(LZP_ECO_HOLD_BUFFER) \
+    lappend buffers $buffer
+    puts $changes_file [join [list buffer [$buffer getName] - $::env(LZP_ECO_HOLD_BUFFER) \
       "hold at $pin_name, $slack ps after the swaps" $pin_name] \t]
-    utl::info FLW 882 "$buffer_name ($::env(LZP_ECO_HOLD_BUFFER)) before $pin_name, driven by [$driver getName]"
+    utl::info FLW 882 "[$buffer getName] ($::env(LZP_ECO_HOLD_BUFFER)) before $pin_name, driven by [$driver getName]"
   }
 
+  # places of every cell that legalization may move
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {LOCKED FIXED COVER}} {
+      dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+  }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
@@ -115,51 +128,214 @@ if {[dict size $short] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
 
-  # the buffers' nets lose their wires and are routed again
-  set touched [lsort -unique $touched]
-  foreach net_name $touched {
+  # nets whose pins changed or moved: those of the buffers and of any cell that legalization moved
+  set changed [dict create]
+  foreach buffer $buffers {
+    foreach net_name [signal_nets $buffer] {
+      dict set changed $net_name "pins of [$buffer getName]"
+    }
+  }
+  set moved 0
+  dict for {inst_name place} $places {
+    set inst [$block findInst $inst_name]
+    if {[concat [$inst getLocation] [$inst getOrient]] ne $place && $inst ni $buffers} {
+      incr moved
+      foreach net_name [signal_nets $inst] {
+        dict set changed $net_name "pins of $inst_name, moved by legalization"
+      }
+    }
+  }
+  dict for {net_name reason} $changed {
     set net [$block findNet $net_name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts $route_file [join [list net $net_name $reason] \t]
   }
-  utl::info FLW 883 "$count buffers added, [llength $touched] nets routed again"
+  puts $route_file [join [list buffers [llength $buffers]] \t]
+  puts $route_file [join [list moved $moved] \t]
+  utl::info FLW 883 "[llength $buffers] buffers added, $moved other cells moved, [dict size $changed] nets routed again"
   global_route -end_incremental
 
-  set router_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1]
+  # nets that the router would take up besides the changed ones
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]] &&
+        [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts $route_file [join [list unrouted [llength $unrouted]] \t]
+  utl::info FLW 886 "[llength $unrouted] other nets without wires: [lrange $unrouted 0 9]"
+
+  # Every other net is held for the router's call as a special net, with its wires copied
+  # as special wires, which the router reads as fixed shapes. A tile that holds a regular net
+  # with wires costs the router as much as routing it, held nets cost nothing. The wires'
+  # patches are not reachable from Tcl and are read from a DEF. The wire itself is detached
+  # during the call, because the router's write-back destroys the wires of special nets, and
+  # the held pins lose their preferred access points, on which the write-back crashes.
+  set def_name $results/5_eco_hold.def
+  write_def $def_name
+  set patches [dict create]
+  set in_nets 0
+  foreach line [split [exec grep -E {^NETS |^END NETS|^    - | RECT \( } $def_name] \n] {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {^    - (\S+)} $line -> name]} {
+      set net_name $name
+    } elseif {$in_nets && [regexp {(?:NEW|ROUTED) (\S+)(?: [A-Z]+)* \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+        $line -> layer_name x y left bottom right top]} {
+      dict lappend patches $net_name [list $layer_name [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] \
+        [expr {$y + $top}]]
+    }
+  }
+  file delete $def_name
+
+  proc hold_wire {net patches} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y COREWIRE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+        }
+      }
+    }
+    foreach patch $patches {
+      lassign $patch layer_name x0 y0 x1 y1
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1 COREWIRE
+    }
+    $net setSpecial
+    return $swire
+  }
+
+  set held {}
+  set held_patches 0
+  set start [clock milliseconds]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getSWires]] > 0} {
+      error "net [$net getName] has special wires already"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      $net setSpecial
+    } else {
+      set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+      incr held_patches [llength $net_patches]
+      hold_wire $net $net_patches
+      $wire detach
+    }
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    lappend held [list $net $wire]
+  }
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  puts $route_file [join [list held [llength $held] $held_patches $seconds] \t]
+  utl::info FLW 891 "[llength $held] other nets held as special nets, with $held_patches patches, $seconds s"
+
+  # the held nets' guides are set aside for the call and given back afterwards, since with
+  # guides track assignment takes up every net (521,817 wires on r14)
+  set saved_guides [dict create]
+  proc restore_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+
+  set router_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $results/eco_maze.log \
+    -verbose 1 -single_step_dr]
   append_env_var router_args OR_SEED -or_seed 1
   append_env_var router_args OR_K -or_k 1
   append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var router_args LZP_ECO_DROUTE_END -droute_end_iter 1
 
-  # DRT-1231 names only its code in the error, and the pin stands in the log: that net loses
-  # its wires too and the router runs again
+  # The router is driven pass by pass, since its own schedule visits every tile again in
+  # passes 1 and 2. Pass 0 routes the changed nets. The repair passes follow the schedule
+  # from its fourth row (drc, marker and fixed-shape cost, the offset stepping through the
+  # tile) and visit only the tiles around the markers, but only while the markers stay within
+  # the router's limit for that (100): above it, pass 1 would visit every tile.
+  set shape_cost 8
+  set marker_cost 32
+  set local_limit 100
   set log_name [file join $::env(LOG_DIR) $::env(LZP_ECO_ROUTE_LOG)]
+  set router_start [clock milliseconds]
   for {set attempt 1} {1} {incr attempt} {
-    # every net keeps its guides from global route in the database, and the router takes up
-    # every net that has guides (track assignment on all nets in the first trial on r14), so
-    # only the nets routed again keep theirs
-    set routed_again [dict create]
-    foreach net_name $touched {
-      dict set routed_again $net_name 1
-    }
     set cleared 0
     foreach net [$block getNets] {
-      if {![dict exists $routed_again [$net getName]] && [llength [$net getGuides]] > 0} {
+      if {![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0} {
+        set guides {}
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested]]
+        }
+        dict set saved_guides [$net getName] $guides
         $net clearGuides
         incr cleared
       }
     }
-    utl::info FLW 885 "guides of $cleared other nets cleared"
-    if {![catch { detailed_route {*}$router_args } message]} {
+    utl::info FLW 885 "guides of $cleared other nets set aside"
+    puts $route_file [join [list guides_cleared $cleared] \t]
+
+    set failed [catch {
+      set start [clock milliseconds]
+      detailed_route {*}$router_args
+      set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+      puts $route_file [join [list prepare $attempt $seconds] \t]
+      utl::info FLW 887 "pin access, track assignment and router set-up: $seconds s"
+
+      set pass 0
+      set start [clock milliseconds]
+      drt::detailed_route_step_drt 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+      set markers [detailed_route_num_drvs]
+      set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+      puts $route_file [join [list pass $pass $markers $seconds] \t]
+      utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
+      if {$markers > $local_limit} {
+        utl::warn FLW 892 "$markers markers after pass 0, more than $local_limit: no repair pass"
+      }
+      while {$markers > 0 && $markers <= $local_limit && $pass < $::env(LZP_ECO_DROUTE_END)} {
+        incr pass
+        set row [expr {($pass - 1) / 7}]
+        set start [clock milliseconds]
+        drt::detailed_route_step_drt 7 [expr {-(($pass - 1) % 7)}] 8 [expr {$shape_cost << $row}] $marker_cost \
+          [expr {($shape_cost << $row) * 2}] 0.95 0 0
+        set markers [detailed_route_num_drvs]
+        set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+        puts $route_file [join [list pass $pass $markers $seconds] \t]
+        utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
+      }
+      drt::step_end
+    } message]
+    if {!$failed} {
       break
     }
+
+    # DRT-1231 names only its code in the error, and the pin stands in the log: that net loses
+    # its wires too, gets its guides back, and the router runs again
     set log_text ""
     if {[file exists $log_name]} {
       set stream [open $log_name]
@@ -179,20 +355,78 @@ if {[dict size $short] > 0} {
       error "detailed route of the repair round failed on $pin_name, which is not found"
     }
     set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
+    set hold_index [lsearch -exact -index 0 $held $net]
+    if {$hold_index >= 0} {
+      set wire [lindex $held $hold_index 1]
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set held [lreplace $held $hold_index $hold_index]
+    } elseif {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend touched [$net getName]
+    if {[dict exists $saved_guides [$net getName]]} {
+      restore_guides $net [dict get $saved_guides [$net getName]]
+      dict unset saved_guides [$net getName]
+    }
+    dict set changed [$net getName] "DRT-1231 at $pin_name on attempt $attempt"
+    puts $route_file [join [list net [$net getName] "DRT-1231 at $pin_name on attempt $attempt"] \t]
     puts $changes_file [join [list reroute [$net getName] - - "DRT-1231 at $pin_name on attempt $attempt" $pin_name] \t]
     utl::warn FLW 884 "pin $pin_name has no access point: net [$net getName] is routed again"
-    global_route -start_incremental
-    global_route -end_incremental
+  }
+  set router_seconds [expr {([clock milliseconds] - $router_start) / 1000.0}]
+  set markers [detailed_route_num_drvs]
+  puts $route_file [join [list router $router_seconds $pass $markers $attempt] \t]
+  utl::info FLW 889 "router: $router_seconds s, passes 0 to $pass, $markers markers"
+
+  foreach hold $held {
+    lassign $hold net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+  dict for {net_name guides} $saved_guides {
+    restore_guides [$block findNet $net_name] $guides
   }
   if {![design_is_routed]} {
     error "the repair round left unrouted nets"
   }
+
+  # fill, and a design-rule check of the buffers' surroundings with the fill in place
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  set margin [expr {10 * $units}]
+  set box {}
+  foreach buffer $buffers {
+    set bounds [$buffer getBBox]
+    set around [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
+      [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
+    if {$box eq ""} {
+      set box $around
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $around 0])}] [expr {min([lindex $box 1], [lindex $around 1])}] \
+        [expr {max([lindex $box 2], [lindex $around 2])}] [expr {max([lindex $box 3], [lindex $around 3])}]]
+    }
+  }
+  set check_report $::env(REPORTS_DIR)/5_eco_drc_check.rpt
+  drt::check_drc -box $box -output_file $check_report
+  set stream [open $check_report]
+  set found [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts $route_file [join [list check $found [lmap value $box { format %.2f [expr {double($value) / $units}] }]] \t]
+  utl::info FLW 890 "design-rule check around the buffers with fill: $found markers"
 }
 
 close $changes_file
+close $route_file
 orfs_write_db $results/5_route.odb
 puts "repair round written"
