@@ -6,6 +6,12 @@
 
 The picture is the final database of run r15, drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the traceback's area with the same port behaviour, clocks, modes, budgets and limits, and implements the slice again in the smaller L. Until a clean rebuild of it signs off, release 1.0 below stays the signed-off release.
+
+Landed so far: the re-derived traceback storage in the specification and its design review (*lzp_slice Design Review*, findings T1 to T3), the RTL (locked bench 16 of 16 items, 4.000 positions per cycle, coverage 99.39% of lines and 99.22% of branches, mutants 29 of 30 and 18 of 20 with 1 more proved equal by `signoff`), `make unit` and the new `make formal`, synthesis at 74,109 cells with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), the new outline of 233.28 x 116.64 um, the lane areas and the register block's place redrawn from r16's unfenced placement with the floorplan check passing with no pending row at placement, and the repair round's buffer step that routes only its own nets (tried on the flow's gcd design only). Run r17, a clean rebuild in a fresh clone of commit 55726bc, routed with no marker (router passes 23,871, 3,089, 2,128, 68, 6, 6, 0); its final stage, sign-off and views are not yet done.
+
 ## Release 1.0
 
 **Signed off.** Release 1.0 is run r15 (`runs/r15_clean_rebuild.rst`), whose release run was made on commit 4c48efc; later commits change records, documents and CI only. In a fresh clone with `build` linked to an empty folder, `make droute` ran on commit 4b78d2a and `make signoff SIGNOFF_RECORD=--record` then ran on commit 2c879e6. The commits in between change only the final stage's inputs, so the earlier stages' content hashes held and only the final stage ran again. The sign-off run in func and shift at SS, TT and FF gave **SIGNOFF PASS** (29 groups pass; lock, frozen, antenna, levels and record not applicable), and the own checks passed except two floorplan targets of the project's own check, which stay open. `runs/signoff.csv` holds r15's figures. The release run, `signoff run signoff/lzp_slice.toml --release` in the same build folder, also gave SIGNOFF PASS (30 checks pass, the record check included). The hand-off contents and every known miss are listed in the *lzp_slice Release Notes* (`doc/`).
@@ -61,7 +67,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, the views QA test and the build-free acceptance test on the committed views, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
+| `make ci` | the test command: model tests and case check, the unit testbench, the views QA test and the build-free acceptance test on the committed views, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make cts`, `make route`, `make droute`, `make final` | the flow stages in `build/orfs` (`route` is global route, `droute` detailed route and fill, `final` the repair round on the routed database, finish and GDS); a stage is redone when the content of its inputs changes |
 | `make signoff` | every stage from an empty folder to GDS, the views, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout side by side (`SIGNOFF_JOBS`, and `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) |
@@ -69,7 +75,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make clock-report` | skew and insertion delay of both trees by sink group, and each SRAM's clock offset against the registers that launch its inputs, one corner at a time |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make picture` | draws `runs/layout_placed.png` from the placed database (`PICTURE_ODB` and `PICTURE` for another) |
-| `make formal` | the formal miter of the traceback: proves the `window_start` mutant equivalent, must catch a mutant that changes the outputs, and fails while the `link_length` proof is undecided |
+| `make unit` | the unit testbench of the traceback and emitter (`tests/unit/`), every token checked, in CI |
+| `make formal` | the formal miters: proves the emitter's `token_length` mutant equal under the lane's bound on token length and the traceback's `window_start` mutant with free inputs, and must catch a mutant that changes the outputs in each |
 | `make views` | the hand-off views in `build/views`: abstract LEF, late and early timing models at SS, TT and FF (one corner to a session), stand-alone SDCs of both modes, netlist, GDS, SPEF, removed-cell list and manifest; `make views-commit` copies the committed ones to `views/` |
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
