@@ -91,7 +91,11 @@ if {[dict size $short] > 0} {
   set units [$block getDbUnitsPerMicron]
   set buffers {}
   dict for {pin_name slack} $short {
-    set iterm [$block findITerm $pin_name]
+    # the timer's names carry brackets plain, the database's escaped
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      error "short pin $pin_name is not in the database"
+    }
     set net [$iterm getNet]
     set driver ""
     foreach other [$net getITerms] {
