@@ -52,8 +52,8 @@ acceptance-views:
 	    | tee -a $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; \
 	  else echo "ACCEPTANCE OF THE VIEWS FAIL" | tee -a $(abspath $(ACCEPT_VIEWS_OUT))/summary.txt; exit 1; fi
 
-acceptance-views-run: $(ACCEPT_DIR)/physical.done $(ACCEPT_DIR)/model_budgets.done acceptance-constraints \
-  acceptance-notch-self-check
+acceptance-views-run: $(ACCEPT_DIR)/physical.done $(ACCEPT_DIR)/model_budgets.done \
+  $(ACCEPT_DIR)/model_budgets_shift.done acceptance-constraints acceptance-notch-self-check
 
 $(ACCEPT_DIR)/handed_references.tsv: $(ACCEPT_DIR)/top.v
 	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py handed-references --views $(ACCEPT_VIEWS) --out $(ACCEPT_DIR) \
@@ -65,8 +65,35 @@ $(ACCEPT_DIR)/model_budgets.done: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DI
 	cat $(ACCEPT_DIR)/model_budgets.log
 	touch $@
 
+# shift mode models, with the reference arrivals of the handed-over shift SDC
+$(ACCEPT_DIR)/handed_references_shift.tsv: $(ACCEPT_DIR)/top.v
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py handed-references --mode shift --views $(ACCEPT_VIEWS) --out $(ACCEPT_DIR) \
+	  --tolerance $(ACCEPT_SDC_TOLERANCE) > $(ACCEPT_DIR)/references_shift.log 2>&1 \
+	  || { cat $(ACCEPT_DIR)/references_shift.log; exit 1; }
+
+$(ACCEPT_DIR)/model_budgets_shift.done: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/model_shift_$(corner).tsv)
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py model-budgets --mode shift --out $(ACCEPT_DIR) --corners $(ACCEPT_CORNERS) \
+	  > $(ACCEPT_DIR)/model_budgets_shift.log 2>&1 || { cat $(ACCEPT_DIR)/model_budgets_shift.log; exit 1; }
+	cat $(ACCEPT_DIR)/model_budgets_shift.log
+	touch $@
+
+$(ACCEPT_DIR)/model_shift_%.tsv: $(ACCEPT_DIR)/top.v $(ACCEPT_DIR)/handed_references_shift.tsv
+	test -n "$(wildcard $(ACCEPT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(ACCEPT_TAG_$*)_nldm_*.lib.gz)" || \
+	  { echo "FAIL no driver library for the $* corner" | tee $(ACCEPT_DIR)/model_shift_$*.log; exit 1; }
+	$(PYTHON) $(ACCEPT_SCRIPTS)/acceptance.py constraints --mode shift --out $(ACCEPT_DIR) --corner $* \
+	  --references $(ACCEPT_DIR)/handed_references_shift.tsv
+	LZP_ACCEPT_MODEL=$(abspath $(ACCEPT_VIEWS))/lzp_slice_shift_$*.lib \
+	  LZP_ACCEPT_EARLY_MODEL=$(abspath $(ACCEPT_VIEWS))/lzp_slice_shift_$*_early.lib \
+	  LZP_ACCEPT_DRIVER_LIB="$(wildcard $(ACCEPT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(ACCEPT_TAG_$*)_nldm_*.lib.gz)" \
+	  LZP_ACCEPT_TOP=$(ACCEPT_DIR)/top.v LZP_ACCEPT_SDC=$(ACCEPT_DIR)/top_shift_$*.sdc LZP_ACCEPT_OUT=$@.new \
+	  sta -no_splash -exit $(ACCEPT_SCRIPTS)/top.tcl > $(ACCEPT_DIR)/model_shift_$*.log 2>&1 \
+	  || { tail -20 $(ACCEPT_DIR)/model_shift_$*.log; exit 1; }
+	grep -q '^model timing written' $(ACCEPT_DIR)/model_shift_$*.log
+	mv $@.new $@
+
 # the flat and model tables are kept for the record
-.SECONDARY: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/flat_$(corner).tsv $(ACCEPT_DIR)/model_$(corner).tsv)
+.SECONDARY: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_DIR)/flat_$(corner).tsv $(ACCEPT_DIR)/model_$(corner).tsv \
+  $(ACCEPT_DIR)/model_shift_$(corner).tsv)
 acceptance-run: $(ACCEPT_DIR)/physical.done $(ACCEPT_DIR)/port_slack.tsv acceptance-constraints \
   acceptance-budgets acceptance-notch-self-check
 

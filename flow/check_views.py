@@ -15,9 +15,21 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 EPSILON = 1e-6
 CORNERS = ("slow", "typical", "fast")
-COMMITTED = ["lzp_slice.lef", "lzp_slice_slow.lib", "lzp_slice_typical.lib", "lzp_slice_fast.lib",
-             "lzp_slice_slow_early.lib", "lzp_slice_typical_early.lib", "lzp_slice_fast_early.lib",
-             "lzp_slice.func.sdc", "lzp_slice.shift.sdc", "removed_cells.txt"]
+MODES = ("func", "shift")
+TEST_CONTROLS = ("scan_en", "test_mode")
+
+
+def library_name(mode, early=False):
+    return ("lzp_slice" if mode == "func" else f"lzp_slice_{mode}") + ("_early" if early else "")
+
+
+def model_name(mode, corner, early=False):
+    return f"{library_name(mode)}_{corner}{'_early' if early else ''}.lib"
+
+
+COMMITTED = (["lzp_slice.lef"]
+             + [model_name(mode, corner, early) for mode in MODES for early in (False, True) for corner in CORNERS]
+             + ["lzp_slice.func.sdc", "lzp_slice.shift.sdc", "removed_cells.txt"])
 BUILT_ONLY = ["lzp_slice.v", "lzp_slice.gds", "lzp_slice.spef"]
 
 failures = []
@@ -278,6 +290,16 @@ def matches(name, pattern):
     return re.fullmatch(expression, name) is not None
 
 
+def clock_periods(text, path):
+    values = dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M))
+    periods = {}
+    for name, period in re.findall(r"^create_clock\s+-name\s+(\w+)\s+-period\s+(\S+)", text, re.M):
+        periods[name] = float(values[period[1:]] if period.startswith("$") else period)
+    if not periods:
+        raise ValueError(f"{path}: no clock")
+    return periods
+
+
 def sdc_number(text, pattern, path):
     match = re.search(pattern, text, re.M)
     if not match:
@@ -462,11 +484,12 @@ def main():
     supplies = {pin["name"] for pin in power}
     sources = {"LEF": {pin["name"]: pin["direction"] for pin in signal}}
     libraries = {}
-    for corner in CORNERS:
-        libraries[corner] = liberty_pins(parse_liberty(views / f"lzp_slice_{corner}.lib"))
-        sources[f"{corner} Liberty"] = {name: pin.attributes.get("direction", "").upper()
-                                        for name, pin in libraries[corner].items()
-                                        if name not in supplies}
+    for mode in MODES:
+        for corner in CORNERS:
+            libraries[mode, corner] = liberty_pins(parse_liberty(views / model_name(mode, corner)))
+            label = f"{corner} Liberty" if mode == "func" else f"{corner} {mode} Liberty"
+            sources[label] = {name: pin.attributes.get("direction", "").upper()
+                              for name, pin in libraries[mode, corner].items() if name not in supplies}
     if arguments.netlist:
         sources["netlist"] = netlist_ports(arguments.netlist)
     else:
@@ -479,117 +502,174 @@ def main():
                f"{len(ports)} against {len(reference)} in the RTL; missing {missing[:3]}, extra {extra[:3]}, "
                f"other direction {turned[:3]}")
 
+    # library names
+    # a top loads the late and early models of both modes side by side, so each needs a name of its own
+    named = []
+    for mode in MODES:
+        for early in (False, True):
+            for corner in CORNERS:
+                text = (views / model_name(mode, corner, early)).read_text()
+                library = re.search(r"^library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+                cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+                found = library.group(1) if library else None
+                if found != library_name(mode, early) or cells != ["lzp_slice"]:
+                    named.append(f"{model_name(mode, corner, early)}: library {found}, cells {cells}")
+    report("library names", not named,
+           f"{', '.join(library_name(mode, early) for mode in MODES for early in (False, True))} at every corner, "
+           f"each with the one cell lzp_slice" + (f"; {len(named)} misnamed, first: {'; '.join(named[:3])}" if named else ""))
+
     # each corner written alone
-    source_sdc = ROOT / "constraints" / "lzp_slice.func.sdc"
-    source_text = source_sdc.read_text()
-    load = sdc_number(source_text, r"^set_load\s+(\S+)\s+\[all_outputs\]", source_sdc)
-    outputs = {}
-    tree = {}
-    for corner in CORNERS:
-        outputs[corner] = {}
-        tree[corner] = {}
-        for name, pin in libraries[corner].items():
-            for timing in arcs(pin, "rising_edge"):
-                for kind in ("cell_rise", "cell_fall"):
-                    outputs[corner][(name, timing.attributes["related_pin"], kind)] = \
-                        at_load(timing.groups(kind)[0], load)
-            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                for timing in arcs(pin, kind):
-                    for edge in ("cell_rise", "cell_fall"):
-                        tree[corner][(name, kind, edge)] = at_load(timing.groups(edge)[0], 0)
-    for faster, slower in (("fast", "typical"), ("typical", "slow"), ("fast", "slow")):
-        keys = set(outputs[faster]) | set(outputs[slower])
-        not_below = sorted(key for key in keys if key not in outputs[faster] or key not in outputs[slower]
-                           or outputs[faster][key] >= outputs[slower][key])
-        tree_keys = set(tree[faster]) | set(tree[slower])
-        tree_not_below = sorted(key for key in tree_keys if key not in tree[faster] or key not in tree[slower]
-                                or tree[faster][key] >= tree[slower][key])
-        report(f"{faster} model below {slower}", bool(keys) and not not_below and bool(tree_keys) and not tree_not_below,
-               f"{len(keys)} clock-to-output arcs at {load:g} fF, worst {max(outputs[faster].values()):.1f} "
-               f"against {max(outputs[slower].values()):.1f} ps; {len(not_below)} not below"
-               + (f", first {not_below[0]}" if not_below else "")
-               + f"; clock tree paths {len(tree_not_below)} not below")
+    for mode in MODES:
+        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        load = sdc_number(source_sdc.read_text(), r"^set_load\s+(\S+)\s+\[all_outputs\]", source_sdc)
+        outputs = {}
+        tree = {}
+        for corner in CORNERS:
+            outputs[corner] = {}
+            tree[corner] = {}
+            for name, pin in libraries[mode, corner].items():
+                for timing in arcs(pin, "rising_edge"):
+                    for kind in ("cell_rise", "cell_fall"):
+                        outputs[corner][(name, timing.attributes["related_pin"], kind)] = \
+                            at_load(timing.groups(kind)[0], load)
+                for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    for timing in arcs(pin, kind):
+                        for edge in ("cell_rise", "cell_fall"):
+                            tree[corner][(name, kind, edge)] = at_load(timing.groups(edge)[0], 0)
+        label = "" if mode == "func" else f" {mode}"
+        for faster, slower in (("fast", "typical"), ("typical", "slow"), ("fast", "slow")):
+            keys = set(outputs[faster]) | set(outputs[slower])
+            not_below = sorted(key for key in keys if key not in outputs[faster] or key not in outputs[slower]
+                               or outputs[faster][key] >= outputs[slower][key])
+            tree_keys = set(tree[faster]) | set(tree[slower])
+            tree_not_below = sorted(key for key in tree_keys if key not in tree[faster] or key not in tree[slower]
+                                    or tree[faster][key] >= tree[slower][key])
+            report(f"{faster}{label} model below {slower}",
+                   bool(keys) and not not_below and bool(tree_keys) and not tree_not_below,
+                   f"{len(keys)} clock-to-output arcs at {load:g} fF, worst {max(outputs[faster].values()):.1f} "
+                   f"against {max(outputs[slower].values()):.1f} ps; {len(not_below)} not below"
+                   + (f", first {not_below[0]}" if not_below else "")
+                   + f"; clock tree paths {len(tree_not_below)} not below")
 
     # the budget's driver stays out of every model; the model's session states that it read the
     # SDC without it, since the tables alone can't show a driver
-    for corner in CORNERS:
-        first = (views / f"lzp_slice_{corner}.lib").read_text().splitlines()[0]
-        report(f"{corner} model undriven", "inputs undriven" in first, first[:100])
+    for mode in MODES:
+        for corner in CORNERS:
+            first = (views / model_name(mode, corner)).read_text().splitlines()[0]
+            report(f"{corner}{'' if mode == 'func' else ' ' + mode} model undriven", "inputs undriven" in first,
+                   first[:100])
+
+    # test controls
+    # a port that a mode's SDC holds by case analysis has no arc in that mode's models, and a
+    # free one is timed with a setup and a hold check at every corner, so a model written with
+    # the other mode's SDC fails here
+    for mode in MODES:
+        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        held = set(re.findall(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\w+)\}?\]",
+                              source_sdc.read_text(), re.M))
+        wrong = []
+        for corner in CORNERS:
+            for name in TEST_CONTROLS:
+                pin = libraries[mode, corner].get(name)
+                kinds = {timing.attributes.get("timing_type") for timing in pin.groups("timing")} if pin else set()
+                if pin is None:
+                    wrong.append(f"{corner} {name}: no pin")
+                elif name in held and kinds:
+                    wrong.append(f"{corner} {name}: held, but arcs {sorted(kinds)}")
+                elif name not in held and not {"setup_rising", "hold_rising"} <= kinds:
+                    wrong.append(f"{corner} {name}: free, but arcs {sorted(kinds)}")
+        free = [name for name in TEST_CONTROLS if name not in held]
+        report(f"test controls in the {mode} models", not wrong,
+               (f"{' '.join(sorted(held))} held by case analysis, without arcs" if held else "none held")
+               + (f"; {' '.join(free)} free, with setup and hold arcs" if free else "")
+               + (f"; {len(wrong)} misses, first: {'; '.join(wrong[:3])}" if wrong else ""))
 
     # port budgets at SS
     # The arcs count from the clock pins, the budgets from the clock's mean arrival at the
     # registers. The handed-over SDC counts from the clock pins as well, so its delays must be
     # the budgets moved by one reference arrival a clock, and with the arcs they must fit the period.
-    handed = views / "lzp_slice.func.sdc"
-    arrivals = header_arrivals(handed)
-    periods = {"clk": sdc_number(source_text, r"^set clk_period\s+(\S+)", source_sdc),
-               "hclk": sdc_number(source_text, r"^set hclk_period\s+(\S+)", source_sdc)}
-    uncertainty = sdc_number(source_text, r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]", source_sdc)
-    budgets = []
-    for entry in limits["timing"]["port"]:
-        if "func" not in entry.get("modes", []):
-            continue
-        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
-        for direction in ("input", "output"):
-            if f"{direction}_ns" in entry:
-                budgets.append((names, direction.upper(), entry[f"{direction}_ns"][1] * 1000.0))
-    delays = port_delays(handed)
-    slow = libraries["slow"]
-    results = []
-    unchecked = []
-    for names, direction, budget in budgets:
-        ports = sorted(name for name in reference if reference[name] == direction
-                       and any(matches(name, pattern) for pattern in names))
-        if not ports:
-            report(f"budget {names[0]}", False, "matches no port")
-            continue
-        worst = None
-        for name in ports:
-            found = [(clock, value) for kind, clock, side, value, patterns in delays
-                     if kind.upper() == direction and side == "max"
-                     and any(matches(name, pattern) for pattern in patterns)]
-            if len(found) != 1:
-                results.append(f"{name}: {len(found)} max delays in the handed-over SDC")
-                continue
-            clock, delay = found[0]
-            if clock not in arrivals:
-                results.append(f"{name}: no arrival of {clock} in the handed-over SDC's header")
-                continue
-            late = arrivals[clock]["slow"][1]
-            moved = budget + late if direction == "INPUT" else budget - late
-            if abs(moved - delay) > 0.002:
-                results.append(f"{name}: handed-over delay {delay:g} ps, budget {budget:g} ps moved to {moved:.3f}")
-            limit = periods[clock] - uncertainty
-            if direction == "INPUT":
-                values = [float(value) for timing in arcs(slow[name], "setup_rising")
-                          for kind in ("rise_constraint", "fall_constraint") for value in table(timing.groups(kind)[0])[1]]
-            else:
-                values = [at_load(timing.groups(kind)[0], load) for timing in arcs(slow[name], "rising_edge")
-                          for kind in ("cell_rise", "cell_fall")]
-            if not values:
-                unchecked.append(name)
-                continue
-            total = delay + max(values)
-            if worst is None or total - limit > worst[0]:
-                worst = (total - limit, name, total, limit)
-            if total > limit + EPSILON:
-                results.append(f"{name}: {max(values):.1f} ps arc and {delay:g} ps outside, {total:.1f} > {limit:g} ps")
-        if worst:
-            print(f"budget {names[0]} {direction.lower()} {budget:g} ps: worst {worst[1]} at {worst[2]:.1f} of "
-                  f"{worst[3]:g} ps")
+    # The clock pins and the resets, which the SDCs bound with path delays, have no port budget.
+    config = tomllib.loads((ROOT / "signoff" / "lzp_slice.toml").read_text())
+    resets = {name for entry in config.get("crossing", []) if entry.get("scheme") == "reset" for name in entry["from"]}
     # a port without an arc must be one that the sign-off configuration allows to be unread or constant
     allowed = []
-    for entry in tomllib.loads((ROOT / "signoff" / "lzp_slice.toml").read_text()).get("allow", []):
+    for entry in config.get("allow", []):
         if entry.get("what") in ("unread_input", "constant_output"):
             allowed += [(entry["what"], name) for name in entry["names"]]
-    for name in unchecked:
-        what = "unread_input" if reference[name] == "INPUT" else "constant_output"
-        if not any(kind == what and (matches(name, pattern) or matches(name, pattern + "[*]"))
-                   for kind, pattern in allowed):
-            results.append(f"{name}: no arc in the model, and not allowed as {what}")
-    report("port budgets at SS", not results,
-           f"{len(budgets)} budgets; {len(unchecked)} ports without an arc, each allowed as unread or constant"
-           + (f"; {len(results)} misses, first: {'; '.join(results[:3])}" if results else ""))
+    for mode in MODES:
+        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        source_text = source_sdc.read_text()
+        load = sdc_number(source_text, r"^set_load\s+(\S+)\s+\[all_outputs\]", source_sdc)
+        handed = views / f"lzp_slice.{mode}.sdc"
+        arrivals = header_arrivals(handed)
+        periods = clock_periods(source_text, source_sdc)
+        clock_ports = set(re.findall(r"^create_clock\b.*\[get_ports\s+(\w+)\]", source_text, re.M))
+        uncertainty = sdc_number(source_text, r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]", source_sdc)
+        budgets = []
+        for entry in limits["timing"]["port"] + config["timing"]["port"]:
+            if mode not in entry.get("modes", []):
+                continue
+            names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+            for direction in ("input", "output"):
+                for unit in ("ns", "pct"):
+                    if f"{direction}_{unit}" in entry:
+                        budgets.append((names, direction.upper(), entry[f"{direction}_{unit}"][1], unit))
+        delays = port_delays(handed)
+        slow = libraries[mode, "slow"]
+        results = []
+        unchecked = []
+        for names, direction, amount, unit in budgets:
+            ports = sorted(name for name in reference if reference[name] == direction
+                           and name not in clock_ports | resets and any(matches(name, pattern) for pattern in names))
+            if not ports:
+                report(f"budget {names[0]}", False, "matches no port")
+                continue
+            worst = None
+            for name in ports:
+                found = [(clock, value) for kind, clock, side, value, patterns in delays
+                         if kind.upper() == direction and side == "max"
+                         and any(matches(name, pattern) for pattern in patterns)]
+                if len(found) != 1:
+                    results.append(f"{name}: {len(found)} max delays in the handed-over SDC")
+                    continue
+                clock, delay = found[0]
+                if clock not in arrivals:
+                    results.append(f"{name}: no arrival of {clock} in the handed-over SDC's header")
+                    continue
+                budget = amount * 1000.0 if unit == "ns" else amount / 100 * periods[clock]
+                late = arrivals[clock]["slow"][1]
+                moved = budget + late if direction == "INPUT" else budget - late
+                if abs(moved - delay) > 0.002:
+                    results.append(f"{name}: handed-over delay {delay:g} ps, budget {budget:g} ps moved to {moved:.3f}")
+                limit = periods[clock] - uncertainty
+                if direction == "INPUT":
+                    values = [float(value) for timing in arcs(slow[name], "setup_rising")
+                              for kind in ("rise_constraint", "fall_constraint")
+                              for value in table(timing.groups(kind)[0])[1]]
+                else:
+                    values = [at_load(timing.groups(kind)[0], load) for timing in arcs(slow[name], "rising_edge")
+                              for kind in ("cell_rise", "cell_fall")]
+                if not values:
+                    unchecked.append(name)
+                    continue
+                total = delay + max(values)
+                if worst is None or total - limit > worst[0]:
+                    worst = (total - limit, name, total, limit)
+                if total > limit + EPSILON:
+                    results.append(f"{name}: {max(values):.1f} ps arc and {delay:g} ps outside, "
+                                   f"{total:.1f} > {limit:g} ps")
+            if worst:
+                size = f"{amount * 1000.0:g} ps" if unit == "ns" else f"{amount:g}% of the period"
+                print(f"{mode} budget {names[0]} {direction.lower()} {size}: worst {worst[1]} at {worst[2]:.1f} of "
+                      f"{worst[3]:g} ps")
+        for name in unchecked:
+            what = "unread_input" if reference[name] == "INPUT" else "constant_output"
+            if not any(kind == what and (matches(name, pattern) or matches(name, pattern + "[*]"))
+                       for kind, pattern in allowed):
+                results.append(f"{name}: no arc in the model, and not allowed as {what}")
+        report("port budgets at SS" if mode == "func" else f"{mode} port budgets at SS", not results,
+               f"{len(budgets)} budgets; {len(unchecked)} ports without an arc, each allowed as unread or constant"
+               + (f"; {len(results)} misses, first: {'; '.join(results[:3])}" if results else ""))
 
     if failures:
         print(f"views QA failed: {len(failures)} checks ({', '.join(failures)})")

@@ -14,12 +14,15 @@ VIEW_TYPICAL_LIBS = $(sort $(wildcard $(abspath $(VIEW_LIB))/*_TT_*.lib))
 # one corner to a session, since with several loaded the fast model gets the slow clock-to-output;
 # the arrival sessions measure, with the mode's own SDC, what the handed-over SDC puts in place
 # of the reference registers, and the model sessions read the SDC without its driver
-VIEW_SESSIONS := slow:model:func slow:arrival:func slow:arrival:shift fast:model:func fast:arrival:func \
-  fast:arrival:shift typical:model:func
+VIEW_SESSIONS := slow:model:func slow:model:shift slow:arrival:func slow:arrival:shift fast:model:func \
+  fast:model:shift fast:arrival:func fast:arrival:shift typical:model:func typical:model:shift
 VIEW_WORK = $(BUILD)/views_work
 
 VIEW_FILES := lzp_slice.lef lzp_slice_slow.lib lzp_slice_typical.lib lzp_slice_fast.lib \
-  lzp_slice_slow_early.lib lzp_slice_typical_early.lib lzp_slice_fast_early.lib lzp_slice.func.sdc lzp_slice.shift.sdc removed_cells.txt
+  lzp_slice_slow_early.lib lzp_slice_typical_early.lib lzp_slice_fast_early.lib \
+  lzp_slice_shift_slow.lib lzp_slice_shift_typical.lib lzp_slice_shift_fast.lib \
+  lzp_slice_shift_slow_early.lib lzp_slice_shift_typical_early.lib lzp_slice_shift_fast_early.lib \
+  lzp_slice.func.sdc lzp_slice.shift.sdc removed_cells.txt
 VIEW_BUILT_ONLY := lzp_slice.v lzp_slice.gds lzp_slice.spef
 
 # the check on the restricted library keeps the flow's make from building it again under the run
@@ -75,9 +78,10 @@ views-qa:
 
 # each bad input is made from the committed views, and the test must fail on it with its message
 VIEWS_FAULTS := $(BUILD)/views_faults
+VIEWS_FAULT_KINDS := notch_obstruction both_corners moved_pin func_as_shift shared_library late_scan_out
 views-qa-faults:
 	rm -rf $(VIEWS_FAULTS)
-	for fault in notch_obstruction both_corners moved_pin; do \
+	for fault in $(VIEWS_FAULT_KINDS); do \
 	  says=$$($(PYTHON) tests/cases/views/plant_fault.py $$fault $(VIEWS_COMMITTED) $(VIEWS_FAULTS)/$$fault); \
 	  if FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_views.py --views $(VIEWS_FAULTS)/$$fault > $(VIEWS_FAULTS)/$$fault.log 2>&1; then \
 	    echo "views QA passed the $$fault fault"; exit 1; \

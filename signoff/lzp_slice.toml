@@ -147,6 +147,30 @@ committed = "views/lzp_slice_fast_early.lib"
 built = "$build/views/lzp_slice_fast_early.lib"
 
 [[rebuilt]]
+committed = "views/lzp_slice_shift_slow.lib"
+built = "$build/views/lzp_slice_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_shift_slow_early.lib"
+built = "$build/views/lzp_slice_shift_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_shift_typical.lib"
+built = "$build/views/lzp_slice_shift_typical.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_shift_typical_early.lib"
+built = "$build/views/lzp_slice_shift_typical_early.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_shift_fast.lib"
+built = "$build/views/lzp_slice_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/lzp_slice_shift_fast_early.lib"
+built = "$build/views/lzp_slice_shift_fast_early.lib"
+
+[[rebuilt]]
 committed = "views/lzp_slice.func.sdc"
 built = "$build/views/lzp_slice.func.sdc"
 

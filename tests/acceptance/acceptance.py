@@ -11,6 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 GENERATOR = "tests/acceptance/acceptance.py"
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
+MODES = ("func", "shift")
 NO_PATH = "none"
 
 
@@ -26,14 +27,25 @@ def view_files(views, netlist, corners):
     }
     if netlist is not None:
         files["netlist"] = netlist
-    for corner in corners:
-        files[f"{corner} model"] = views / f"lzp_slice_{corner}.lib"
-        files[f"{corner} early model"] = views / f"lzp_slice_{corner}_early.lib"
+    for mode in MODES:
+        library = "lzp_slice" if mode == "func" else f"lzp_slice_{mode}"
+        for corner in corners:
+            files[model_kind(mode, corner)] = views / f"{library}_{corner}.lib"
+            files[model_kind(mode, corner, True)] = views / f"{library}_{corner}_early.lib"
     return files
 
 
-def model_kinds(corners):
-    return [f"{corner}{side} model" for corner in corners for side in ("", " early")]
+def model_kind(mode, corner, early=False):
+    return f"{corner}{'' if mode == 'func' else ' ' + mode}{' early' if early else ''} model"
+
+
+def model_kinds(corners, mode="func"):
+    return [model_kind(mode, corner, early) for corner in corners for early in (False, True)]
+
+
+def suffix(mode):
+    """Files of the func mode keep their names, and the shift mode's carry its name."""
+    return "" if mode == "func" else f"_{mode}"
 
 
 def bits(name, width):
@@ -130,7 +142,7 @@ def abstract_ports(signals):
     return ports, buses
 
 
-# budgets of the func mode, from the sign-off configuration and its limits
+# budgets of each mode, from the sign-off configuration and its limits
 
 def read_config(path):
     config = tomllib.loads(path.read_text())
@@ -149,34 +161,45 @@ def read_config(path):
     return config
 
 
-def func_budgets(config, ports, related):
+def mode_budgets(config, ports, related, mode, handed):
     timing = config.get("timing", {})
     clocks = {}
     for clock in timing.get("clock", []):
-        if "func" in clock.get("modes", []):
+        if mode in clock.get("modes", []):
             hold, setup = clock["uncertainty_ns"]
-            clocks[clock["name"]] = (clock["period_ns"] * 1000, hold * 1000, setup * 1000)
+            for name in ("clk", "hclk"):
+                if sdc_match(name, clock["name"]):
+                    clocks[name] = (clock["period_ns"] * 1000, hold * 1000, setup * 1000)
     driver = load = None
     for entry in timing.get("port", []):
         if "driver" in entry:
             driver, load = entry["driver"], entry["load_ff"]
     if set(clocks) != {"clk", "hclk"} or driver is None:
-        raise Failure("the sign-off configuration gives no func clocks clk and hclk or no port driver")
+        raise Failure(f"the sign-off configuration gives no {mode} clocks clk and hclk or no port driver")
+    # the resets are bounded by path delays in the SDCs and have no port budget
+    resets = {name for entry in config.get("crossing", []) if entry.get("scheme") == "reset" for name in entry["from"]}
 
     budgets = {}
     for entry in timing.get("port", []):
-        if "func" not in entry.get("modes", []):
+        if mode not in entry.get("modes", []):
             continue
         patterns = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
         for port, direction in ports.items():
             if not any(sdc_match(port, pattern) for pattern in patterns):
                 continue
             side = "input" if direction == "input" else "output"
-            if port in ("clk", "hclk") or port in budgets:
+            if port in ("clk", "hclk") or port in resets or port in budgets:
                 continue
             owners = related.get(port, set())
             if len(owners) > 1:
-                raise Failure(f"model pin {port} is timed against clocks {sorted(owners)}")
+                # a pin with checks in both domains (scan_en in the shift mode) is budgeted on the
+                # clock of its port delay in the handed-over SDC
+                given = {clock for (pattern, entry_side, bound), (clock, _) in sdc_delays(handed).items()
+                         if entry_side == side and bound == "-max" and sdc_match(port, pattern)}
+                if len(given) != 1 or not given <= owners:
+                    raise Failure(f"model pin {port} is timed against clocks {sorted(owners)}, and the handed-over "
+                                  f"{mode} SDC gives it {sorted(given)}")
+                owners = given
             clock = next(iter(owners), None)
             if f"{side}_ns" in entry:
                 low, high = (value * 1000 for value in entry[f"{side}_ns"])
@@ -237,11 +260,12 @@ def prepare(arguments):
         netlist, buses = netlist_ports(files["netlist"])
         reference = "netlist"
     models = {}
-    for kind in model_kinds(arguments.corners):
+    kinds = [kind for mode in MODES for kind in model_kinds(arguments.corners, mode)]
+    for kind in kinds:
         pins, related = liberty_pins(files[kind])
         models[kind] = ({name: direction for name, direction in pins.items() if name not in supplies}, related)
     mismatches = []
-    for kind, pins in [("abstract", lef)] + [(kind, models[kind][0]) for kind in model_kinds(arguments.corners)]:
+    for kind, pins in [("abstract", lef)] + [(kind, models[kind][0]) for kind in kinds]:
         for name in sorted(set(pins) | set(netlist)):
             if pins.get(name) != netlist.get(name):
                 mismatches.append(f"{name}: {reference} {netlist.get(name)}, {kind} {pins.get(name)}")
@@ -257,21 +281,26 @@ def prepare(arguments):
         f"module lzp_top ({names});\n" + "\n".join(declarations) + "\n\n"
         f"  lzp_slice u_slice (\n{connections}\n  );\nendmodule\n")
 
-    # port budgets, with the clock that the slow model relates each pin to
+    # port budgets of each mode, with the clock that the mode's slow model relates each pin to
     config = read_config(ROOT / arguments.config)
-    clocks, driver, load, budgets = func_budgets(config, netlist, models["slow model"][1])
-    for kind in model_kinds(arguments.corners):
-        if models[kind][1] != models["slow model"][1]:
-            raise Failure(f"the {kind} relates its pins to other clocks than the slow model")
-    with (out / "budgets.tsv").open("w") as table:
-        table.write(f"# generated by {GENERATOR} from {arguments.config}\n")
-        for name, (period, hold, setup) in sorted(clocks.items()):
-            table.write(f"clock\t{name}\t{period:g}\t{hold:g}\t{setup:g}\n")
-        table.write(f"drive\t{driver}\t{load:g}\n")
-        for port, (side, clock, low, high) in sorted(budgets.items()):
-            table.write(f"port\t{port}\t{side}\t{clock or NO_PATH}\t{low:g}\t{high:g}\n")
+    counts = []
+    for mode in MODES:
+        slow = model_kind(mode, "slow")
+        handed = views / f"lzp_slice.{mode}.sdc"
+        clocks, driver, load, budgets = mode_budgets(config, netlist, models[slow][1], mode, handed)
+        for kind in model_kinds(arguments.corners, mode):
+            if models[kind][1] != models[slow][1]:
+                raise Failure(f"the {kind} relates its pins to other clocks than the {slow}")
+        with (out / f"budgets{suffix(mode)}.tsv").open("w") as table:
+            table.write(f"# generated by {GENERATOR} from {arguments.config}, {mode} mode\n")
+            for name, (period, hold, setup) in sorted(clocks.items()):
+                table.write(f"clock\t{name}\t{period:g}\t{hold:g}\t{setup:g}\n")
+            table.write(f"drive\t{driver}\t{load:g}\n")
+            for port, (side, clock, low, high) in sorted(budgets.items()):
+                table.write(f"port\t{port}\t{side}\t{clock or NO_PATH}\t{low:g}\t{high:g}\n")
+        counts.append(f"{len(budgets)} with a {mode} budget")
     print(f"views: {len(netlist)} signal pins alike in the abstract, {len(models)} models"
-          f"{' and the netlist' if netlist_path else ''}; {len(budgets)} with a func budget")
+          f"{' and the netlist' if netlist_path else ''}; {', '.join(counts)}")
 
 
 def standalone(arguments):
@@ -291,9 +320,9 @@ def standalone(arguments):
     print("constraints: both modes stand alone and create clk and hclk")
 
 
-def read_budgets(out):
+def read_budgets(out, mode="func"):
     clocks, ports, drive = {}, {}, None
-    for line in (out / "budgets.tsv").read_text().splitlines():
+    for line in (out / f"budgets{suffix(mode)}.tsv").read_text().splitlines():
         if line.startswith("#"):
             continue
         fields = line.split("\t")
@@ -304,7 +333,7 @@ def read_budgets(out):
         elif fields[0] == "port" and len(fields) == 6:
             ports[fields[1]] = (fields[2], fields[3], float(fields[4]), float(fields[5]))
         else:
-            raise Failure(f"budgets.tsv: unparsed line '{line}'")
+            raise Failure(f"budgets{suffix(mode)}.tsv: unparsed line '{line}'")
     return clocks, ports, drive
 
 
@@ -341,11 +370,11 @@ def read_references(path):
 
 
 def handed_references(arguments):
-    """Without a flat layout, the reference arrivals are the ones that the handed-over func SDC implies,
+    """Without a flat layout, the reference arrivals are the ones that the mode's handed-over SDC implies,
     each port delay less its budget, which must be one figure for each clock and bound."""
-    out = Path(arguments.out)
-    _, ports, _ = read_budgets(out)
-    delays = sdc_delays(Path(arguments.views) / "lzp_slice.func.sdc")
+    out, mode = Path(arguments.out), arguments.mode
+    _, ports, _ = read_budgets(out, mode)
+    delays = sdc_delays(Path(arguments.views) / f"lzp_slice.{mode}.sdc")
     implied, failures = {}, []
     for port, (side, clock, low, high) in sorted(ports.items()):
         if clock == NO_PATH:
@@ -361,7 +390,7 @@ def handed_references(arguments):
                 failures.append(f"{port}: {side} delay on {sdc_clock}, the model relates it to {clock}")
                 continue
             implied.setdefault((clock, bound), []).append(value - budget if side == "input" else budget - value)
-    lines = [f"# generated by {GENERATOR} from lzp_slice.func.sdc and budgets.tsv"]
+    lines = [f"# generated by {GENERATOR} from lzp_slice.{mode}.sdc and budgets{suffix(mode)}.tsv"]
     for clock in sorted({clock for clock, _ in implied}):
         figures = []
         for bound in ("-max", "-min"):
@@ -375,25 +404,25 @@ def handed_references(arguments):
                 failures.append(f"the {bound} port delays on {clock} imply reference arrivals "
                                 f"{min(values):.3f} to {max(values):.3f} ps")
             figures.append(sum(values) / len(values))
-            print(f"constraints: {len(values)} {bound} port delays on {clock} of the handed-over func SDC imply a "
+            print(f"constraints: {len(values)} {bound} port delays on {clock} of the handed-over {mode} SDC imply a "
                   f"reference arrival of {figures[-1]:.3f} ps, spread {spread:.3f} ps")
         lines.append(f"reference\t{clock}\thanded-over\t{figures[0]:.3f}\t{figures[1]:.3f}")
     for line in failures[:12]:
         print(f"FAIL {line}")
     if failures:
         raise Failure(f"{len(failures)} port delays of the handed-over SDC do not follow the budgets")
-    (out / "handed_references.tsv").write_text("\n".join(lines) + "\n")
+    (out / f"handed_references{suffix(mode)}.tsv").write_text("\n".join(lines) + "\n")
 
 
 def constraints(arguments):
     """The top's constraints at one corner: the budgets, counted from the flat layout's reference register."""
-    out = Path(arguments.out)
-    clocks, ports, (driver, load) = read_budgets(out)
+    out, mode = Path(arguments.out), arguments.mode
+    clocks, ports, (driver, load) = read_budgets(out, mode)
     source = Path(arguments.references) if arguments.references else out / f"flat_{arguments.corner}.tsv"
     references = read_references(source)
     if set(references) != set(clocks):
         raise Failure(f"{source.name} gives reference arrivals for {sorted(references)}")
-    lines = [f"# generated by {GENERATOR} from budgets.tsv and {source.name}",
+    lines = [f"# generated by {GENERATOR} from budgets{suffix(mode)}.tsv and {source.name}",
              "set_units -time ps -capacitance fF", ""]
     for name, (period, hold, setup) in sorted(clocks.items()):
         lines += [f"create_clock -name {name} -period {period:g} [get_ports {name}]",
@@ -413,7 +442,7 @@ def constraints(arguments):
             delays = (high - late, low - early)
         for bound, delay in zip(("-max", "-min"), delays):
             lines.append(f"set_{side}_delay -clock {clock} {bound} {delay:.3f} [get_ports {{{port}}}]")
-    (out / f"top_{arguments.corner}.sdc").write_text("\n".join(lines) + "\n")
+    (out / f"top{suffix(mode)}_{arguments.corner}.sdc").write_text("\n".join(lines) + "\n")
 
 
 def sdc_match(name, pattern):
@@ -551,12 +580,13 @@ def model_budgets(arguments):
     """Without a flat layout, the models' port timing at the top: every port that the models relate to a
     clock must be timed at every corner and no other, setup must meet the budgets with the slow model and
     hold with the fast early model, the corners whose reference arrivals the handed-over SDC carries."""
-    out = Path(arguments.out)
-    _, ports, _ = read_budgets(out)
+    out, mode = Path(arguments.out), arguments.mode
+    _, ports, _ = read_budgets(out, mode)
     judged = {("slow", "setup"), ("fast", "hold")}
+    label = "" if mode == "func" else f" {mode}"
     failures = []
     for corner in arguments.corners:
-        _, model = read_slacks(out / f"model_{corner}.tsv")
+        _, model = read_slacks(out / f"model{suffix(mode)}_{corner}.tsv")
         worst = {}
         for port, (side, clock, low, high) in sorted(ports.items()):
             if port not in model:
@@ -575,14 +605,14 @@ def model_budgets(arguments):
                 continue
             slack, port = worst[check]
             verdict = "judged" if (corner, check) in judged else "not judged"
-            print(f"model budgets {CORNERS[corner]} {check}: worst port slack {slack:.1f} ps at {port} ({verdict})")
+            print(f"model budgets{label} {CORNERS[corner]} {check}: worst port slack {slack:.1f} ps at {port} ({verdict})")
             if (corner, check) in judged and slack < 0:
                 failures.append(f"{corner} {check} {port}: {slack:.1f} ps, the model misses the budget")
     for line in failures[:12]:
         print(f"FAIL {line}")
     if failures:
-        raise Failure(f"{len(failures)} port checks of the model timing failed")
-    print(f"model budgets: every port with a model path timed at {len(arguments.corners)} corners")
+        raise Failure(f"{len(failures)} port checks of the{label} model timing failed")
+    print(f"model budgets{label}: every port with a model path timed at {len(arguments.corners)} corners")
 
 
 def main():
@@ -603,15 +633,18 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--corner", choices=sorted(CORNERS), required=True)
     step.add_argument("--references", help="reference arrivals in place of the flat layout's")
+    step.add_argument("--mode", choices=MODES, default="func")
     step.set_defaults(run=constraints)
     step = steps.add_parser("handed-references", help="reference arrivals that the handed-over SDC implies")
     step.add_argument("--views", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--tolerance", type=float, required=True)
+    step.add_argument("--mode", choices=MODES, default="func")
     step.set_defaults(run=handed_references)
     step = steps.add_parser("model-budgets", help="judge the model timing at the top without a flat layout")
     step.add_argument("--out", required=True)
     step.add_argument("--corners", nargs="+", choices=sorted(CORNERS), required=True)
+    step.add_argument("--mode", choices=MODES, default="func")
     step.set_defaults(run=model_budgets)
     step = steps.add_parser("handed-budgets", help="compare the handed-over SDC's port delays with the budgets")
     step.add_argument("--views", required=True)

@@ -3,7 +3,8 @@
 
 Usage: plant_fault.py KIND GOOD_VIEWS OUTPUT_FOLDER
 
-KIND is notch_obstruction, both_corners or moved_pin, and OUTPUT_FOLDER may be GOOD_VIEWS itself.
+KIND is notch_obstruction, both_corners, moved_pin, func_as_shift, shared_library or
+late_scan_out, and OUTPUT_FOLDER may be GOOD_VIEWS itself.
 The manifest of the copy is brought up to date, so that only the planted fault is wrong. Prints
 the line that the test must fail with.
 """
@@ -49,12 +50,42 @@ def main():
         count = 1
         changed = ["lzp_slice_fast.lib"]
         says = "FAIL fast model below"
+    elif kind == "func_as_shift":
+        # the func model under the shift model's file and library name
+        model = output / "lzp_slice_shift_slow.lib"
+        text, count = re.subn(r"^library \(lzp_slice\)", "library (lzp_slice_shift)",
+                              (output / "lzp_slice_slow.lib").read_text(), count=1, flags=re.M)
+        changed = [model.name]
+        says = "FAIL test controls in the shift models"
+    elif kind == "shared_library":
+        # the shift model under the func model's library name, which a top could not load beside it
+        model = output / "lzp_slice_shift_slow.lib"
+        text, count = re.subn(r"^library \(lzp_slice_shift\)", "library (lzp_slice)", model.read_text(),
+                              count=1, flags=re.M)
+        changed = [model.name]
+        says = "FAIL library names"
+    elif kind == "late_scan_out":
+        # scan_out[0] of the slow shift model 8 ns later, past the period with its 3 ns outside
+        model = output / "lzp_slice_shift_slow.lib"
+        text = model.read_text()
+        pin = re.search(r'pin\("scan_out\[0\]"\) \{\n(.*?)\n    \}\n', text, re.S)
+        body, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
+                              lambda found: found.group(1) + ",".join(f"{float(value) + 8000:.5f}"
+                                                                     for value in found.group(2).split(",")),
+                              pin.group(1) if pin else "")
+        count = 1 if count == 2 else 0
+        if count:
+            text = text[:pin.start(1)] + body + text[pin.end(1):]
+        changed = [model.name]
+        says = "FAIL shift port budgets at SS"
     else:
         raise SystemExit(f"unknown fault {kind}")
     if count != 1:
-        raise SystemExit(f"{kind}: nothing to change in {lef}")
-    if kind != "both_corners":
+        raise SystemExit(f"{kind}: nothing to change in {changed[0]}")
+    if kind in ("notch_obstruction", "moved_pin"):
         lef.write_text(text)
+    elif kind != "both_corners":
+        model.write_text(text)
 
     manifest = output / "manifest.tsv"
     lines = []
