@@ -388,11 +388,14 @@ def main():
            f"{width * height:g} um2 (limit {area_limit[0]:g}), whole sites and double rows")
     report("site", lef["site"] == site_name, f"{lef['site']} (platform {site_name}, {site_width} x {site_height} um)")
 
-    # the notch's corner as the outline step rounds it: x to four sites, y to two rows
+    # the notch's corner as the outline step rounds it: x to four sites, y so that the corner less
+    # the core margin lies on the 2.16 um grid of SRAM row A's bottom
     notch_width = float(make_setting(config, "LZP_NOTCH_WIDTH"))
     notch_height = float(make_setting(config, "LZP_NOTCH_HEIGHT"))
+    margin = float(make_setting(config, "LZP_CORE_MARGIN"))
+    sram_y_step = 2.16
     notch_x = round(round((1 - notch_width) * width / (4 * site_width)) * 4 * site_width, 4)
-    notch_y = round(round((1 - notch_height) * height / (2 * site_height)) * 2 * site_height, 4)
+    notch_y = round(margin + round(((1 - notch_height) * height - margin) / sram_y_step) * sram_y_step, 4)
     notch = (notch_x, notch_y, width, height)
     print(f"notch from ({notch_x:.3f}, {notch_y:.3f}) to ({width:g}, {height:g}) um")
     arms = [(0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)]

@@ -30,18 +30,22 @@ proc dbu {value} {
   return [expr {round($value * [[ord::get_db] getDbuPerMicron])}]
 }
 
-# outline
+# outline of release 1.1, as the top's floorplan reserves it
+set outline_width 233.28
+set outline_height 116.64
+set notch_x 139.968
+set notch_y 63.72
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
-if {abs($width - 270.0) > 0.001 || abs($height - 135.0) > 0.001} {
-  puts "FAIL the abstract is $width x $height um, not 270 x 135 um"
+if {abs($width - $outline_width) > 0.001 || abs($height - $outline_height) > 0.001} {
+  puts "FAIL the abstract is $width x $height um, not $outline_width x $outline_height um"
   exit 1
 }
 
 # notch check
 # the notch runs from its inner corner to the north-east corner of the box; every shape
 # of the abstract, pin or obstruction, must stay out of it
-set notch [list [dbu 162.0] [dbu 74.52] [$master getWidth] [$master getHeight]]
+set notch [list [dbu $notch_x] [dbu $notch_y] [$master getWidth] [$master getHeight]]
 proc in_notch {box} {
   lassign $::notch x0 y0 x1 y1
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
@@ -100,7 +104,7 @@ $slice setPlacementStatus FIRM
 # the match finder's history buffer fills the notch except for a strip along its west and
 # south edges, which stands for the match finder's side of the candidate links
 set strip [expr {[info exists ::env(LZP_ACCEPT_STRIP)] ? $::env(LZP_ACCEPT_STRIP) : 8.0}]
-set buffer [list [expr {$slice_x + 162.0 + $strip}] [expr {$slice_y + 74.52 + $strip}] \
+set buffer [list [expr {$slice_x + $notch_x + $strip}] [expr {$slice_y + $notch_y + $strip}] \
   [expr {$slice_x + $width}] [expr {$slice_y + $height}]]
 foreach layer [$tech getLayers] {
   if {[$layer getType] != "ROUTING"} {
