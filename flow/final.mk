@@ -4,7 +4,10 @@
 # margins in ps over the round's own timing, which extracts and times the layout the way
 # sign-off does and matched its figures on r14 (hold -9.52 ps at FF, setup +14.21 ps at SS)
 export LZP_ECO_SETUP_MARGIN = 5
-export LZP_ECO_HOLD_MARGIN = 2
+# the hold margin covers the hand-off models, which may read up to 10 ps from flat timing at a
+# port (the acceptance test's tolerance): at 2 ps, r17's fast model missed the hold budget of
+# scan_in[3] by 0.1 ps where flat timing met it by about 4.5 ps
+export LZP_ECO_HOLD_MARGIN = 10
 # the modes take turns, and the swaps have settled once a session after the first changes nothing
 LZP_ECO_MODES = func shift
 LZP_ECO_SESSIONS = 4

@@ -358,7 +358,7 @@ if {$fix} {
         foreach end [short_ends $corner $side] {
           set name [get_full_name [$end pin]]
           if {![dict exists $given_up $corner/$side/$name]} {
-            lappend targets [list [$end slack] $corner $side $name $end]
+            lappend targets [list [$end slack] $corner $side $name]
           }
         }
       }
@@ -366,7 +366,9 @@ if {$fix} {
     if {[llength $targets] == 0} {
       break
     }
-    lassign [lindex [lsort -real -index 0 $targets] 0] slack corner side end_name end
+    # a path end lives only until the timer's next path search, so the worst one is found again
+    lassign [lindex [lsort -real -index 0 $targets] 0] slack corner side end_name
+    set end [lindex [find_timing_paths -to [get_pins $end_name] -path_delay $side -scenes $corner -group_path_count 1] 0]
     set start [get_full_name [get_property $end startpoint]]
 
     # cells of the data path, from the endpoint back to the launching register
