@@ -408,25 +408,24 @@ if {[dict size $short] > 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+  # one small box a buffer: a box around all of them spans the die when they lie far apart,
+  # and the check of r17's four buffers in one box took 37 GB
   set margin [expr {10 * $units}]
-  set box {}
+  set found 0
+  set index 0
   foreach buffer $buffers {
     set bounds [$buffer getBBox]
-    set around [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
+    set box [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
       [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
-    if {$box eq ""} {
-      set box $around
-    } else {
-      set box [list [expr {min([lindex $box 0], [lindex $around 0])}] [expr {min([lindex $box 1], [lindex $around 1])}] \
-        [expr {max([lindex $box 2], [lindex $around 2])}] [expr {max([lindex $box 3], [lindex $around 3])}]]
-    }
+    set check_report $::env(REPORTS_DIR)/5_eco_drc_check_$index.rpt
+    drt::check_drc -box $box -output_file $check_report
+    set stream [open $check_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    incr found $markers
+    incr index
+    puts $route_file [join [list check $markers [lmap value $box { format %.2f [expr {double($value) / $units}] }]] \t]
   }
-  set check_report $::env(REPORTS_DIR)/5_eco_drc_check.rpt
-  drt::check_drc -box $box -output_file $check_report
-  set stream [open $check_report]
-  set found [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  puts $route_file [join [list check $found [lmap value $box { format %.2f [expr {double($value) / $units}] }]] \t]
   utl::info FLW 890 "design-rule check around the buffers with fill: $found markers"
 }
 
