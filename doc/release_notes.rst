@@ -1,6 +1,36 @@
 lzp_slice Release Notes
 =======================
 
+Release 1.1 (not released)
+--------------------------
+
+Release 1.1 recovers the area of the traceback with the same function at the ports, the same clocks, modes, budgets and limits, and implements the slice again in the smaller L that the 53% starting utilization then gives.
+
+Changes
+~~~~~~~
+
+* The traceback keeps only what its derivation needs (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback and Emitter). A queue of ceil(``WINDOW`` / 2) + 1 window ends replaces the 64-entry link store, survivor entries lose their block-end bit, and the token store holds a start mark and a candidate bit for each of 128 positions instead of 8 bits. The emitter walks one position a cycle, counts each token's length, takes the offset from the start position's candidate word and the last-of-block flag from the word of the token's last position.
+* Synthesis at ``WINDOW`` 28 gives 74,109 cells (release 1.0: 106,752), and the four traceback units 25,158 cells (r01: 54,436).
+* The outline shrinks from 270 x 135 um to 233.28 x 116.64 um. The notch's inner corner is rounded onto the SRAM row grid.
+* The lanes are drawn as areas that follow the unfenced placement instead of east-west stripes, and the register block has no box of its own: its place is the south band from row A's channels to the east edge, with its fabric half at the AHB pins. The floorplan check has no pending row.
+* The design review of the changed sections, three findings and their fixes, is in the *lzp_slice Design Review*.
+* ``make unit`` (in CI) tests the traceback and emitter with every token checked, and ``make formal`` proves the emitter's surviving mutant equal under a stated assumption.
+
+State
+~~~~~
+
+Release 1.1 is not signed off. The first sign-off run of its clean rebuild (r17, ``runs/r17_release_1_1_rebuild.rst``) failed on the clock slew of one gated leaf in lane 2's emitter (106.3 ps at TT against 60 ps) and on bump feed points left from release 1.0's outline, and its record check compares r15's figures. The views in ``views/`` are r17's. Release 1.0 remains the release to integrate, from commit 88222ed.
+
+Known misses and weaknesses of 1.1 so far
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock slew of 106.3 ps at TT on the leaf ``clknet_3_5__leaf_u_lane2.u_emitter.emitter_clk``, whose ten registers span about 100 um.
+* Static IR drop of the new outline not measured.
+* The build-free acceptance test fails one budget on r17's views: the fast model gives ``scan_in[3]`` -0.1 ps of hold. The repair round's hold margin of 10 ps, meant to cover it, has not run in r17.
+* The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, checked in simulation, not proved. The proof of the window-end queue's overflow assertion did not close.
+* The window-end queue keeps one entry a lane more than a write into the entry being read would need.
+* The cell count, 74,101, is still above the requirements' estimate of about 54,000.
+
 Release 1.0
 -----------
 
