@@ -477,7 +477,7 @@ Static IR drop must stay within 2% on each rail, taking 3 mW for each SRAM at fu
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
 
-The supply is fed from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads. Bump centres are at (20 + 40i, 20 + 40j) um from the die's south-west corner, VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net that pass under its pad, all along the 16 um of strap that the pad covers, since the pad's vias land there: the feed points stand every 2 um from 8 um below the bump's y to 8 um above it, nine on each strap. The bumps over the notch feed nothing. The table follows flow/scripts/power_sources.tcl, which writes the points for the current outline at the power grid step: 27 strap crossings for VDD and 27 for VSS, all on M9, each with its nine points (243 a rail).
+The supply is fed from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads. Bump centres are at (20 + 40i, 20 + 40j) um from the die's south-west corner, VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net that pass under its pad, all along the 16 um of strap that the pad covers, since the pad's vias land there: the feed points stand every 2 um from 8 um below the bump's y to 8 um above it, nine on each strap. The bumps over the notch feed nothing. The table follows flow/scripts/power_sources.tcl, which writes the points for the current outline at the power grid step (run r17): 201 points for VDD and 198 for VSS, all on M9. A strap that ends under a pad gets only the points that lie on it.
 
 .. list-table:: Supply feed points
    :header-rows: 1
@@ -485,61 +485,55 @@ The supply is fed from the chip's bumps, a 40 um checkerboard of VDD and VSS bum
 
    * - Rail
      - Bump centre x, y (um)
-     - Straps fed on M9, x (um), each from 8 um below the bump's y to 8 um above
+     - Straps fed on M9, x (um), and the span of y fed (um)
    * - VDD
      - (20, 20)
-     - 16.58, 21.98, 27.38
+     - 16.58, 21.98, 27.38, y 12 to 28
    * - VDD
      - (100, 20)
-     - 92.18, 97.58, 102.98
+     - 92.18, 97.58, 102.98, y 12 to 28
    * - VDD
      - (180, 20)
-     - 173.18, 178.58, 183.98
-   * - VDD
-     - (260, 20)
-     - 254.18, 259.58, 264.98
+     - 173.18, 178.58, 183.98, y 12 to 28
    * - VDD
      - (60, 60)
-     - 54.38, 59.78, 65.18
+     - 54.38, 59.78, 65.18, y 52 to 68
    * - VDD
      - (140, 60)
-     - 135.38, 140.78, 146.18
+     - 135.38, 140.78, 146.18, y 52 to 68
    * - VDD
      - (220, 60)
-     - 216.38, 221.78, 227.18
+     - 216.38, 221.78, 227.18, y 52 to 62
    * - VDD
      - (20, 100)
-     - 16.58, 21.98, 27.38
+     - 16.58, 21.98, 27.38, y 92 to 108
    * - VDD
      - (100, 100)
-     - 92.18, 97.58, 102.98
+     - 92.18, 97.58, 102.98, y 92 to 108
    * - VSS
      - (60, 20)
-     - 57.08, 62.48, 67.88
+     - 57.08, 62.48, 67.88, y 12 to 28
    * - VSS
      - (140, 20)
-     - 132.68, 138.08, 143.48
+     - 132.68, 138.08, 143.48, y 12 to 28
    * - VSS
      - (220, 20)
-     - 213.68, 219.08, 224.48
+     - 213.68, 219.08, 224.48, y 12 to 28
    * - VSS
      - (20, 60)
-     - 13.88, 19.28, 24.68
+     - 13.88, 19.28, 24.68, y 52 to 68
    * - VSS
      - (100, 60)
-     - 94.88, 100.28, 105.68
+     - 94.88, 100.28, 105.68, y 52 to 68
    * - VSS
      - (180, 60)
-     - 175.88, 181.28, 186.68
-   * - VSS
-     - (260, 60)
-     - 256.88, 262.28, 267.68
+     - 175.88, 181.28, 186.68, y 52 to 62
    * - VSS
      - (60, 100)
-     - 57.08, 62.48, 67.88
+     - 57.08, 62.48, 67.88, y 92 to 108
    * - VSS
      - (140, 100)
-     - 132.68, 138.08, 143.48
+     - 132.68, 138.08, y 92 to 108
 
 Verification
 ------------
