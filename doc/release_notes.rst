@@ -19,17 +19,16 @@ Changes
 State
 ~~~~~
 
-Release 1.1 is not signed off. The first sign-off run of its clean rebuild (r17, ``runs/r17_release_1_1_rebuild.rst``) failed on the clock slew of one gated leaf in lane 2's emitter (106.3 ps at TT against 60 ps) and on bump feed points left from release 1.0's outline, and its record check compares r15's figures. The views in ``views/`` are r17's. Release 1.0 remains the release to integrate, from commit 88222ed.
+Release 1.1 is not signed off. The last sign-off run of its clean rebuild (r17 on commit 6b9a0f7, ``runs/r17_release_1_1_rebuild.rst``) passed 28 groups and failed on the clock slew of two gated leaves in lane 2's emitter (106.3 ps at TT against 60 ps), and its record check compares r15's figures. The views in ``views/`` are r17's. Release 1.0 remains the release to integrate, from commit 88222ed.
 
 Known misses and weaknesses of 1.1 so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Clock slew of 106.3 ps at TT on the leaf ``clknet_3_5__leaf_u_lane2.u_emitter.emitter_clk``, whose ten registers span about 100 um.
-* Static IR drop of the new outline not measured.
-* The build-free acceptance test fails one budget on r17's views: the fast model gives ``scan_in[3]`` -0.1 ps of hold. The repair round's hold margin of 10 ps, meant to cover it, has not run in r17.
+* Clock slew of 106.3 ps at TT on the leaves ``clknet_3_4__leaf`` and ``clknet_3_5__leaf`` of ``u_lane2.u_emitter.emitter_clk``, whose drivers stand about 90 um from most of their registers.
 * The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, checked in simulation, not proved. The proof of the window-end queue's overflow assertion did not close.
 * The window-end queue keeps one entry a lane more than a write into the entry being read would need.
 * The cell count, 74,101, is still above the requirements' estimate of about 54,000.
+* The integration notes and the hand-off report excerpts in ``runs/handoff/`` still describe release 1.0 (r15).
 
 Release 1.0
 -----------

@@ -60,5 +60,42 @@ Own checks on the final database: ``make scan-sim`` PASS (8 chains, 11,535 scan 
 What followed
 -------------
 
-* The repair round's hold margin was raised from 2 to 10 ps, the models' tolerance at the ports (f39ea35). On a copy of r17's routed database, 23 endpoints lay under 10 ps at FF, swaps closed 19, and the buffer step inserted 4 buffers, routed 8 nets again with no marker after pass 1, and then ran out of memory in its design-rule check, whose box around all four buffers spanned the die (37 GB). The check now takes one small box a buffer (911660e), and the swap search no longer reads a path end that an earlier search freed (OpenSTA had aborted in ``Path::prevArc``).
-* Not run yet with these changes: the final stage, views and sign-off of r17, and the release run.
+* The repair round's hold margin was raised from 2 to 10 ps, the models' tolerance at the ports (f39ea35). A first try on a copy of r17's routed database found 23 endpoints under 10 ps at FF, and the swaps closed 19 of them. The buffer step inserted 4 buffers and routed 8 nets again, with no marker after pass 1. It then ran out of memory in its design-rule check, whose box around all four buffers spanned the die (37 GB). The check now takes one small box for each buffer (911660e). The swap search also no longer reads a path end that an earlier search freed, where OpenSTA had aborted in ``Path::prevArc``.
+* With the feed points of the new outline (911660e), ``signoff run --only ir`` on r17's first final layout passed: ``1.165 % (at most 2), 8.16 mV at u_lane3.u_price_memory.u_macro`` on VSS and ``1.7283 % (at most 2), 12.1 mV at sram_clock_buffer_u_lane2_u_candidate_memory_u_macro`` on VDD.
+
+Second final stage on c0cc08f
+-----------------------------
+
+The clone was brought forward to c0cc08f and ``make final NUM_CORES=12`` ran again (``5_eco.rpt``)::
+
+   func   fast   hold          -13.20 (23)          10.10 (0)
+   shift  fast   hold          -13.20 (47)          10.10 (0)
+   4 buffers, 0 other cells moved by legalization
+   8 nets lost their wires and were routed again:
+     pass 0      10 markers       30.9 s
+     pass 1       0 markers       16.3 s
+   router: 69.539 s in 1 call(s), passes 0 to 1, 0 markers left
+
+Setup at SS stayed at +13.54 ps. 18 cells were swapped to their Vt twins and four buffers added.
+
+``make views`` then wrote the views committed in 6b9a0f7, on which ``make views-qa`` and ``make acceptance-views`` pass. In the clone at 6b9a0f7, ``make -j2 signoff-run signoff-own`` (the sign-off run and the own checks, without writing the views again) gave **SIGNOFF FAIL**, 28 groups passing::
+
+   FAIL  clocks       14 of 16 items passed, 511 s
+           fail slew/func/TT: 106.28 ps (at most 60), u_lane2.u_emitter.word_valid$_SDFF_PP0_/CLK; 25 of 11535 pins over
+   FAIL  record       9 of 16 items passed, 0 s
+   SIGNOFF FAIL lzp_slice (not signed off): 28 passed; failed: clocks, record; not applicable: lock, frozen, antenna, levels
+
+============================ ===========================================
+Figure                       r17, second final stage
+============================ ===========================================
+setup, func, SS / TT / FF    +13.5 / +264.9 / +320.9 ps
+hold, SS / TT / FF           +34.9 / +19.9 / +9.7 ps
+static IR drop               VDD 1.73%, VSS 1.17%
+power                        76.4 mW
+cell area, placed cells      9,879 um2, 76,607
+clock slew at TT             106.3 ps against 60 ps (failed)
+============================ ===========================================
+
+Scan flush, four-state reset, restricted cells, the floorplan check (63 of 63) and the acceptance test passed again. The record check compares r15's figures, since ``runs/signoff.csv`` is renewed only by a run with ``--record``, which was not made on a failing layout.
+
+Open: the clock slew. The leaves ``clknet_3_4__leaf`` and ``clknet_3_5__leaf`` of lane 2's emitter clock have their BUFx24 drivers at x 117 um and most of their registers at x 24 to 68 um, while four leaves of the same gate, at the same depth, have their drivers at x 43 to 44 um next to those registers. Moving those registers to the nearer leaves, or a tree built with the gated branches clustered by place, is the next step. The first needs a change to the routed clock nets in the repair round, and the second rebuilds from the clock tree. Neither was tried in this session.

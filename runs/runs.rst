@@ -22,5 +22,5 @@ r13 28         GDS                +16.9 / 0 (sign-off)        +3.9 (FF)    0    
 r14 28         GDS                +14.2 / 0 (sign-off)        -9.5 (FF)    0             0 (sign-off)       16,067
 r15 28         GDS, SIGNOFF PASS  +27.7 / 0 (sign-off)        +5.1 (FF)    0             0 (sign-off)       16,061
 r16 28         global route       0 / 0 (+15.2)               +15.0        0             not run            11,287
-r17 28         GDS, SIGNOFF FAIL  +13.6 / 0 (sign-off)        +4.5 (FF)    0             0 (sign-off)       12,126
+r17 28         GDS, SIGNOFF FAIL  +13.5 / 0 (sign-off)        +9.7 (FF)    0             0 (sign-off)       12,126
 === ========== ================== =========================== ============ ============= ================== ========================

@@ -12,13 +12,12 @@ Release 1.1 recovers the traceback's area with the same port behaviour, clocks, 
 
 Landed: the re-derived traceback storage in the specification and its design review (*lzp_slice Design Review*, findings T1 to T3), the RTL (locked bench 16 of 16 items, 4.000 positions per cycle, coverage 99.39% of lines and 99.22% of branches, mutants 29 of 30 and 18 of 20 with 1 more proved equal by `signoff`), `make unit` and the new `make formal`, synthesis at 74,101 cells with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), the outline of 233.28 x 116.64 um, the lane areas and the register block's place redrawn from r16's unfenced placement, shift-mode timing models, and the repair round's buffer step, which routes only its own nets and completed its first run on the slice in r17 (1 buffer, 2 nets, 44 s, no marker).
 
-Run r17 (`runs/r17_release_1_1_rebuild.rst`), a clean rebuild in a fresh clone, routed with no marker, and its sign-off run on commit f596bb4 gave **SIGNOFF FAIL**. 27 groups pass, among them setup (+13.6 ps at SS), hold (+4.5 ps at FF), DRC, LVS, routing, equivalence and the gate-level bench. Three groups failed:
+Run r17 (`runs/r17_release_1_1_rebuild.rst`), a clean rebuild in a fresh clone, routed with no marker. Its last sign-off run, on commit 6b9a0f7 after the final stage ran again with the repair round's 10 ps hold margin, gave **SIGNOFF FAIL**. 28 groups pass, among them setup (+13.5 ps at SS), hold (+9.7 ps at FF), static IR drop (VDD 1.73%, VSS 1.17%), DRC, LVS, routing, equivalence and the gate-level bench. Two groups fail:
 
-- `clocks`: one leaf behind lane 2's emitter clock gate reaches 106.3 ps of clock slew at TT against 60 ps. Not fixed.
-- `ir`: the configuration still held r15's bump feed points, some of them in the new notch. The points of the new outline are in the configuration now (911660e), but the drop has not been measured.
-- `record`: `runs/signoff.csv` still holds r15's figures, as it is renewed only by a passing run with `--record`.
+- `clocks`: two leaves of lane 2's emitter clock, driven from about 90 um away from most of their registers, reach 106.3 ps of clock slew at TT against 60 ps. Not fixed.
+- `record`: `runs/signoff.csv` still holds r15's figures, since it is renewed only by a passing run with `--record`.
 
-The own checks of r17 pass: scan flush, four-state reset, restricted cells (9.6% SLVT), the floorplan check with no pending row (63 of 63), the views QA test and the acceptance test against the flat layout. The build-free acceptance test of r17's views fails one budget, 0.1 ps of hold at `scan_in[3]` in the fast model. The repair round's hold margin is now 10 ps to cover it (f39ea35), which has not yet run in r17. The views committed in `views/` are r17's from commit 459db16's final stage, before that change.
+The own checks of r17 pass: scan flush, four-state reset, restricted cells (9.6% SLVT), the floorplan check with no pending row (63 of 63), the views QA test, the acceptance test against the flat layout and its build-free part. The views in `views/` are r17's (6b9a0f7). The release run has not been made, and the integration notes still describe release 1.0.
 
 | Figure | Release 1.0 (r15) | Release 1.1 (r17, not signed off) |
 |---|---|---|
@@ -26,9 +25,9 @@ The own checks of r17 pass: scan flush, four-state reset, restricted cells (9.6%
 | Cell area, final | 13,814 um2 | 9,879 um2 |
 | Die (bounding box) | 270 x 135 um, 36,450 um2 | 233.28 x 116.64 um, 27,210 um2 |
 | Power | 87.2 mW | 76.4 mW |
-| Setup at SS | +27.7 ps | +13.6 ps |
-| Hold at FF | +5.1 ps | +4.5 ps |
-| Static IR drop | VDD 1.83%, VSS 1.35% | not measured |
+| Setup at SS | +27.7 ps | +13.5 ps |
+| Hold at FF | +5.1 ps | +9.7 ps |
+| Static IR drop | VDD 1.83%, VSS 1.35% | VDD 1.73%, VSS 1.17% |
 
 ## Release 1.0
 
