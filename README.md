@@ -65,16 +65,18 @@ All figures are r15's unless a row names another source.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its generated cases, the full-size RTL at WINDOW 28 (frozen at af80990), the self-checking bench, the restricted library script and cell check, the constraints of both modes, the flow from synthesis to GDS with the repair round on the routed database, scan, the clock report, the hand-off views, reports and integration notes, and a clean rebuild signed off in both modes at every corner (r15).
+Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both modes at every corner, with the hand-off views, reports and integration notes of that layout.
+
+Closed for release 1.1 at the head: the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row on the placed and final databases of r17, the repair round's buffer step, the shift-mode models, and r17's views with the views QA and acceptance tests passing.
 
 Open:
 
-- Lane 1's stripe reaches 62.5% on the final database against a ceiling of 59%, and the register block's box holds 28.3% instead of 53% (`signoff/pending`). The placer is not held to the lane regions. Three ways of holding it failed (record of the trials on r14), because global placement counts every fixed object of the core against a region.
-- The `link_length` control mutant survives. Its proof with the lane's assumptions and lemmas does not close within its 540 s limit, so `make formal` fails on it. A random bench of the miter finds no difference.
-- The cell count is twice the requirements' estimate at every WINDOW in the accepted range (r01).
+- Clock slew of two leaves of lane 2's emitter clock in r17: 106.3 ps at TT against 60 ps, so release 1.1 is not signed off, and the release run has not been made.
+- The integration notes and `runs/handoff/` still describe release 1.0 (r15), and `runs/signoff.csv` holds r15's figures.
+- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion did not close.
+- The cell count, 74,101, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
 - The GDS carries the signal pins on the pin purpose only, so the chip top's wires must overlap the slice's drawn metal (*lzp_slice Integration Notes*, section Outline and pins).
-- The repair round's buffer step, for hold that swaps cannot close, has not completed a run. r14's miss closed by swaps, and r15 needed no repair.
 
 ## Tools
 
@@ -98,4 +100,4 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r15.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r17.
