@@ -35,7 +35,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv) flow/synth.mk $(wildcard constraints
   $(wildcard flow/synth* flow/scripts/synth*))
 FLOORPLAN_INPUTS := flow/config.mk $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := flow/config.mk $(PLACE_SCRIPTS)
-CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl sram_clock.tcl \
+CTS_INPUTS := flow/config.mk flow/late.mk $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_leaves.tcl \
   floorplan_plan.tcl) $(if $(filter 1,$(LZP_SCAN)),flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl)
 ROUTE_INPUTS := flow/config.mk flow/late.mk $(wildcard flow/scripts/route*.tcl) flow/scripts/sram_clock.tcl flow/scripts/floorplan_plan.tcl
 DROUTE_INPUTS := flow/config.mk flow/late.mk flow/droute.mk flow/scripts/droute_rounds.tcl

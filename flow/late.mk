@@ -12,6 +12,11 @@ export LZP_SDC = $(SDC_FILE)
 # arrived 25 ps after the registers' mean at FF and the worst SRAM input launched by a
 # register 88 ps after that register (r14)
 export LZP_SRAM_CLOCK_LEVELS_UP = 1
+# a register moves to a sibling leaf of its clock group that stands this many um nearer
+# than its own leaf buffer (clock_leaves.tcl)
+export LZP_CLOCK_LEAF_GAIN = 20
+# a leaf buffer farther than this from one of its registers moves to their middle
+export LZP_CLOCK_LEAF_REACH = 30
 # hold is repaired to 15 ps, since the slow and fast corners are repaired in one session
 # and sign-off times them one at a time
 export HOLD_SLACK_MARGIN = 15

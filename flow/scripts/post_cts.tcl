@@ -4,6 +4,9 @@
 source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock_attach
 global_connect
+
+source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_leaf_regroup
 set ::clock_tree_built 1
 read_sdc $::env(LZP_SDC)
 set_propagated_clock [all_clocks]
