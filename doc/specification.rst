@@ -296,6 +296,8 @@ Both trees are built by the flow's tree builder from the clock pins on the south
 
 The SRAM's own leaf buffer drives two macro clock pins and the channel's wire, so it is slower than a register leaf buffer. As a sibling of that leaf buffer (runs r06 to r14) it clocked the SRAM 25 ps after the ungated registers' mean at FF in r14, and 11 to 70 ps after the registers that launch the SRAM's inputs, on average over each SRAM's inputs. Together with the SRAM's own hold time of 50 ps, this made the SRAM inputs the closest hold paths of the slice (the one miss of r14, -9.5 ps at FF). The inputs have setup to spare (at least 187 ps at SS in r14), so the SRAM is balanced against the mean of the registers, not against its launching registers. One level up, its clock pins arrived 28 ps earlier at FF, 7 ps after the ungated registers' mean (a trial of the tree on r14's placement), and in the routed layout of r15 2.4 ps after it, where the smallest hold slack at an SRAM input was 26.4 ps at FF. The offsets that remain are repaired with hold buffers, to the SRAM's own margin given under Layers and supply.
 
+Behind a clock gate the tree builder clusters a few registers over the whole area that they span. A leaf buffer can then stand far from most of its registers while a sibling leaf of the same gate, at the same depth, stands beside them. In run r17 two leaves of lane 2's emitter clock drove registers 50 to 90 um away, and their clock slew reached 106 ps at TT against the limit of 60 ps. After the tree is built, each register therefore moves to the nearest leaf of its group (the same root net and the same number of buffers from it) when that leaf's buffer is more than 20 um nearer than its own. The depth and the buffers on the way stay as they were, so the balance of the tree is kept. A leaf buffer that still has a register more than 30 um away is then moved to the middle of its registers' box, and a leaf buffer left with no load is removed. On r18's placement this moved 30 registers and 8 leaf buffers (``flow/scripts/clock_leaves.tcl``, messages FLW-0941 to FLW-0945 of the tree step's log), and no register was left more than 35 um from its leaf buffer.
+
 Skew, insertion delay and the SRAM inputs' clock offsets are measured by ``make clock-report`` (``flow/clock_report.tcl``), with one corner loaded at a time. It reports the ungated registers, the gated registers, the SRAM clock pins and the clock gates of each clock, and for each SRAM the offset of its clock against the register that launches the worst hold path of each input. The run records give the figures.
 
 DFT
@@ -578,7 +580,9 @@ Two control mutants survive:
 * The crossing's request flop no longer held off by the fabric reset. It only adds two or three wait states to the first access after a short fabric reset, and the interface leaves the number of wait states free.
 * Bit 5 of the emitter's token length forced to 0. A token spans at most ``WINDOW`` positions, 28, so bit 5 of its length is never set.
 
-``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion under the ring's guarantees did not close (abc pdr reached frame 17 in 600 s, and a bounded check reached depth 30 of the about 45 cycles that the bound case needs), so it is not part of ``make formal``.
+``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion has not closed, so it is not part of ``make formal``.
+
+``formal/queue_bound.sby`` holds the attempt. Its environment states the cost ring's guarantees at the traceback's inputs: at most one final position a cycle, each one after the last and position 1 first after a core reset, a forced position at most ``WINDOW`` positions after the previous one, and a survivor step of at least one position that reaches back no further than the forced position that opened its window. These are assumptions taken from the ring and the packer, not proved on them. The proof is split into three tasks of k-induction with Yices that share ghost state, each assuming the others' lemmas only in earlier cycles. The queue's bookkeeping is proved (``queue_structure_prove``, 36 s). The start-delay argument, at most ceil(``WINDOW`` / 2) + 1 cycles of tracing owed (``queue_work_prove``), and the unit's own assertions with the progress of the trace (``queue_bound_prove``) each timed out at 900 s. The ordering lemmas of the waiting ends compare 8-bit differences against references that move on every push, and the solver did not discharge them in that form. The two checks on the token backlog compare with the emitter's read position, which is free in this environment, and are left out. With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60.
 
 ``make unit`` (``tests/unit/lane_back_tb.sv``, in CI) drives the traceback and the emitter with the cost ring's outputs for chosen parses and a model of the packer's stall rule and candidate SRAM writes, and checks every token. Its runs are ``queue_bound`` (a full window of literals, then one-byte blocks, which must fill the queue to its ``END_QUEUE_DEPTH`` of 15 entries), ``reset_in_match`` (core resets while a match is walked and a trace runs with ends waiting), ``full_stall`` (``tok_ready`` held low until the stall at 128 positions) and ``random``, 227,413 tokens in all. It failed on a traceback copy with a 14-entry queue (the overflow assertion) and on an emitter copy whose reset keeps the open token. With the 14-entry copy built without assertions the tokens were still right: at the bound the 15th end is written in the cycle in which the oldest leaves, and the queue's count register reaches 14. The overflow assertion counts the write before the read, so the queue keeps one entry (6 flops a lane) more than a write into the slot being read would need.
 
