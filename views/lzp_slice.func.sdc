@@ -2,8 +2,8 @@
 # Every value is resolved. Port delays count from the clock edge at the slice's clock pins,
 # with the late clock arrival at the source's reference register at the slow corner in max
 # delays and the early one at the fast corner in min delays:
-#   clk at u_lane3.u_pricing.head_match_price[10]$_DFF_P_/CLK: slow 299.470 to 351.677 ps, fast 194.541 to 226.491 ps
-#   hclk at u_regs.hrdata[12]$_SDFF_PP0_/CLK: slow 71.857 to 85.808 ps, fast 47.093 to 55.664 ps
+#   clk at u_lane2.u_traceback.survivor_source[114]$_DFFE_PP_/CLK: slow 300.274 to 350.203 ps, fast 195.465 to 226.452 ps
+#   hclk at u_regs.hrdata[8]$_SDFF_PP0_/CLK: slow 71.415 to 85.232 ps, fast 46.753 to 55.164 ps
 set_units -time ps -capacitance fF
 
 # clocks
@@ -31,33 +31,33 @@ set_timing_derate -early 0.9 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.1 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # candidate links, clk
-set_input_delay -clock clk -max 741.677 [get_ports {cand*_valid cand*_data[*]}]
-set_input_delay -clock clk -min 194.541 [get_ports {cand*_valid cand*_data[*]}]
-set_output_delay -clock clk -max 38.323 [get_ports cand*_ready]
-set_output_delay -clock clk -min -194.541 [get_ports cand*_ready]
+set_input_delay -clock clk -max 740.203 [get_ports {cand*_valid cand*_data[*]}]
+set_input_delay -clock clk -min 195.465 [get_ports {cand*_valid cand*_data[*]}]
+set_output_delay -clock clk -max 39.797 [get_ports cand*_ready]
+set_output_delay -clock clk -min -195.465 [get_ports cand*_ready]
 
 # token links, clk
-set_output_delay -clock clk -max 203.323 [get_ports {tok*_valid tok*_data[*]}]
-set_output_delay -clock clk -min -194.541 [get_ports {tok*_valid tok*_data[*]}]
-set_input_delay -clock clk -max 906.677 [get_ports tok*_ready]
-set_input_delay -clock clk -min 194.541 [get_ports tok*_ready]
+set_output_delay -clock clk -max 204.797 [get_ports {tok*_valid tok*_data[*]}]
+set_output_delay -clock clk -min -195.465 [get_ports {tok*_valid tok*_data[*]}]
+set_input_delay -clock clk -max 905.203 [get_ports tok*_ready]
+set_input_delay -clock clk -min 195.465 [get_ports tok*_ready]
 
 # AHB-Lite slave, hclk
-set_input_delay -clock hclk -max 1210.808 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay -clock hclk -min 47.093 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock hclk -max 1039.192 [get_ports {hreadyout hrdata[*] hresp}]
-set_output_delay -clock hclk -min -47.093 [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay -clock hclk -max 1210.232 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay -clock hclk -min 46.753 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock hclk -max 1039.768 [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay -clock hclk -min -46.753 [get_ports {hreadyout hrdata[*] hresp}]
 
 # scan ports
 # chains 0 to 6 shift on clk and chain 7 on hclk, and each port keeps 30% of its clock's period outside
-set_input_delay -clock clk -max 684.977 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 194.541 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -18.377 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -194.541 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 835.808 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 47.093 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 664.192 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -47.093 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 683.503 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 195.465 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -16.903 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -195.465 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 835.232 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 46.753 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 664.768 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -46.753 [get_ports {scan_out[7]}]
 
 # resets
 # rst_n and hresetn are asynchronous and reach only the first stage of their
