@@ -3,12 +3,12 @@ lzp_slice Integration Notes
 
 The slice ``lzp_slice`` is the LZ optimal-parse selector of the compression chip. It sits between the match finder, which abuts it at the notch of its L-shaped outline, and the entropy coder at its west edge, and it is configured over AHB-Lite from the fabric. The chip carries 14 slices. Each has four lanes that take one byte position per core cycle, so a slice parses 28.8 Gb/s and 14 slices parse 14 x 28.8 = 403.2 Gb/s, above the chip's 400 Gb/s.
 
-Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. The slice is signed off (run r15, release 1.0), and figures are r15's. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. Release 1.1 (run r18) is signed off by the sign-off command, and figures are r18's. One of the project's own checks, the acceptance test of the timing models, fails at one port (section Hand-off views). The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
 
 Outline and pins
 ----------------
 
-The outline is an L in a box of 270.00 x 135.00 um, with its origin at the south-west corner. The notch at the north-east corner is 108.00 x 60.48 um, with its inner corner at (162.00, 74.52) um. The slice's core lies 1.08 um inside every edge of the L, notch edges included.
+The outline is an L in a box of 233.28 x 116.64 um, with its origin at the south-west corner. The notch at the north-east corner is 93.312 x 52.92 um, with its inner corner at (139.968, 63.72) um. The slice's core lies 1.08 um inside every edge of the L, notch edges included.
 
 The candidate links of lanes 0 and 1 arrive on M4 at the notch's west edge, those of lanes 2 and 3 on M5 at the notch's south edge, the token links on M4 at the west edge, and the AHB port, clocks, resets and the scan and test pins on M5 at the south edge. Each signal pin is a 0.024 um wide shape of its layer that reaches 0.192 um into the outline from the edge, and the bits of a bus follow each other in bit order. The pin list below is generated from the abstract.
 
@@ -16,12 +16,12 @@ The candidate links of lanes 0 and 1 arrive on M4 at the notch's west edge, thos
 
 The 45 pins without drawn metal inside are the reserved candidate bits 63:53 of every lane and ``htrans[0]``, which the slice does not read. The top may leave them open or drive them.
 
-In the GDS every signal pin is drawn on its layer's pin purpose, and the slice's drawn wire ends 0.136 to 0.180 um inside the edge (r15). The pin purpose is not drawing, so the top's wire on the pin's layer must run over the whole pin shape to its inner end and overlap the slice's drawn wire there. A wire that stops at the notch or outline edge, or at the pin's centre, leaves the merged layout open. Sign-off's LVS, which traces the GDS's metal to the cells' pins and checks each port's label on its pin, passed on this layout.
+In the GDS every signal pin is drawn on its layer's pin purpose, and the slice's drawn wire ends 0.144 to 0.180 um inside the edge (r18). The pin purpose is not drawing, so the top's wire on the pin's layer must run over the whole pin shape to its inner end and overlap the slice's drawn wire there. A wire that stops at the notch or outline edge, or at the pin's centre, leaves the merged layout open. Sign-off's LVS, which traces the GDS's metal to the cells' pins and checks each port's label on its pin, passed on this layout.
 
 The notch
 ---------
 
-The notch belongs to the match finder. The slice puts nothing in it: no cell, row, pin, supply or signal wire, which the floorplan check confirms on the final database (``floorplan_notch_empty``, r15). The table of the nearest drawn metal above gives how close the slice comes to the notch on each layer. Its cells and their M1 rails stay 1.07 um away, M2 and M3 keep about 0.33 um, M6 and M7 about 0.3 um, M8 1.47 um and M9 1.0 um. On M4 and M5 the nearest shapes are the ends of the candidate pins' drawn wires, 0.18 and 0.136 um inside the edges. These distances exceed the minimum spacing of every layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), so the top may place cells and route on every layer right up to the notch edges, and its candidate wires run onto the pins as described above.
+The notch belongs to the match finder. The slice puts nothing in it: no cell, row, pin, supply or signal wire, which the floorplan check confirms on the final database (``floorplan_notch_empty``, r18). The table of the nearest drawn metal above gives how close the slice comes to the notch on each layer. Its cells and their M1 rails stay 1.07 um away, M2 and M3 keep about 0.33 um, M6 and M7 about 0.28 um, M8 1.04 um and M9 1.0 um. On M4 and M5 the nearest shapes are the ends of the candidate pins' drawn wires, 0.18 and 0.152 um inside the edges. These distances exceed the minimum spacing of every layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7), so the top may place cells and route on every layer right up to the notch edges, and its candidate wires run onto the pins as described above.
 
 The top cannot route over the slice. Its signals use M1 to M7 everywhere inside the L, and M8 and M9 carry the slice's supply mesh, whose M9 straps are the slice's supply pins. The flow closes the last 0.2 um before the notch's west edge on M5 and M7 and before its south edge on M4 and M6, so no wire of the slice runs along a notch edge on those layers.
 
@@ -41,7 +41,7 @@ Both trees of the slice start at their pins on the south edge. The SRAM clock pi
 
 .. include:: ../runs/handoff/clock_tree.rst
 
-The port budgets count from the mean arrival at the registers on port paths (341.9 ps at SS, 267.3 ps at TT and 225.0 ps at FF for ``clk``, 79.5, 61.4 and 51.0 ps for ``hclk``, r15). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (258.1 to 381.4 ps for ``clk`` in the slow model, r15). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
+The port budgets count from the mean arrival at the registers on port paths (325.2 ps at SS, 251.8 ps at TT and 211.0 ps at FF for ``clk``, 78.3, 60.8 and 50.9 ps for ``hclk``, r18). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (239.1 to 361.4 ps for ``clk`` in the slow model, r18). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
 
 Resets
 ------
@@ -121,7 +121,7 @@ Minimum input and output delays are zero, so hold at the port flops depends on t
 
 .. include:: ../runs/handoff/port_slack.rst
 
-The smallest hold slacks are at the fast corner: 9.2 ps at the AHB inputs, 10.2 ps at the scan inputs and 12.0 ps at ``cand3``'s inputs (r15). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
+The smallest hold slacks are at the fast corner: 9.7 ps at ``cand3``'s inputs, 9.9 ps at ``cand2``'s, 11.5 ps at ``cand1``'s, 13.9 ps at the AHB inputs and 14.5 ps at the scan inputs (r18). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
 
 Starting a lane
 ---------------
@@ -155,13 +155,13 @@ Power and IR drop
 
 The slice is supplied through the M9 straps of its mesh, which are its supply pins. VDD and VSS straps alternate, 1.7 um wide on a 5.4 um pitch for each net. The straps west of the notch run the full height of the L, and those under the notch end 1 um below its south edge (see the supply pins in the pin list). M8 carries the same mesh at right angles.
 
-The supply comes from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads, with bump centres at (20 + 40i, 20 + 40j) um from the slice's south-west corner, VDD where i + j is even and VSS where it is odd (*lzp_slice Specification*, section Supply feed points). Each bump feeds the M9 straps of its own net that pass under its pad, along the 16 um that the pad covers. The bumps over the notch feed nothing of the slice. The drop analysis assumed exactly the feed points in the table below, nine bumps for each rail, so the top must land the bumps on this grid, over the slice in this position. A bump moved, left out or not connected to the straps under it changes the drop, and the slice's figure no longer holds. The generated tables give the drop of the sign-off run, its worst points, the feed points and the SRAM power that it took.
+The supply comes from the chip's bumps, a 40 um checkerboard of VDD and VSS bumps with 16 um pads, with bump centres at (20 + 40i, 20 + 40j) um from the slice's south-west corner, VDD where i + j is even and VSS where it is odd (*lzp_slice Specification*, section Supply feed points). Each bump feeds the M9 straps of its own net that pass under its pad, along the 16 um that the pad covers. The bumps over the notch feed nothing of the slice. The drop analysis assumed exactly the feed points in the table below, eight bumps for each rail, so the top must land the bumps on this grid, over the slice in this position. A bump moved, left out or not connected to the straps under it changes the drop, and the slice's figure no longer holds. The generated tables give the drop of the sign-off run, its worst points, the feed points and the SRAM power that it took.
 
 The IR limit of 2% per rail is shared between the levels of the chip, because their drops add. The slice is flat and takes the whole 2% at its own level, measured from its M9 supply pins. The chip top must therefore budget and check the drop of its own grid, from the bumps to the slice's supply pins, separately and in addition to the slice's 2%.
 
 .. include:: ../runs/handoff/ir_drop.rst
 
-The requirements take 3 mW for each 128x64 SRAM at full activity. The sign-off run's power check counts the SRAM's own Liberty power at the bench's workload and adds ``power.macro_mw`` of the sign-off configuration, which is those 3 mW. The drop analysis therefore took 7.97 mW for each SRAM (4.97 mW from Liberty and 3.00 mW added, r15), 63.8 mW for the eight, and 87.2 mW for the whole slice at the typical corner with the standard cells at the workload's activity. This is on the safe side of the requirement for the SRAMs. The SRAM's Liberty view is the kit's, which has no layout behind it, so the chip's power budget must take the power of the chip's own SRAM in place of both parts.
+The requirements take 3 mW for each 128x64 SRAM at full activity. The sign-off run's power check counts the SRAM's own Liberty power at the bench's workload and adds ``power.macro_mw`` of the sign-off configuration, which is those 3 mW. The drop analysis therefore took 7.97 mW for each SRAM (4.97 mW from Liberty and 3.00 mW added, r18), 63.8 mW for the eight, and 76.4 mW for the whole slice at the typical corner with the standard cells at the workload's activity. This is on the safe side of the requirement for the SRAMs. The SRAM's Liberty view is the kit's, which has no layout behind it, so the chip's power budget must take the power of the chip's own SRAM in place of both parts.
 
 SRAM merge
 ----------
@@ -171,16 +171,16 @@ The eight SRAMs are the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um, every sign
 =========== ======= =============================================== =======================================
 Row         Lanes   Cell origins, x (um)                            y (um)
 =========== ======= =============================================== =======================================
-A           0, 1    112.384, 125.776, 139.168, 152.560              73.44
-B           2, 3    220.384, 233.776, 247.168, 260.560              38.88
+A           0, 1    90.352, 103.744, 117.136, 130.528                62.64
+B           2, 3    183.664, 197.056, 210.448, 223.840              28.08
 =========== ======= =============================================== =======================================
 
-In each row the two candidate SRAMs stand west of the two price SRAMs (origins read from r15's GDS). The replacing layout must have exactly the abstract's size, pins and supply rails (horizontal M4 rails, which the slice's M5 straps cross over each macro), and no shape on M5 or above, because the slice's M5 to M9 grid and signal wires pass over every SRAM. The 64 write-mask pins of each SRAM share one tie cell. Timing at the SRAM pins uses the kit's typical-only Liberty with a 10% derate, so the chip's own SRAM timing views must be checked against the slice's paths to and from these pins before sign-off of the chip.
+In each row the two candidate SRAMs stand west of the two price SRAMs (origins read from r18's final database). The replacing layout must have exactly the abstract's size, pins and supply rails (horizontal M4 rails, which the slice's M5 straps cross over each macro), and no shape on M5 or above, because the slice's M5 to M9 grid and signal wires pass over every SRAM. The 64 write-mask pins of each SRAM share one tie cell. Timing at the SRAM pins uses the kit's typical-only Liberty with a 10% derate, so the chip's own SRAM timing views must be checked against the slice's paths to and from these pins before sign-off of the chip.
 
 Restricted cells
 ----------------
 
-The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r15 has no removed cell and 7.3% SLVT (7,900 of 108,146 instances).
+The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r18 has no removed cell and 9.7% SLVT (7,409 of 76,610 instances).
 
 The top must keep to the list wherever it touches the slice. It must not resynthesize, resize or buffer inside the slice with its own library, and any engineering change in the slice must use only listed cells. The top's own logic and fill take the same list as a dont-use list (the removed cells file, or ``dont_use.mk`` for an ORFS flow), and the top's final netlist is held to it with ``python3 flow/check_cells.py NETLIST --removed removed_cells.txt``, which fails on any removed cell and on an SLVT share above 32%.
 
@@ -192,12 +192,14 @@ The slice has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, chai
 ======= ======== ================================= ============
 Chain   Clock    Ports                             Flops
 ======= ======== ================================= ============
-0 to 5  ``clk``  ``scan_in[i]``, ``scan_out[i]``   2,315 each
-6       ``clk``  ``scan_in[6]``, ``scan_out[6]``   2,318
+0 to 2  ``clk``  ``scan_in[i]``, ``scan_out[i]``   1,633 each
+3       ``clk``  ``scan_in[3]``, ``scan_out[3]``   1,634
+4       ``clk``  ``scan_in[4]``, ``scan_out[4]``   1,633
+5, 6    ``clk``  ``scan_in[i]``, ``scan_out[i]``   1,635 each
 7       ``hclk`` ``scan_in[7]``, ``scan_out[7]``   99
 ======= ======== ================================= ============
 
-The lengths are those of r15's final netlist as ``make scan-sim`` traced them (16,307 scan flops, 186 clock gates on ``test_mode``), and the shift of a 2,382-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
+The lengths are those of r18's final netlist as ``make scan-sim`` traced them (11,535 scan flops, 186 clock gates on ``test_mode``), and the shift of a 1,699-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
 
 The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so both shift and capture are timed. The reset and crossing bounds are those of ``func`` with the shift period. In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
 
@@ -207,10 +209,15 @@ Hand-off views
 ================ ====================================================== ==================================
 View             Contents                                               Where
 ================ ====================================================== ==================================
-LEF              abstract of the 270 x 135 um box, obstructions on the  ``views/lzp_slice.lef``
-                 L only, signal pins, supply pins on the M9 straps
-Liberty, late    timing models at SS, TT and FF for setup (``-max``)    ``views/lzp_slice_<corner>.lib``
-Liberty, early   timing models at SS, TT and FF for hold (``-min``)     ``views/lzp_slice_<corner>_early.lib``
+LEF              abstract of the 233.28 x 116.64 um box, obstructions   ``views/lzp_slice.lef``
+                 on the L only, signal pins, supply pins on the M9
+                 straps
+Liberty, late    ``func`` timing models at SS, TT and FF for setup      ``views/lzp_slice_<corner>.lib``
+                 (``-max``)
+Liberty, early   ``func`` timing models at SS, TT and FF for hold       ``views/lzp_slice_<corner>_early.lib``
+                 (``-min``)
+Liberty, shift   ``shift`` timing models, late and early, at SS, TT     ``views/lzp_slice_shift_<corner>.lib``,
+                 and FF, with library names of their own                ``views/lzp_slice_shift_<corner>_early.lib``
 SDC              stand-alone constraints of ``func`` and ``shift``      ``views/lzp_slice.<mode>.sdc``
 removed cells    the cells that the restricted list removes             ``views/removed_cells.txt``
 manifest         every view with its size and checksum                  ``views/manifest.tsv``
@@ -220,13 +227,13 @@ GDS              layout with the SRAMs as empty cells, pins on the pin  rebuilt 
 SPEF             extraction of the routed slice                         rebuilt by ``make views``
 ================ ====================================================== ==================================
 
-The committed views are those of r15, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r15's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r15.
+The committed views are those of r18, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r18's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r18.
 
-Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``, r15). The models cover the ``func`` mode only. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
+Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``), with one exception in r18: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing. The ``shift`` models are written the same way from the ``shift`` constraints, under library names of their own so that a top can load both modes. The acceptance test holds them to the ``shift`` budgets with the reference arrivals of the handed-over ``shift`` SDC, but compares only the ``func`` models with flat timing. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
 
 The handed-over SDCs stand alone. Each port delay is the budget with the clock arrival at the budget's reference register written in, the late arrival at SS for maximum delays and the early arrival at FF for minimum delays, so their figures are exact for setup at SS and hold at FF only.
 
-The abstract's obstructions are two rectangles on every layer, (0, 0) to (270, 74.52) um and (0, 74.52) to (162, 135) um. ``write_abstract_lef -bloat_occupied_layers`` had obstructed the whole box, notch included, so ``flow/views.tcl`` writes the L's rectangles itself and stops if the tool writes anything else.
+The abstract's obstructions are two rectangles on every layer, (0, 0) to (233.28, 63.72) um and (0, 63.72) to (139.968, 116.64) um. ``write_abstract_lef -bloat_occupied_layers`` had obstructed the whole box, notch included, so ``flow/views.tcl`` writes the L's rectangles itself and stops if the tool writes anything else.
 
 The views QA test (``make views-qa``, ``flow/check_views.py``) holds the committed views to the floorplan: size and site, the notch free of obstructions and pins, every pin on its edge, layer and track in lane order, the pins and directions of abstract, models, RTL and netlist alike, each model written alone, no input driver in the arcs, and each port's arc with its budget within the period. It is seen to fail on an obstruction in the notch, a model written with both corners loaded and a moved pin (``make views-qa-faults``). The acceptance test (``make acceptance``, *Acceptance Test of the Hand-off Views*) places the abstract in a larger die with a blockage standing for the history buffer in the notch, routes a net from the die edge to every pin with no marker, and times a top of one slice instance with the models against flat timing. Its part that needs no build folder (``make acceptance-views``) runs in CI on the committed views.
 
@@ -240,8 +247,8 @@ The script fails, and writes nothing, when a source file or a section of one is 
 Open items
 ----------
 
-* The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.136 to 0.180 um inside the edge. The top's wires must overlap the drawn metal as described under Outline and pins.
+* The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.144 to 0.180 um inside the edge. The top's wires must overlap the drawn metal as described under Outline and pins.
 * For input ports, sign-off records only the worst path of each endpoint. An input path that is not its endpoint's worst is not in the port slack table, so the input figures are the worst seen, not a bound.
-* The timing models cover the ``func`` mode only, and the worst model-to-flat difference in r15 is 8.7 ps (setup at SS at the scan inputs), close to the test's 10 ps tolerance.
+* The ``shift`` models are held to their budgets but not compared with flat timing. In r18 the ``func`` models differ from flat timing by up to 11.9 ps (setup at SS at ``scan_in[1]``), over the acceptance test's 10 ps tolerance. The models' setup and hold checks at an input are single values, written in a session whose inputs have no driver and so an ideal slew, while the top's driver gives a real one, and ``scan_in[1]`` drives 40 um of wire to its first cell. That is the likely cause, not yet confirmed by a model written with the driver's slew. Until then the top must keep 12 ps of setup margin at the scan inputs.
 * The SRAM timing and power rest on the kit's view of a macro without layout. The chip's own SRAM views replace them.
 * The IR figures hold only for the bump positions of the feed point table, and the chip's own grid takes its drop in addition.

@@ -1,34 +1,58 @@
 lzp_slice Release Notes
 =======================
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
-Release 1.1 recovers the area of the traceback with the same function at the ports, the same clocks, modes, budgets and limits, and implements the slice again in the smaller L that the 53% starting utilization then gives.
+Release 1.1 recovers the area of the traceback with the same function at the ports, the same clocks, modes, budgets and limits, and implements the slice again in the smaller L that the 53% starting utilization then gives. It is run r18 (``runs/r18_release_1_1_signoff.rst``). The design was rebuilt in a fresh clone with an empty build folder (``make place`` on commit b25985f, ``make droute`` and ``make final`` on 76a2552, whose change touches only the clock tree stage, and ``make signoff`` with ``--record`` on 9181ce9, which adds r18's views). The sign-off run in the ``func`` and ``shift`` modes at SS, TT and FF gave SIGNOFF PASS, and the release run, ``signoff run signoff/lzp_slice.toml --release`` on 9181ce9 in the same build folder, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks pass except the acceptance test of the timing models, which fails at one port (below).
 
 Changes
 ~~~~~~~
 
 * The traceback keeps only what its derivation needs (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback and Emitter). A queue of ceil(``WINDOW`` / 2) + 1 window ends replaces the 64-entry link store, survivor entries lose their block-end bit, and the token store holds a start mark and a candidate bit for each of 128 positions instead of 8 bits. The emitter walks one position a cycle, counts each token's length, takes the offset from the start position's candidate word and the last-of-block flag from the word of the token's last position.
-* Synthesis at ``WINDOW`` 28 gives 74,109 cells (release 1.0: 106,752), and the four traceback units 25,158 cells (r01: 54,436).
-* The outline shrinks from 270 x 135 um to 233.28 x 116.64 um. The notch's inner corner is rounded onto the SRAM row grid.
+* Synthesis at ``WINDOW`` 28 gives 74,101 cells (release 1.0: 106,752), and the four traceback units 25,158 cells (r01: 54,436).
+* The outline shrinks from 270 x 135 um to 233.28 x 116.64 um. The notch's inner corner is rounded onto the SRAM row grid, at (139.968, 63.72) um.
 * The lanes are drawn as areas that follow the unfenced placement instead of east-west stripes, and the register block has no box of its own: its place is the south band from row A's channels to the east edge, with its fabric half at the AHB pins. The floorplan check has no pending row.
+* After the clock tree is built, the registers behind each clock gate move to the nearest leaf of their gate at the same depth, and a leaf buffer far from its registers moves to their middle (*lzp_slice Specification*, section Clock trees). Run r17, without this step, missed the clock slew limit at TT with 106.3 ps.
+* The repair round's buffer step routes only the nets that it changed, with every other net held.
+* The views add timing models of the ``shift`` mode, late and early, at SS, TT and FF, under library names of their own.
 * The design review of the changed sections, three findings and their fixes, is in the *lzp_slice Design Review*.
 * ``make unit`` (in CI) tests the traceback and emitter with every token checked, and ``make formal`` proves the emitter's surviving mutant equal under a stated assumption.
 
-State
-~~~~~
+Contents
+~~~~~~~~
 
-Release 1.1 is not signed off. The last sign-off run of its clean rebuild (r17 on commit 6b9a0f7, ``runs/r17_release_1_1_rebuild.rst``) passed 28 groups and failed on the clock slew of two gated leaves in lane 2's emitter (106.3 ps at TT against 60 ps), and its record check compares r15's figures. The views in ``views/`` are r17's. Release 1.0 remains the release to integrate, from commit 88222ed.
+The contents are those of release 1.0 below, renewed from r18: the abstract, the late and early timing models of ``func`` and of ``shift``, the stand-alone SDCs, the removed-cell list and the manifest in ``views/``, the netlist, GDS and SPEF rebuilt by ``make views`` with their checksums in the manifest, the library script, the report excerpts in ``runs/handoff/`` and the *lzp_slice Integration Notes*.
 
-Known misses and weaknesses of 1.1 so far
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of r18
+~~~~~~~~~~~~~~
 
-* Clock slew of 106.3 ps at TT on the leaves ``clknet_3_4__leaf`` and ``clknet_3_5__leaf`` of ``u_lane2.u_emitter.emitter_clk``, whose drivers stand about 90 um from most of their registers.
-* The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, checked in simulation, not proved. The proof of the window-end queue's overflow assertion did not close.
+========================= ==============================================
+Figure                    r18
+========================= ==============================================
+setup, func, SS           +23.1 ps (1.111 ns, 33 ps uncertainty, 5% derate)
+hold, worst (FF)          +9.7 ps
+clock slew at TT          36.7 ps (limit 60 ps)
+static drop VDD / VSS     1.75% / 1.17%
+power                     76.4 mW (8.0 mW for each SRAM)
+routing, DRC, LVS         no marker, pass, pass
+SLVT                      9.7% of 76,610 logic cells, no removed cell
+die                       233.28 x 116.64 um L, 27,210 um2 bounding box
+throughput                4.000 positions per cycle
+========================= ==============================================
+
+Known misses and weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, checked in simulation, not proved.
+* The proof of the window-end queue's overflow assertion has not closed. Its bookkeeping is proved, and the two tasks that carry the bound time out at 900 s (*lzp_slice Specification*, section Verification).
 * The window-end queue keeps one entry a lane more than a write into the entry being read would need.
 * The cell count, 74,101, is still above the requirements' estimate of about 54,000.
-* The integration notes and the hand-off report excerpts in ``runs/handoff/`` still describe release 1.0 (r15).
+* The SRAM is the kit's abstract with a typical-only Liberty view, so timing at its pins carries a 10% derate and is an estimate, and the GDS holds no layout for it.
+* The GDS carries each signal pin on the pin purpose only, so the top's wires must overlap the slice's drawn metal.
+* The ``shift`` models are held to their budgets by the acceptance test but not compared with flat timing.
+* The handed-over SDCs are exact for setup at SS and hold at FF only.
+* ``make acceptance`` fails one of 3,036 port checks: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing, against the test's 10 ps tolerance. The likely cause is the ideal input slew with which the models' single-valued input checks are written. The top must keep 12 ps of setup margin at the scan inputs until the models are written with the driver's slew.
 
 Release 1.0
 -----------

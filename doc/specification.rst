@@ -303,7 +303,7 @@ Skew, insertion delay and the SRAM inputs' clock offsets are measured by ``make 
 DFT
 ---
 
-Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched after global placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. A synchronizer's second stage always follows its first stage in the chain, so no chain ends on a first stage. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The placed design at ``WINDOW`` 28 has 16,307 flops. Chains 0 to 6 hold 2,315 to 2,318 flops each, and chain 7 holds the 99 flops of the ``hclk`` domain.
+Scan is full scan with muxed-D scan flops. The flops are swapped for scan flops after the floorplan and stitched after global placement into 8 chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. No chain crosses a clock domain, and the chains need no lock-up latch. A synchronizer's second stage always follows its first stage in the chain, so no chain ends on a first stage. In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused. In shift mode ``scan_en`` and ``test_mode`` are high, ``test_mode`` opens the clock gates, and both clocks run at 100 MHz. The placed design of release 1.1 at ``WINDOW`` 28 has 11,535 flops (release 1.0: 16,307). Chains 0 to 6 hold 1,633 to 1,635 flops each, and chain 7 holds the 99 flops of the ``hclk`` domain (run r18).
 
 Each chain keeps the flops that the stitch gave it, but it is ordered again once the clock tree is built. Its flops are taken leaf by leaf, from the leaf with the latest clock arrival to the one with the earliest, and within a leaf by nearest neighbour. A shift path then ends on a flop that is clocked no later than the flop that launched it, apart from the skew within one leaf, so shift needs few hold buffers. The chains then take about 75 mm of wire instead of 28 mm, which the 10 ns shift period easily allows. Since the order follows the tree, the chain order is read from the netlist, never from the RTL.
 

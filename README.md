@@ -2,32 +2,27 @@
 
 `lzp_slice` is the windowed LZ optimal-parse selector of a network compression chip. Four independent parse lanes each take one byte position per 900 MHz cycle from the match finder, keep the cheapest cost of every position of a 28-position window in a shifting ring, trace the cheapest path back from each window end and send literal and match tokens in stream order to the entropy coder. Each lane has two 128x64 two-port SRAMs (candidates of the windows in flight, and two banks of literal prices). An AHB-Lite slave on the 400 MHz fabric clock loads the price tables and reports status. The block is implemented flat on ASAP7 with a restricted, yield-approved cell list, in an L-shaped outline notched for the match finder's history buffer.
 
-![Routed layout of run r17, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
+![Routed layout of run r18, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
 
-The picture is the final database of run r17 (release 1.1, not signed off), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
+The picture is the final database of run r18 (release 1.1), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 recovers the traceback's area with the same port behaviour, clocks, modes, budgets and limits, and implements the slice again in the smaller L. It is not signed off. Until a clean rebuild of it gives SIGNOFF PASS, release 1.0 below stays the signed-off release, rebuildable from commit 88222ed.
+**Signed off.** Release 1.1 is run r18. Its release run, `signoff run signoff/lzp_slice.toml --release` on commit 9181ce9 in a clean rebuild, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks pass except one: the acceptance test of the hand-off timing models finds the slow model 11.9 ps optimistic for setup at `scan_in[1]`, against its tolerance of 10 ps (*lzp_slice Integration Notes*, section Open items). Release 1.0 stays rebuildable from commit 88222ed.
 
-Landed: the re-derived traceback storage in the specification and its design review (*lzp_slice Design Review*, findings T1 to T3), the RTL (locked bench 16 of 16 items, 4.000 positions per cycle, coverage 99.39% of lines and 99.22% of branches, mutants 29 of 30 and 18 of 20 with 1 more proved equal by `signoff`), `make unit` and the new `make formal`, synthesis at 74,101 cells with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), the outline of 233.28 x 116.64 um, the lane areas and the register block's place redrawn from r16's unfenced placement, shift-mode timing models, and the repair round's buffer step, which routes only its own nets and completed its first run on the slice in r17 (1 buffer, 2 nets, 44 s, no marker).
+Release 1.1 recovers the traceback's area with the same port behaviour, clocks, modes, budgets and limits, and implements the slice again in the smaller L. The traceback keeps only what its derivation needs (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback and Emitter, reviewed in the *lzp_slice Design Review*, findings T1 to T3). Synthesis gives 74,101 cells, with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), and the outline shrinks to 233.28 x 116.64 um. The lane areas and the register block's place follow r16's unfenced placement, and the floorplan check has no pending row. The tree stage regroups the registers behind each clock gate onto their nearest leaf (*lzp_slice Specification*, section Clock trees), which cured r17's clock slew miss. The repair round's buffer step routes only its own nets, and the views include shift-mode models.
 
-Run r17 (`runs/r17_release_1_1_rebuild.rst`), a clean rebuild in a fresh clone, routed with no marker. Its last sign-off run, on commit 6b9a0f7 after the final stage ran again with the repair round's 10 ps hold margin, gave **SIGNOFF FAIL**. 28 groups pass, among them setup (+13.5 ps at SS), hold (+9.7 ps at FF), static IR drop (VDD 1.73%, VSS 1.17%), DRC, LVS, routing, equivalence and the gate-level bench. Two groups fail:
+Run r18 (`runs/r18_release_1_1_signoff.rst`) is a clean rebuild in a fresh clone with `build` linked to an empty folder. `make place` ran on commit b25985f, `make droute` and `make final` on 76a2552, whose change touches only the tree stage, and `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` on 9181ce9, which adds r18's views. Later commits change records and documents only. The sign-off run gave SIGNOFF PASS with 29 groups passing, and `runs/signoff.csv` holds its figures.
 
-- `clocks`: two leaves of lane 2's emitter clock, driven from about 90 um away from most of their registers, reach 106.3 ps of clock slew at TT against 60 ps. Not fixed.
-- `record`: `runs/signoff.csv` still holds r15's figures, since it is renewed only by a passing run with `--record`.
-
-The own checks of r17 pass: scan flush, four-state reset, restricted cells (9.6% SLVT), the floorplan check with no pending row (63 of 63), the views QA test, the acceptance test against the flat layout and its build-free part. The views in `views/` are r17's (6b9a0f7). The release run has not been made, and the integration notes still describe release 1.0.
-
-| Figure | Release 1.0 (r15) | Release 1.1 (r17, not signed off) |
+| Figure | Release 1.0 (r15) | Release 1.1 (r18) |
 |---|---|---|
 | Cells after synthesis | 106,752 | 74,101 |
-| Cell area, final | 13,814 um2 | 9,879 um2 |
+| Cell area, final | 13,814 um2 | 9,880 um2 |
 | Die (bounding box) | 270 x 135 um, 36,450 um2 | 233.28 x 116.64 um, 27,210 um2 |
 | Power | 87.2 mW | 76.4 mW |
-| Setup at SS | +27.7 ps | +13.5 ps |
-| Hold at FF | +5.1 ps | +9.7 ps |
-| Static IR drop | VDD 1.83%, VSS 1.35% | VDD 1.73%, VSS 1.17% |
+| Setup at SS | +27.7 ps | +23.1 ps |
+| Hold, worst corner | +5.1 ps (FF) | +9.7 ps (FF) |
+| Static IR drop | VDD 1.83%, VSS 1.35% | VDD 1.75%, VSS 1.17% |
 
 ## Release 1.0
 
@@ -37,43 +32,43 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Targets and measured results
 
-All figures are r15's unless a row names another source.
+All figures are release 1.1's, run r18, from `make signoff SIGNOFF_RECORD=--record` on commit 9181ce9 unless a row names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run` on r15, workload run |
+| Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run`, workload run |
 | Bench | every run passes | 16 of 16 items | same |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20); of the three control survivors, one is proved equivalent by `make formal`, the `link_length` proof is undecided (specification, section Verification) | `signoff run` on r15; `make formal` |
-| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` on r15 |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | pass | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +27.7 ps (func, SS), +269 ps at TT, +324 ps at FF; global route +15.6 ps | same |
-| Hold | no violation | +5.1 ps at FF (func and shift), +10.3 ps at SS, +13.4 ps at TT | same |
-| Clock tree | clock slew 60 ps at TT | 56.0 ps; skew 73.7 ps; clk at FF (extracted): ungated registers 228.9 to 267.9 ps, SRAM clock pins 234.4 to 272.6 ps (mean 2.4 ps after the registers') | `signoff run`, `make clock-report` on r15 |
-| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 2,315 to 2,318 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass | `make scan-sim`, `make gls-reset` on r15 |
-| Size | about 54,000 cells, WINDOW 28 to 40 | 106,752 cells after synthesis at WINDOW 28 (the locked limits plan 108,000) | r01; `signoff run` on r15 |
-| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on r15's final netlist |
-| SLVT | at most 32% of instances | 7.3% (7,900 of 108,146) | same |
-| Die area | at most 36,450 um2 (goal) | 36,450 um2, box 270 x 135 um | `signoff run` on r15 |
-| Utilization | 53% at start | 52.6% of the L core at the floorplan; on the final database 60 floorplan checks pass, lane 1's stripe reaches 62.5% against a ceiling of 59% and the register block's box 28.3% | `make check-floorplan` on r15 |
-| Routing layers | signals on M1 to M7 | signals on M2 to M7, clocks on M4 to M7, none on M8 or M9; global route 0 overflow | r15 |
-| Routing | no marker | no marker; router passes 19,760, 2,878, 2,039, 38, 1, 0 | `signoff run` on r15 |
+| Coverage | 90% lines and branches | 99.39% lines, 99.22% branches | same |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20, 1 more proved equivalent by `signoff`); the emitter's `token_length` bit-5 survivor is proved equal by `make formal` under an assumption on the emitter's ports (specification, section Verification) | `signoff run`; `make formal` |
+| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | pass (11,535 registers, 170 outputs, 1,168 macro inputs) | same |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +23.1 ps (func, SS), +264.1 ps at TT, +320.9 ps at FF; global route +16.6 ps | same |
+| Hold | no violation | +9.7 ps at FF (func and shift), +31.5 ps at SS, +20.8 ps at TT | same |
+| Clock tree | clock slew 60 ps at TT, port register skew | slew 36.7 ps; port registers within 41.1 ps of the mean at SS (limit 55.6 ps) | same |
+| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 1,633 to 1,635 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass | `make scan-sim`, `make gls-reset` |
+| Size | about 54,000 cells, WINDOW 28 to 40 | 74,101 cells after synthesis at WINDOW 28 (release 1.0: 106,752); 68,146 without buffers and ties | r16; `signoff run` |
+| Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist |
+| SLVT | at most 32% of instances | 9.7% (7,409 of 76,610) | same |
+| Die area | at most 36,450 um2 (goal) | 27,210 um2, box 233.28 x 116.64 um | `signoff run` |
+| Utilization | 53% at start | 56.6% of the L core on the final database; lane areas 52.8% to 61.9% against 50.6% to 62.6%, register block 90.3% in its area; 63 of 63 floorplan checks pass, no pending row | `make check-floorplan` |
+| Routing layers | signals on M1 to M7 | signals on M2 to M7, clocks on M4 to M7, none on M8 or M9; global route 0 overflow | r18 |
+| Routing | no marker | no marker; router passes 24,077, 3,059, 2,155, 34, 9, 9, 0 | `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | pass | same |
-| Static IR drop | 2% per rail at the bump feed points | VDD 1.83%, VSS 1.35% (87.2 mW in all, 8.0 mW for each SRAM) | same |
-| Hand-off views | accepted by the chip top | `make views-qa` and `make acceptance` pass: abstract routed to all 512 pins with no marker, models within 10 ps of flat timing at SS, TT and FF | r15 |
-| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF PASS | `make signoff` on r15 |
+| Static IR drop | 2% per rail at the bump feed points | VDD 1.75%, VSS 1.17% (76.4 mW in all) | same |
+| Hand-off views | accepted by the chip top | `make views-qa` passes; `make acceptance` fails one of 3,036 port checks: the slow model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against a tolerance of 10 ps | `make signoff` |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF PASS, and SIGNOFF PASS with `--release` | `make signoff`; `signoff run --release` |
 
 ## What is closed and what is open
 
 Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both modes at every corner, with the hand-off views, reports and integration notes of that layout.
 
-Closed for release 1.1 at the head: the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row on the placed and final databases of r17, the repair round's buffer step, the shift-mode models, and r17's views with the views QA and acceptance tests passing.
+Closed in release 1.1 (r18, release run on commit 9181ce9): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
 
 Open:
 
-- Clock slew of two leaves of lane 2's emitter clock in r17: 106.3 ps at TT against 60 ps, so release 1.1 is not signed off, and the release run has not been made.
-- The integration notes and `runs/handoff/` still describe release 1.0 (r15), and `runs/signoff.csv` holds r15's figures.
-- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion did not close.
+- `make acceptance` fails one of 3,036 port checks on r18: the slow `func` model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against the test's 10 ps. The likely cause is that the models' input checks are taken with an ideal slew at the undriven inputs. The next step is to write the models with each input at the slew of its budget's driver.
+- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out (`formal/queue_bound.sby`, not in `make formal`).
+- The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,101, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
 - The GDS carries the signal pins on the pin purpose only, so the chip top's wires must overlap the slice's drawn metal (*lzp_slice Integration Notes*, section Outline and pins).
@@ -100,4 +95,4 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r17.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r18.
