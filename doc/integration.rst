@@ -249,6 +249,6 @@ Open items
 
 * The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.144 to 0.180 um inside the edge. The top's wires must overlap the drawn metal as described under Outline and pins.
 * For input ports, sign-off records only the worst path of each endpoint. An input path that is not its endpoint's worst is not in the port slack table, so the input figures are the worst seen, not a bound.
-* The ``shift`` models are held to their budgets but not compared with flat timing. In r18 the ``func`` models differ from flat timing by up to 11.9 ps (setup at SS at ``scan_in[1]``), over the acceptance test's 10 ps tolerance. The models' setup and hold checks at an input are single values, written in a session whose inputs have no driver and so an ideal slew, while the top's driver gives a real one, and ``scan_in[1]`` drives 40 um of wire to its first cell. That is the likely cause, not yet confirmed by a model written with the driver's slew. Until then the top must keep 12 ps of setup margin at the scan inputs.
+* The ``shift`` models are held to their budgets but not compared with flat timing. In r18 the ``func`` models differ from flat timing by up to 11.9 ps (setup at SS at ``scan_in[1]``), over the acceptance test's 10 ps tolerance. The models' setup and hold checks at an input are single values, written in a session whose inputs have no driver and so an ideal slew, while the top's driver gives a real one, and ``scan_in[1]`` drives 40 um of wire to its first cell. The models also give each input one lumped load, into which the top's driver is slower than into the wire's RC network, so the two errors partly cancel. Models written with the driver's slew agreed on setup but were 13.4 ps optimistic for hold at ``scan_in[0]``, and were not adopted. The top must keep 12 ps of setup margin at the scan inputs with the handed-over models.
 * The SRAM timing and power rest on the kit's view of a macro without layout. The chip's own SRAM views replace them.
 * The IR figures hold only for the bump positions of the feed point table, and the chip's own grid takes its drop in addition.

@@ -52,7 +52,7 @@ Known misses and weaknesses of 1.1
 * The GDS carries each signal pin on the pin purpose only, so the top's wires must overlap the slice's drawn metal.
 * The ``shift`` models are held to their budgets by the acceptance test but not compared with flat timing.
 * The handed-over SDCs are exact for setup at SS and hold at FF only.
-* ``make acceptance`` fails one of 3,036 port checks: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing, against the test's 10 ps tolerance. The likely cause is the ideal input slew with which the models' single-valued input checks are written. The top must keep 12 ps of setup margin at the scan inputs until the models are written with the driver's slew.
+* ``make acceptance`` fails one of 3,036 port checks: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing, against the test's 10 ps tolerance. The models' input checks are written with an ideal slew and a lumped input load, two errors that partly cancel, and a trial that corrected the slew alone missed hold by 13.4 ps instead. The top must keep 12 ps of setup margin at the scan inputs.
 
 Release 1.0
 -----------

@@ -76,7 +76,16 @@ Own checks on the final layout: ``make scan-sim`` PASS (8 chains, 11,535 scan fl
    FAIL slow setup scan_in[1]: model 531.1 ps, flat 519.2 ps, difference +11.9 ps
    FAIL 1 of 3036 port checks differ from the flat layout by more than 10 ps
 
-The slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing of the routed layout, against the test's tolerance of 10 ps (r15's worst was 8.7 ps at the scan inputs too). The port drives 40 um of wire to a hold buffer at (132.9, 12.2) um. The model's setup and hold checks at the scan inputs are single values (``setup_rising`` of ``scan_in[1]``: -119.7 ps rise, -134.9 ps fall, in ``lzp_slice_slow.lib``), written in a session whose inputs have no driver and so an ideal slew. The top's driver gives a real slew, with which the path inside the slice is slower. That is the likely cause: the model is optimistic for setup (+1.2 to +11.9 ps at the scan inputs) and pessimistic for hold (-5.4 to +2.2 ps). It was not confirmed by writing a model with the driver's slew at each input, which is the next step, and the tolerance was not changed.
+The slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing of the routed layout, against the test's tolerance of 10 ps (r15's worst was 8.7 ps at the scan inputs too). The port drives 40 um of wire to a hold buffer at (132.9, 12.2) um. The model's setup and hold checks at the scan inputs are single values (``setup_rising`` of ``scan_in[1]``: -119.7 ps rise, -134.9 ps fall, in ``lzp_slice_slow.lib``), written in a session whose inputs have no driver and so an ideal slew. The top's driver gives a real slew, with which the path inside the slice is slower. That is the likely cause: the model is optimistic for setup (+1.2 to +11.9 ps at the scan inputs) and pessimistic for hold (-5.4 to +2.2 ps). The tolerance was not changed.
+
+A trial after the release run wrote r18's models again with each input at the slew that the budget's driver gives it (the arrival session measured the slews with the driver, and the model session set them with ``set_input_transition``), and ran the acceptance test on them against the same flat layout. Setup at the scan inputs then agreed, but hold did not::
+
+   SS setup scan_in 8 450.4 450.6 -7.7 +0.3
+   SS hold scan_in 8 49.1 54.6 +4.2 +13.4
+   SS hold haddr 16 46.8 53.3 +6.5 +7.4
+   FAIL slow hold scan_in[0]: model 63.0 ps, flat 49.6 ps, difference +13.4 ps
+
+So the ideal slew was half of the story. The model gives each input one lumped capacitance (12.8 fF at ``scan_in[0]``, which drives 120 um of wire), and the top's driver into that lumped load is slower than into the wire's RC network in flat timing. With the ideal slew the two errors partly cancelled for hold. The trial was not committed, and the models of the release are those written with ideal slews. A model that treats both the slew and the driver's load at long input wires, or a buffer at those inputs in the layout, is the next step.
 
 Release run on 9181ce9
 ----------------------
@@ -87,4 +96,4 @@ Release run on 9181ce9
 
 The record check compared the figures of the record run, and lock is not applicable in the clone, which has no copy of the locked limits beside it; ``signoff lock`` in the working checkout passes.
 
-Not checked here: the views' slews fix named above, and ``.ci/run`` with its apt and pip steps.
+Not run here: ``.ci/run`` with its apt and pip steps.
