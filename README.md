@@ -66,7 +66,7 @@ Closed in release 1.1 (r18, release run on commit 9181ce9): the specification wi
 
 Open:
 
-- `make acceptance` fails one of 3,036 port checks on r18: the slow `func` model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against the test's 10 ps. Written with each input at its driver's slew, the models agreed on setup but then missed hold by 13.4 ps at `scan_in[0]`, since the model's lumped input load also slows the top's driver more than the wire's RC network does (`runs/r18_release_1_1_signoff.rst`). Not fixed.
+- `make acceptance` fails one of 3,036 port checks on r18 (listed in `signoff/pending` as `acceptance_model_flat`): the slow `func` model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against the test's 10 ps. Written with each input at its driver's slew, the models agreed on setup but then missed hold by 13.4 ps at `scan_in[0]`, since the model's lumped input load also slows the top's driver more than the wire's RC network does (`runs/r18_release_1_1_signoff.rst`). Not fixed.
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,101, is still above the requirements' estimate of about 54,000.
