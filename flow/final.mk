@@ -15,6 +15,11 @@ LZP_ECO_SESSIONS = 4
 export LZP_ECO_SLVT_LIMIT = 0.32
 # the slowest buffer of the restricted set, which has none of the HB delay cells
 export LZP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# an input port whose net reaches a cell further than this, in um, gets a buffer at its pin, so
+# that the top's driver sees a pin and not a long wire; at 30 um on r18: scan_in[0] (120 um),
+# scan_en (42), scan_in[3] (42) and scan_in[1] (40), with the next at 27 (tok0_ready)
+export LZP_ECO_PORT_REACH = 30
+export LZP_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # the buffer step's router call: pass 0 and at most this many repair passes around its markers
 export LZP_ECO_DROUTE_END = 5
 

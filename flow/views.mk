@@ -13,9 +13,11 @@ VIEW_TYPICAL_LIBS = $(sort $(wildcard $(abspath $(VIEW_LIB))/*_TT_*.lib))
 
 # one corner to a session, since with several loaded the fast model gets the slow clock-to-output;
 # the arrival sessions measure, with the mode's own SDC, what the handed-over SDC puts in place
-# of the reference registers, and the model sessions read the SDC without its driver
-VIEW_SESSIONS := slow:model:func slow:model:shift slow:arrival:func slow:arrival:shift fast:model:func \
-  fast:model:shift fast:arrival:func fast:arrival:shift typical:model:func typical:model:shift
+# of the reference registers and the slew at each input, and the model sessions read the SDC
+# without its driver and with those slews
+VIEW_SESSIONS := slow:arrival:func slow:arrival:shift slow:model:func slow:model:shift fast:arrival:func \
+  fast:arrival:shift fast:model:func fast:model:shift typical:arrival:func typical:arrival:shift \
+  typical:model:func typical:model:shift
 VIEW_WORK = $(BUILD)/views_work
 
 VIEW_FILES := lzp_slice.lef lzp_slice_slow.lib lzp_slice_typical.lib lzp_slice_fast.lib \

@@ -1,5 +1,6 @@
-# the repaired database: held swaps, then one hold buffer before each endpoint that the
-# swaps left short, with an incremental route of exactly the nets that the buffers change
+# the repaired database: held swaps, a buffer at each input port whose net reaches far into
+# the block, then one hold buffer before each endpoint that the swaps left short, with an
+# incremental route of exactly the nets that the buffers change
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set changes_file [open $::env(LZP_ECO_CHANGES) w]
@@ -37,7 +38,50 @@ foreach file $::env(LZP_ECO_SHORT_FILES) {
   close $stream
 }
 
-if {[llength $swaps] == 0 && [dict size $short] == 0} {
+load_design 5_route_pre_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Port buffers. A chip top times the slice through its models, which give each input one
+# lumped capacitance, and its driver into that load is slower than into the routed net's RC
+# network. On r18, scan_in[0] drove 120 um of wire to its first cell, and with models written
+# at the driver's slew its hold slack from the model was 13.4 ps above flat timing. An input
+# (other than a clock) whose net reaches a cell more than LZP_ECO_PORT_REACH um from its pin
+# gets a buffer at the pin, which drives every load of the net.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set reach_limit [expr {$::env(LZP_ECO_PORT_REACH) * $units}]
+set far_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set reach 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    set reach [expr {max($reach, $distance)}]
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {$reach > $reach_limit} {
+    lappend far_ports [list [$bterm getName] $pin_x $pin_y [expr {double($reach) / $units}] $loads]
+  }
+}
+utl::info FLW 893 "[llength $far_ports] inputs reach more than $::env(LZP_ECO_PORT_REACH) um: [lmap port $far_ports {lindex $port 0}]"
+
+if {[llength $swaps] == 0 && [dict size $short] == 0 && [llength $far_ports] == 0} {
   file copy -force $results/5_route_pre_eco.odb $results/5_route.odb
   close $changes_file
   close $route_file
@@ -45,9 +89,6 @@ if {[llength $swaps] == 0 && [dict size $short] == 0} {
   puts "repair round written"
   exit
 }
-
-load_design 5_route_pre_eco.odb 5_route.sdc
-set block [ord::get_db_block]
 
 # a swap between twins or sizes of one footprint keeps every wire
 foreach swap $swaps {
@@ -73,7 +114,7 @@ proc signal_nets {inst} {
   return $nets
 }
 
-if {[dict size $short] > 0} {
+if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] route_pre_grt.tcl]
 
@@ -88,8 +129,29 @@ if {[dict size $short] > 0} {
   }
 
   global_route -start_incremental
-  set units [$block getDbUnitsPerMicron]
   set buffers {}
+  # port buffers first, so that a hold buffer on a port's net finds the port buffer as its driver
+  foreach port $far_ports {
+    lassign $port port_name pin_x pin_y reach loads
+    set port_net [get_nets $port_name]
+    if {[llength $port_net] != 1} {
+      error "the timer finds [llength $port_net] nets named $port_name"
+    }
+    set load_pins [get_pins -of_objects $port_net]
+    if {[llength $load_pins] != [llength $loads]} {
+      error "the timer sees [llength $load_pins] pins on the net of $port_name, the database [llength $loads]"
+    }
+    set loads [lsort [lmap pin $load_pins {get_full_name $pin}]]
+    set buffer [insert_buffer -buffer_cell $::env(LZP_ECO_PORT_BUFFER) -net $port_net \
+      -load_pins $load_pins -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
+      -buffer_name eco_port_buffer -net_name eco_port_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend buffers $buffer
+    # measured at the first load, which the timing before and after the round both have
+    puts $changes_file [join [list buffer [$buffer getName] - $::env(LZP_ECO_PORT_BUFFER) \
+      [format "port %s, whose net reached %.1f um" $port_name $reach] [lindex $loads 0]] \t]
+    utl::info FLW 894 "[$buffer getName] ($::env(LZP_ECO_PORT_BUFFER)) at port $port_name, before [llength $loads] loads up to [format %.1f $reach] um away"
+  }
   dict for {pin_name slack} $short {
     # the timer's names carry brackets plain, the database's escaped
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
