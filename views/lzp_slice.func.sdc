@@ -2,8 +2,8 @@
 # Every value is resolved. Port delays count from the clock edge at the slice's clock pins,
 # with the late clock arrival at the source's reference register at the slow corner in max
 # delays and the early one at the fast corner in min delays:
-#   clk at u_lane2.u_traceback.survivor_source[114]$_DFFE_PP_/CLK: slow 300.274 to 350.203 ps, fast 195.465 to 226.452 ps
-#   hclk at u_regs.hrdata[8]$_SDFF_PP0_/CLK: slow 71.415 to 85.232 ps, fast 46.753 to 55.164 ps
+#   clk at u_lane2.u_traceback.survivor_source[114]$_DFFE_PP_/CLK: slow 300.054 to 349.959 ps, fast 194.633 to 227.061 ps
+#   hclk at u_regs.hrdata[8]$_SDFF_PP0_/CLK: slow 71.416 to 85.232 ps, fast 46.753 to 55.164 ps
 set_units -time ps -capacitance fF
 
 # clocks
@@ -31,16 +31,16 @@ set_timing_derate -early 0.9 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.1 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # candidate links, clk
-set_input_delay -clock clk -max 740.203 [get_ports {cand*_valid cand*_data[*]}]
-set_input_delay -clock clk -min 195.465 [get_ports {cand*_valid cand*_data[*]}]
-set_output_delay -clock clk -max 39.797 [get_ports cand*_ready]
-set_output_delay -clock clk -min -195.465 [get_ports cand*_ready]
+set_input_delay -clock clk -max 739.959 [get_ports {cand*_valid cand*_data[*]}]
+set_input_delay -clock clk -min 194.633 [get_ports {cand*_valid cand*_data[*]}]
+set_output_delay -clock clk -max 40.041 [get_ports cand*_ready]
+set_output_delay -clock clk -min -194.633 [get_ports cand*_ready]
 
 # token links, clk
-set_output_delay -clock clk -max 204.797 [get_ports {tok*_valid tok*_data[*]}]
-set_output_delay -clock clk -min -195.465 [get_ports {tok*_valid tok*_data[*]}]
-set_input_delay -clock clk -max 905.203 [get_ports tok*_ready]
-set_input_delay -clock clk -min 195.465 [get_ports tok*_ready]
+set_output_delay -clock clk -max 205.041 [get_ports {tok*_valid tok*_data[*]}]
+set_output_delay -clock clk -min -194.633 [get_ports {tok*_valid tok*_data[*]}]
+set_input_delay -clock clk -max 904.959 [get_ports tok*_ready]
+set_input_delay -clock clk -min 194.633 [get_ports tok*_ready]
 
 # AHB-Lite slave, hclk
 set_input_delay -clock hclk -max 1210.232 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
@@ -50,10 +50,10 @@ set_output_delay -clock hclk -min -46.753 [get_ports {hreadyout hrdata[*] hresp}
 
 # scan ports
 # chains 0 to 6 shift on clk and chain 7 on hclk, and each port keeps 30% of its clock's period outside
-set_input_delay -clock clk -max 683.503 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 195.465 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -16.903 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -195.465 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 683.259 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 194.633 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -16.659 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -194.633 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay -clock hclk -max 835.232 [get_ports {scan_in[7]}]
 set_input_delay -clock hclk -min 46.753 [get_ports {scan_in[7]}]
 set_output_delay -clock hclk -max 664.768 [get_ports {scan_out[7]}]
