@@ -3,7 +3,7 @@ lzp_slice Integration Notes
 
 The slice ``lzp_slice`` is the LZ optimal-parse selector of the compression chip. It sits between the match finder, which abuts it at the notch of its L-shaped outline, and the entropy coder at its west edge, and it is configured over AHB-Lite from the fabric. The chip carries 14 slices. Each has four lanes that take one byte position per core cycle, so a slice parses 28.8 Gb/s and 14 slices parse 14 x 28.8 = 403.2 Gb/s, above the chip's 400 Gb/s.
 
-Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. Release 1.1 (run r18) is signed off by the sign-off command, and figures are r18's. One of the project's own checks, the acceptance test of the timing models, fails at one port (section Hand-off views). The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. Release 1.1 (run r19) is signed off by the sign-off command, and the project's own checks pass. Run r19 repeats r18's layout exactly up to detailed routing and adds four port buffers in the repair round, so figures marked r18 hold for r19 unless they concern those buffers; other figures are r19's. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
 
 Outline and pins
 ----------------
@@ -41,7 +41,7 @@ Both trees of the slice start at their pins on the south edge. The SRAM clock pi
 
 .. include:: ../runs/handoff/clock_tree.rst
 
-The port budgets count from the mean arrival at the registers on port paths (325.2 ps at SS, 251.8 ps at TT and 211.0 ps at FF for ``clk``, 78.3, 60.8 and 50.9 ps for ``hclk``, r18). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (239.1 to 361.4 ps for ``clk`` in the slow model, r18). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
+The port budgets count from the mean arrival at the registers on port paths (325.0 ps at SS, 251.6 ps at TT and 210.8 ps at FF for ``clk``, 78.3, 60.8 and 50.9 ps for ``hclk``, r19). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (239.0 to 361.3 ps for ``clk`` in the slow model, r19). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
 
 Resets
 ------
@@ -70,7 +70,7 @@ While the fabric-side reset is held, ``hreadyout`` is low. This lasts until abou
 Port timing
 -----------
 
-The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk``, 2,500 ps ``hclk`` or 10 ns shift period that the chip top and the neighbouring block may use, counted from the mean clock arrival at the slice's port registers. The slice's own part assumes every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget.
+The budgets are those of the *lzp_slice Specification*, section Timing budgets. Outside is the part of the 1,111 ps ``clk``, 2,500 ps ``hclk`` or 10 ns shift period that the chip top and the neighbouring block may use, counted from the mean clock arrival at the slice's port registers. The slice's own part assumes every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, about four cell inputs and a short wire. A stronger load or a weaker driver must be taken from the outside budget. Every input other than a clock drives cells within 30 um of its pin: the repair round puts a ``BUFx4_ASAP7_75t_R`` at the pin of any input that reaches further, so that the top's driver sees one cell input and a short wire. In r19 these are ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_en``. ``clk`` runs 132 um from its pin to the two root buffers of its tree.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Minimum input and output delays are zero, so hold at the port flops depends on t
 
 .. include:: ../runs/handoff/port_slack.rst
 
-The smallest hold slacks are at the fast corner: 9.7 ps at ``cand3``'s inputs, 9.9 ps at ``cand2``'s, 11.5 ps at ``cand1``'s, 13.9 ps at the AHB inputs and 14.5 ps at the scan inputs (r18). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
+The smallest hold slacks are at the fast corner: 9.0 ps at ``cand3``'s inputs, 9.2 ps at ``cand2``'s, 10.8 ps at ``cand1``'s, 13.8 ps at the scan inputs and 13.9 ps at the AHB inputs (r19). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
 
 Starting a lane
 ---------------
@@ -180,7 +180,7 @@ In each row the two candidate SRAMs stand west of the two price SRAMs (origins r
 Restricted cells
 ----------------
 
-The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r18 has no removed cell and 9.7% SLVT (7,409 of 76,610 instances).
+The slice uses only the restricted cell list, which ``flow/make_restricted_lib.py`` builds from the installed kit and every step of the flow uses, repair and fill included. The list removes the smallest fractional drive of each function in each threshold voltage (150 cells), all cells with four or five devices in series (30 cells) and all SLVT flops, latches and clock gates (32 cells). SLVT cells may make up at most 32% of the instances. The 212 removed cells are listed with their reason in the run's ``lib/removed_cells.txt``. The final netlist of r19 has no removed cell and 9.7% SLVT (7,409 of 76,614 instances).
 
 The top must keep to the list wherever it touches the slice. It must not resynthesize, resize or buffer inside the slice with its own library, and any engineering change in the slice must use only listed cells. The top's own logic and fill take the same list as a dont-use list (the removed cells file, or ``dont_use.mk`` for an ORFS flow), and the top's final netlist is held to it with ``python3 flow/check_cells.py NETLIST --removed removed_cells.txt``, which fails on any removed cell and on an SLVT share above 32%.
 
@@ -227,9 +227,9 @@ GDS              layout with the SRAMs as empty cells, pins on the pin  rebuilt 
 SPEF             extraction of the routed slice                         rebuilt by ``make views``
 ================ ====================================================== ==================================
 
-The committed views are those of r18, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r18's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r18.
+The committed views are those of r19, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r19's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r19.
 
-Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``), with one exception in r18: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing. The ``shift`` models are written the same way from the ``shift`` constraints, under library names of their own so that a top can load both modes. The acceptance test holds them to the ``shift`` budgets with the reference arrivals of the handed-over ``shift`` SDC, but compares only the ``func`` models with flat timing. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
+Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. Each input gets the slew that the budget's driver gives it in flat timing, which the arrival session of the same corner and mode measures, because the model's setup and hold checks at an input are single values. Written at an ideal edge, as in r18, the inputs' setup from the models was optimistic by up to 11.9 ps. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``): in r19 within -4.4 to +7.5 ps. The largest differences, at the AHB ports at SS, come from the clock pins, into whose lumped load the top's driver is faster than into the routed clock net. The ``shift`` models are written the same way from the ``shift`` constraints, under library names of their own so that a top can load both modes. The acceptance test holds them to the ``shift`` budgets with the reference arrivals of the handed-over ``shift`` SDC, but compares only the ``func`` models with flat timing. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
 
 The handed-over SDCs stand alone. Each port delay is the budget with the clock arrival at the budget's reference register written in, the late arrival at SS for maximum delays and the early arrival at FF for minimum delays, so their figures are exact for setup at SS and hold at FF only.
 
@@ -249,6 +249,7 @@ Open items
 
 * The GDS has the signal pins on the pin purpose only, with drawn metal ending 0.144 to 0.180 um inside the edge. The top's wires must overlap the drawn metal as described under Outline and pins.
 * For input ports, sign-off records only the worst path of each endpoint. An input path that is not its endpoint's worst is not in the port slack table, so the input figures are the worst seen, not a bound.
-* The ``shift`` models are held to their budgets but not compared with flat timing. In r18 the ``func`` models differ from flat timing by up to 11.9 ps (setup at SS at ``scan_in[1]``), over the acceptance test's 10 ps tolerance. The models' setup and hold checks at an input are single values, written in a session whose inputs have no driver and so an ideal slew, while the top's driver gives a real one, and ``scan_in[1]`` drives 40 um of wire to its first cell. The models also give each input one lumped load, into which the top's driver is slower than into the wire's RC network, so the two errors partly cancel. Models written with the driver's slew agreed on setup but were 13.4 ps optimistic for hold at ``scan_in[0]``, and were not adopted. The top must keep 12 ps of setup margin at the scan inputs with the handed-over models.
+* The ``shift`` models are held to their budgets but not compared with flat timing.
+* The models' input checks are single values taken at the slew that the budget's driver (``BUFx4_ASAP7_75t_L``) gives each input. A top that drives an input with a much slower or faster edge moves that input's setup and hold by an amount the models do not show, and must time such an input with its own margin or against the flat netlist and SPEF of ``make views``.
 * The SRAM timing and power rest on the kit's view of a macro without layout. The chip's own SRAM views replace them.
 * The IR figures hold only for the bump positions of the feed point table, and the chip's own grid takes its drop in addition.

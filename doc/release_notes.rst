@@ -4,7 +4,7 @@ lzp_slice Release Notes
 Release 1.1
 -----------
 
-Release 1.1 recovers the area of the traceback with the same function at the ports, the same clocks, modes, budgets and limits, and implements the slice again in the smaller L that the 53% starting utilization then gives. It is run r18 (``runs/r18_release_1_1_signoff.rst``). The design was rebuilt in a fresh clone with an empty build folder (``make place`` on commit b25985f, ``make droute`` and ``make final`` on 76a2552, whose change touches only the clock tree stage, and ``make signoff`` with ``--record`` on 9181ce9, which adds r18's views). The sign-off run in the ``func`` and ``shift`` modes at SS, TT and FF gave SIGNOFF PASS, and the release run, ``signoff run signoff/lzp_slice.toml --release`` on 9181ce9 in the same build folder, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks pass except the acceptance test of the timing models, which fails at one port (below).
+Release 1.1 recovers the area of the traceback with the same function at the ports, the same clocks, modes, budgets and limits, and implements the slice again in the smaller L that the 53% starting utilization then gives. It is run r19 (``runs/r19_release_1_1_clean_rebuild.rst``). The design was rebuilt in a fresh clone with an empty build folder at 8 threads (``make droute`` on commit fc4e1da, ``make final`` and ``make views`` on a49445a, and the sign-off part of ``make signoff`` with ``--record`` on 0befc8d, which adds r19's views). The sign-off run in the ``func`` and ``shift`` modes at SS, TT and FF gave SIGNOFF PASS, and the release run, ``signoff run signoff/lzp_slice.toml --release`` on 0befc8d in the same build folder, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks pass, the acceptance test of the hand-off views included. Up to detailed route r19 repeats run r18 exactly, whose release run had passed too but whose timing models had failed the acceptance test at one port.
 
 Changes
 ~~~~~~~
@@ -15,6 +15,8 @@ Changes
 * The lanes are drawn as areas that follow the unfenced placement instead of east-west stripes, and the register block has no box of its own: its place is the south band from row A's channels to the east edge, with its fabric half at the AHB pins. The floorplan check has no pending row.
 * After the clock tree is built, the registers behind each clock gate move to the nearest leaf of their gate at the same depth, and a leaf buffer far from its registers moves to their middle (*lzp_slice Specification*, section Clock trees). Run r17, without this step, missed the clock slew limit at TT with 106.3 ps.
 * The repair round's buffer step routes only the nets that it changed, with every other net held.
+* The repair round puts a ``BUFx4_ASAP7_75t_R`` at the pin of every input other than a clock whose net reaches a cell more than 30 um away (in r19 ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_en``), so that the chip top's driver sees one cell input and not a long wire.
+* The timing models are written with each input at the slew that the budget's driver gives it in flat timing. With both changes the models' port slacks lie within -4.4 to +7.5 ps of flat timing (r18: up to +11.9 ps, one failure).
 * The views add timing models of the ``shift`` mode, late and early, at SS, TT and FF, under library names of their own.
 * The design review of the changed sections, three findings and their fixes, is in the *lzp_slice Design Review*.
 * ``make unit`` (in CI) tests the traceback and emitter with every token checked, and ``make formal`` proves the emitter's surviving mutant equal under a stated assumption.
@@ -22,23 +24,24 @@ Changes
 Contents
 ~~~~~~~~
 
-The contents are those of release 1.0 below, renewed from r18: the abstract, the late and early timing models of ``func`` and of ``shift``, the stand-alone SDCs, the removed-cell list and the manifest in ``views/``, the netlist, GDS and SPEF rebuilt by ``make views`` with their checksums in the manifest, the library script, the report excerpts in ``runs/handoff/`` and the *lzp_slice Integration Notes*.
+The contents are those of release 1.0 below, renewed from r19: the abstract, the late and early timing models of ``func`` and of ``shift``, the stand-alone SDCs, the removed-cell list and the manifest in ``views/``, the netlist, GDS and SPEF rebuilt by ``make views`` with their checksums in the manifest, the library script, the report excerpts in ``runs/handoff/`` and the *lzp_slice Integration Notes*.
 
-Figures of r18
+Figures of r19
 ~~~~~~~~~~~~~~
 
 ========================= ==============================================
-Figure                    r18
+Figure                    r19
 ========================= ==============================================
 setup, func, SS           +23.1 ps (1.111 ns, 33 ps uncertainty, 5% derate)
-hold, worst (FF)          +9.7 ps
+hold, worst (FF)          +9.0 ps
 clock slew at TT          36.7 ps (limit 60 ps)
 static drop VDD / VSS     1.75% / 1.17%
 power                     76.4 mW (8.0 mW for each SRAM)
 routing, DRC, LVS         no marker, pass, pass
-SLVT                      9.7% of 76,610 logic cells, no removed cell
+SLVT                      9.7% of 76,614 logic cells, no removed cell
 die                       233.28 x 116.64 um L, 27,210 um2 bounding box
 throughput                4.000 positions per cycle
+models against flat       -4.4 to +7.5 ps (tolerance 10 ps)
 ========================= ==============================================
 
 Known misses and weaknesses of 1.1
@@ -52,7 +55,7 @@ Known misses and weaknesses of 1.1
 * The GDS carries each signal pin on the pin purpose only, so the top's wires must overlap the slice's drawn metal.
 * The ``shift`` models are held to their budgets by the acceptance test but not compared with flat timing.
 * The handed-over SDCs are exact for setup at SS and hold at FF only.
-* ``make acceptance`` fails one of 3,036 port checks: the slow ``func`` model gives ``scan_in[1]`` 11.9 ps more setup slack than flat timing, against the test's 10 ps tolerance. The models' input checks are written with an ideal slew and a lumped input load, two errors that partly cancel, and a trial that corrected the slew alone missed hold by 13.4 ps instead. The top must keep 12 ps of setup margin at the scan inputs.
+* The models' input checks are single values taken at the slew of the budget's driver. A top that drives an input with a much slower or faster edge moves that input's checks by an amount that the models do not show.
 
 Release 1.0
 -----------

@@ -2,26 +2,26 @@
 
 `lzp_slice` is the windowed LZ optimal-parse selector of a network compression chip. Four independent parse lanes each take one byte position per 900 MHz cycle from the match finder, keep the cheapest cost of every position of a 28-position window in a shifting ring, trace the cheapest path back from each window end and send literal and match tokens in stream order to the entropy coder. Each lane has two 128x64 two-port SRAMs (candidates of the windows in flight, and two banks of literal prices). An AHB-Lite slave on the 400 MHz fabric clock loads the price tables and reports status. The block is implemented flat on ASAP7 with a restricted, yield-approved cell list, in an L-shaped outline notched for the match finder's history buffer.
 
-![Routed layout of run r18, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
+![Routed layout of run r19, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
 
-The picture is the final database of run r18 (release 1.1), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
+The picture is the final database of run r19 (release 1.1), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
 
 ## Release 1.1
 
-**Signed off.** Release 1.1 is run r18. Its release run, `signoff run signoff/lzp_slice.toml --release` on commit 9181ce9 in a clean rebuild, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks pass except one: the acceptance test of the hand-off timing models finds the slow model 11.9 ps optimistic for setup at `scan_in[1]`, against its tolerance of 10 ps (*lzp_slice Integration Notes*, section Open items). Release 1.0 stays rebuildable from commit 88222ed.
+**Signed off.** Release 1.1 is run r19. Its release run, `signoff run signoff/lzp_slice.toml --release` on commit 0befc8d in a clean rebuild, gave SIGNOFF PASS (30 checks pass; lock, frozen, antenna and levels not applicable). The project's own checks of that layout pass: scan flush, four-state reset, restricted cells, the floorplan check with no pending row, the views QA test and the acceptance test of the hand-off views. Release 1.0 stays rebuildable from commit 88222ed.
 
-Release 1.1 recovers the traceback's area with the same port behaviour, clocks, modes, budgets and limits, and implements the slice again in the smaller L. The traceback keeps only what its derivation needs (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback and Emitter, reviewed in the *lzp_slice Design Review*, findings T1 to T3). Synthesis gives 74,101 cells, with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), and the outline shrinks to 233.28 x 116.64 um. The lane areas and the register block's place follow r16's unfenced placement, and the floorplan check has no pending row. The tree stage regroups the registers behind each clock gate onto their nearest leaf (*lzp_slice Specification*, section Clock trees), which cured r17's clock slew miss. The repair round's buffer step routes only its own nets, and the views include shift-mode models.
+Release 1.1 recovers the traceback's area with the same port behaviour, clocks, modes, budgets and limits, and implements the slice again in the smaller L. The traceback keeps only what its derivation needs (*lzp_slice Specification*, sections Survivor store, Window-end queue, Traceback and Emitter, reviewed in the *lzp_slice Design Review*, findings T1 to T3). Synthesis gives 74,101 cells, with the four traceback units at 25,158 (targets 85,000 and 27,218; run r16), and the outline shrinks to 233.28 x 116.64 um. The lane areas and the register block's place follow r16's unfenced placement, and the floorplan check has no pending row. The tree stage regroups the registers behind each clock gate onto their nearest leaf (*lzp_slice Specification*, section Clock trees), which cured r17's clock slew miss. The repair round's buffer step routes only its own nets and puts a buffer at each input whose net reaches more than 30 um into the slice, the timing models are written at the slew that the budget's driver gives each input, and the views include shift-mode models.
 
-Run r18 (`runs/r18_release_1_1_signoff.rst`) is a clean rebuild in a fresh clone with `build` linked to an empty folder. `make place` ran on commit b25985f, `make droute` and `make final` on 76a2552, whose change touches only the tree stage, and `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` on 9181ce9, which adds r18's views. Later commits change records and documents only. The sign-off run gave SIGNOFF PASS with 29 groups passing, and `runs/signoff.csv` holds its figures.
+Run r19 (`runs/r19_release_1_1_clean_rebuild.rst`) is a clean rebuild in a fresh clone with `build` linked to an empty folder, at 8 threads. `make droute` ran on commit fc4e1da, whose stage inputs up to detailed route are those of the later commits; `make final` and `make views` on a49445a; and the sign-off part of `make signoff` (`signoff-run signoff-own`, `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 0befc8d, which adds r19's views. Later commits change records and documents only. The sign-off run gave SIGNOFF PASS with 29 groups passing, and `runs/signoff.csv` holds its figures. Up to detailed route r19 repeats r18 (`runs/r18_release_1_1_signoff.rst`) exactly, and its final stage adds four port buffers, tried first on a copy of r18's build as r18p (`runs/r18p_port_buffers_and_model_slews.rst`).
 
-| Figure | Release 1.0 (r15) | Release 1.1 (r18) |
+| Figure | Release 1.0 (r15) | Release 1.1 (r19) |
 |---|---|---|
 | Cells after synthesis | 106,752 | 74,101 |
 | Cell area, final | 13,814 um2 | 9,880 um2 |
 | Die (bounding box) | 270 x 135 um, 36,450 um2 | 233.28 x 116.64 um, 27,210 um2 |
 | Power | 87.2 mW | 76.4 mW |
 | Setup at SS | +27.7 ps | +23.1 ps |
-| Hold, worst corner | +5.1 ps (FF) | +9.7 ps (FF) |
+| Hold, worst corner | +5.1 ps (FF) | +9.0 ps (FF) |
 | Static IR drop | VDD 1.83%, VSS 1.35% | VDD 1.75%, VSS 1.17% |
 
 ## Release 1.0
@@ -32,7 +32,7 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Targets and measured results
 
-All figures are release 1.1's, run r18, from `make signoff SIGNOFF_RECORD=--record` on commit 9181ce9 unless a row names another source.
+All figures are release 1.1's, run r19, from the sign-off run with `SIGNOFF_RECORD=--record` on commit 0befc8d unless a row names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,31 +42,31 @@ All figures are release 1.1's, run r18, from `make signoff SIGNOFF_RECORD=--reco
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20, 1 more proved equivalent by `signoff`); the emitter's `token_length` bit-5 survivor is proved equal by `make formal` under an assumption on the emitter's ports (specification, section Verification) | `signoff run`; `make formal` |
 | Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | pass (11,535 registers, 170 outputs, 1,168 macro inputs) | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +23.1 ps (func, SS), +264.1 ps at TT, +320.9 ps at FF; global route +16.6 ps | same |
-| Hold | no violation | +9.7 ps at FF (func and shift), +31.5 ps at SS, +20.8 ps at TT | same |
-| Clock tree | clock slew 60 ps at TT, port register skew | slew 36.7 ps; port registers within 41.1 ps of the mean at SS (limit 55.6 ps) | same |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +23.1 ps (func, SS), +263.2 ps at TT, +320.2 ps at FF; global route +16.6 ps | same |
+| Hold | no violation | +9.0 ps at FF (func and shift), +31.5 ps at SS, +20.8 ps at TT | same |
+| Clock tree | clock slew 60 ps at TT, port register skew | slew 36.7 ps; port registers within 41.6 ps of the mean (limit 55.6 ps) | same |
 | Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 1,633 to 1,635 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass | `make scan-sim`, `make gls-reset` |
 | Size | about 54,000 cells, WINDOW 28 to 40 | 74,101 cells after synthesis at WINDOW 28 (release 1.0: 106,752); 68,146 without buffers and ties | r16; `signoff run` |
 | Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist |
-| SLVT | at most 32% of instances | 9.7% (7,409 of 76,610) | same |
+| SLVT | at most 32% of instances | 9.7% (7,409 of 76,614) | same |
 | Die area | at most 36,450 um2 (goal) | 27,210 um2, box 233.28 x 116.64 um | `signoff run` |
 | Utilization | 53% at start | 56.6% of the L core on the final database; lane areas 52.8% to 61.9% against 50.6% to 62.6%, register block 90.3% in its area; 63 of 63 floorplan checks pass, no pending row | `make check-floorplan` |
-| Routing layers | signals on M1 to M7 | signals on M2 to M7, clocks on M4 to M7, none on M8 or M9; global route 0 overflow | r18 |
-| Routing | no marker | no marker; router passes 24,077, 3,059, 2,155, 34, 9, 9, 0 | `signoff run` |
+| Routing layers | signals on M1 to M7 | signals on M2 to M7, clocks on M4 to M7, none on M8 or M9; global route 0 overflow | r19 |
+| Routing | no marker | no marker; router passes 24,077, 3,059, 2,155, 34, 9, 9, 0; repair round 0 markers after its second pass | `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | pass | same |
 | Static IR drop | 2% per rail at the bump feed points | VDD 1.75%, VSS 1.17% (76.4 mW in all) | same |
-| Hand-off views | accepted by the chip top | `make views-qa` passes; `make acceptance` fails one of 3,036 port checks: the slow model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against a tolerance of 10 ps | `make signoff` |
+| Hand-off views | accepted by the chip top | `make views-qa` passes; `make acceptance` passes, every port's setup and hold slack from the models within -4.4 to +7.5 ps of flat timing at SS, TT and FF (tolerance 10 ps) | `make signoff` |
 | Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF PASS, and SIGNOFF PASS with `--release` | `make signoff`; `signoff run --release` |
 
 ## What is closed and what is open
 
 Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both modes at every corner, with the hand-off views, reports and integration notes of that layout.
 
-Closed in release 1.1 (r18, release run on commit 9181ce9): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
+Closed in release 1.1 (r19, release run on commit 0befc8d): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, the acceptance test of the timing models against flat timing, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
 
 Open:
 
-- `make acceptance` fails one of 3,036 port checks on r18 (listed in `signoff/pending` as `acceptance_model_flat`): the slow `func` model gives `scan_in[1]` 11.9 ps more setup slack than flat timing, against the test's 10 ps. Written with each input at its driver's slew, the models agreed on setup but then missed hold by 13.4 ps at `scan_in[0]`, since the model's lumped input load also slows the top's driver more than the wire's RC network does (`runs/r18_release_1_1_signoff.rst`). Not fixed.
+- The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,101, is still above the requirements' estimate of about 54,000.
@@ -95,4 +95,4 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r18.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r19.
