@@ -582,7 +582,7 @@ Two control mutants survive:
 
 ``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion has not closed, so it is not part of ``make formal``.
 
-``formal/queue_bound.sby`` holds the attempt. Its environment states the cost ring's guarantees at the traceback's inputs: at most one final position a cycle, each one after the last and position 1 first after a core reset, a forced position at most ``WINDOW`` positions after the previous one, and a survivor step of at least one position that reaches back no further than the forced position that opened its window. These are assumptions taken from the ring and the packer, not proved on them. The proof is split into three tasks of k-induction with Yices that share ghost state, each assuming the others' lemmas only in earlier cycles. The queue's bookkeeping is proved (``queue_structure_prove``, 36 s). The start-delay argument, at most ceil(``WINDOW`` / 2) + 1 cycles of tracing owed (``queue_work_prove``), and the unit's own assertions with the progress of the trace (``queue_bound_prove``) each timed out at 900 s. The ordering lemmas of the waiting ends compare 8-bit differences against references that move on every push, and the solver did not discharge them in that form. The two checks on the token backlog compare with the emitter's read position, which is free in this environment, and are left out. With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60.
+``formal/queue_bound.sby`` holds the attempt. Its environment states the cost ring's guarantees at the traceback's inputs: at most one final position a cycle, each one after the last and position 1 first after a core reset, a forced position at most ``WINDOW`` positions after the previous one, and a survivor step of at least one position that reaches back no further than the forced position that opened its window. These are assumptions taken from the ring and the packer, not proved on them. The proof is split into three tasks of k-induction with Yices that share ghost state, each assuming the others' lemmas only in earlier cycles. The queue's bookkeeping is proved (``queue_structure_prove``, 36 s). The start-delay argument, at most ceil(``WINDOW`` / 2) + 1 cycles of tracing owed (``queue_work_prove``), and the unit's own assertions with the progress of the trace (``queue_bound_prove``) each timed out at 900 s. Both tasks run again with ABC's property-directed reachability (``abc pdr``) in place of k-induction timed out at 5,400 s, with no counterexample and no proof; that run used a copy of the file with the engine changed and is not part of the repository. The ordering lemmas of the waiting ends compare 8-bit differences against references that move on every push, and the solver did not discharge them in that form. The two checks on the token backlog compare with the emitter's read position, which is free in this environment, and are left out. With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60.
 
 ``make unit`` (``tests/unit/lane_back_tb.sv``, in CI) drives the traceback and the emitter with the cost ring's outputs for chosen parses and a model of the packer's stall rule and candidate SRAM writes, and checks every token. Its runs are ``queue_bound`` (a full window of literals, then one-byte blocks, which must fill the queue to its ``END_QUEUE_DEPTH`` of 15 entries), ``reset_in_match`` (core resets while a match is walked and a trace runs with ends waiting), ``full_stall`` (``tok_ready`` held low until the stall at 128 positions) and ``random``, 227,413 tokens in all. It failed on a traceback copy with a 14-entry queue (the overflow assertion) and on an emitter copy whose reset keeps the open token. With the 14-entry copy built without assertions the tokens were still right: at the bound the 15th end is written in the cycle in which the oldest leaves, and the queue's count register reaches 14. The overflow assertion counts the write before the read, so the queue keeps one entry (6 flops a lane) more than a write into the slot being read would need.
 

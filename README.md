@@ -67,7 +67,7 @@ Closed in release 1.1 (r19, release run on commit 0befc8d): the specification wi
 Open:
 
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
-- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out (`formal/queue_bound.sby`, not in `make formal`).
+- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,101, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
