@@ -489,6 +489,7 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
     set net [$block findNet $net_name]
     dict set changed $net_name "unchanged net in a marker of the change, round $freeing"
     if {[$net getWire] ne "NULL"} {
+      dict set changed_guides $net_name [lzp_wire_guides $net]
       odb::dbWire_destroy [$net getWire]
     }
     puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
