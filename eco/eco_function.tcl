@@ -485,14 +485,32 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
   if {[llength $freed] == 0} {
     break
   }
+  # The freed nets get new guides from a global route of those nets alone. Their stored guides
+  # are the start's, which leave some of their pins uncovered (DRT-0215), and the router refuses
+  # them (DRT-0218 in run r20's trial and in a second trial with guides drawn along the old
+  # wires); an incremental global route keeps them unchanged, since the nets' pins have not moved.
   foreach net_name $freed {
     set net [$block findNet $net_name]
     dict set changed $net_name "unchanged net in a marker of the change, round $freeing"
     if {[$net getWire] ne "NULL"} {
-      dict set changed_guides $net_name [lzp_wire_guides $net]
       odb::dbWire_destroy [$net getWire]
     }
+    $net clearGuides
+    grt::add_net_to_route $net
     puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
+  }
+  global_route
+  foreach net_name $freed {
+    set guides {}
+    foreach guide [[$block findNet $net_name] getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    if {[llength $guides] == 0} {
+      error "the global route gave freed net $net_name no guides"
+    }
+    dict set changed_guides $net_name $guides
   }
   utl::info FLW 907 "$markers markers: [llength $freed] unchanged nets in them routed again"
   dict for {net_name guides} $changed_guides {

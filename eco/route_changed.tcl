@@ -41,58 +41,6 @@ proc lzp_restore_guides {net guides} {
   }
 }
 
-# guides that follow a net's present wire, gcell by gcell: a net freed after the incremental
-# global route gets no new guides from it, and its stored guides are those of the start's last
-# global route, which no longer match its pins (DRT-0218 in the first trial of the freeing)
-proc lzp_gcell_span {grid lo hi} {
-  set first [lsearch -bisect -integer $grid $lo]
-  set last [lsearch -bisect -integer $grid $hi]
-  if {$first < 0 || $last < 0} {
-    error "wire at $lo to $hi lies outside the gcell grid"
-  }
-  set step [expr {[lindex $grid 1] - [lindex $grid 0]}]
-  set end [expr {$last + 1 < [llength $grid] ? [lindex $grid [expr {$last + 1}]] : [lindex $grid $last] + $step}]
-  return [list [lindex $grid $first] $end]
-}
-
-proc lzp_wire_guides {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "net [$net getName] has no wire to take guides from"
-  }
-  set grid [[ord::get_db_block] getGCellGrid]
-  set grid_x [lsort -integer [$grid getGridX]]
-  set grid_y [lsort -integer [$grid getGridY]]
-  set guides {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lassign [lzp_gcell_span $grid_x $x $x] x0 x1
-        lassign [lzp_gcell_span $grid_y $y $y] y0 y1
-        set bottom [$via getBottomLayer]
-        set top [$via getTopLayer]
-        lappend guides [list $bottom $top $x0 $y0 $x1 $y1 0] [list $top $top $x0 $y0 $x1 $y1 0]
-      } else {
-        set layer [$shape getTechLayer]
-        lassign [lzp_gcell_span $grid_x [$shape xMin] [$shape xMax]] x0 x1
-        lassign [lzp_gcell_span $grid_y [$shape yMin] [$shape yMax]] y0 y1
-        lappend guides [list $layer $layer $x0 $y0 $x1 $y1 0]
-      }
-    }
-  }
-  return [lsort -unique $guides]
-}
-
 # changed: dict of net name to reason, whose wires are already destroyed and whose guides the
 # incremental global route has written; route_file: open channel for the route record
 proc lzp_route_changed {changed route_file log_name pass_limit} {
