@@ -28,7 +28,8 @@ ECO_FINAL_INPUTS := $(FINAL_INPUTS)
 
 .PHONY: eco eco-src eco-synth eco-start eco-logic eco-function spare-map views-change
 
-# the patched copy, renewed on every call; the stages after it hash its content
+# the patched copy, renewed on every call; the stages after it hash its content, so a change of
+# the bench or cases alone synthesizes nothing again
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
@@ -41,7 +42,7 @@ eco-src:
 $(ECO_STAMPS)/synth.hash: eco-src $(STAMPS)/lib.hash
 	@mkdir -p $(ECO_STAMPS)
 	@{ sha256sum $$(ls $(ECO_SRC)/rtl/*.sv | sort) flow/synth.mk $(wildcard constraints/*.sdc) \
-	  $(wildcard flow/synth* flow/scripts/synth*) eco/function.patch; cat $(STAMPS)/lib.hash; } | sha256sum > $@.new
+	  $(wildcard flow/synth* flow/scripts/synth*); cat $(STAMPS)/lib.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the release 1.2 RTL synthesized with release 1.1's settings: the reference of equivalence
