@@ -510,7 +510,7 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
     if {[llength $guides] == 0} {
       error "the global route gave freed net $net_name no guides"
     }
-    dict set changed_guides $net_name $guides
+    dict set changed_guides $net_name [concat $guides [lzp_pin_guides [$block findNet $net_name]]]
   }
   utl::info FLW 907 "$markers markers: [llength $freed] unchanged nets in them routed again"
   dict for {net_name guides} $changed_guides {

@@ -41,6 +41,31 @@ proc lzp_restore_guides {net guides} {
   }
 }
 
+# guides over every gcell that a net's cell pins touch, on the pin layer and M2: the router's
+# access point of a pin that straddles a gcell edge can lie outside the global route's gcell,
+# and a pin so left uncovered (DRT-0215) leaves the guides unconnected (DRT-0218)
+proc lzp_pin_guides {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [lsort -integer [$grid getGridX]]
+  set grid_y [lsort -integer [$grid getGridY]]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set guides {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [lindex $grid_x [lsearch -bisect -integer $grid_x [$box xMin]]]
+    set y0 [lindex $grid_y [lsearch -bisect -integer $grid_y [$box yMin]]]
+    set x1 [expr {[lindex $grid_x [lsearch -bisect -integer $grid_x [$box xMax]]] + $step_x}]
+    set y1 [expr {[lindex $grid_y [lsearch -bisect -integer $grid_y [$box yMax]]] + $step_y}]
+    lappend guides [list $m1 $m2 $x0 $y0 $x1 $y1 0] [list $m2 $m2 $x0 $y0 $x1 $y1 0]
+  }
+  return $guides
+}
+
 # changed: dict of net name to reason, whose wires are already destroyed and whose guides the
 # incremental global route has written; route_file: open channel for the route record
 proc lzp_route_changed {changed route_file log_name pass_limit} {
