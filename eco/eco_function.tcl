@@ -489,6 +489,10 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
   # are the start's, which leave some of their pins uncovered (DRT-0215), and the router refuses
   # them (DRT-0218 in run r20's trial and in a second trial with guides drawn along the old
   # wires); an incremental global route keeps them unchanged, since the nets' pins have not moved.
+  # Their pins' access points, which the router's first call stored while the nets were held and
+  # their own wires stood as fixed shapes, are cleared as well: with them the second call left
+  # pins uncovered (DRT-0215) and stopped (DRT-0218) even with the new guides, and without them a
+  # test of the same five nets on the start routed.
   foreach net_name $freed {
     set net [$block findNet $net_name]
     dict set changed $net_name "unchanged net in a marker of the change, round $freeing"
@@ -496,6 +500,9 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
       odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
     grt::add_net_to_route $net
     puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
   }
