@@ -279,14 +279,15 @@ unit:
 	! grep -q '^FAIL' $(UNIT_BUILD)/summary.txt
 
 # formal miters of surviving mutants, outside CI. The emitter's token_length mutant is proved
-# equal under the lane's bound on token length, and the traceback's window_start mutant with
-# free inputs. The emitter proof must fail without its assumption, the longest token must stay
-# reachable under it, and each miter must catch a mutant that changes the outputs. A task that
-# ends in a time-out or error fails the target.
+# equal under the lane's bound on token length, the traceback's window_start mutant and the
+# cost ring's landing_length mutant with free inputs. The emitter proof must fail without its
+# assumption, the longest token must stay reachable under it, and each miter must catch a
+# mutant that changes the outputs. A task that ends in a time-out or error fails the target.
 FORMAL_BUILD := $(abspath $(BUILD))/formal
-FORMAL_PROVED := emitter:token_length_bit5_prove emitter:longest_token_cover traceback:window_start_kept_prove
+FORMAL_PROVED := emitter:token_length_bit5_prove emitter:longest_token_cover traceback:window_start_kept_prove \
+  ring:landing_length_bit4_prove
 FORMAL_CAUGHT := emitter:token_length_bit4_caught emitter:token_length_bit5_unconstrained \
-  traceback:window_start_stale_caught
+  traceback:window_start_stale_caught ring:landing_length_slot3_caught
 
 .PHONY: formal
 formal:

@@ -644,7 +644,9 @@ mutants, control logic          18 of 20 caught, 1 more proved equal by the comm
 
 The largest last-token latency of the bench was 46 cycles, against the bound of 116, and the largest backlog under ``tok_ready`` held low was 147 positions at the port.
 
-One mutant of the general draw survives, as in release 1.0. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. In release 1.0 a copy of the RTL with a check on every landing ran all twelve runs, with 418 landings at slot 24, all within that range. No formal proof was run.
+One mutant of the general draw survives, as in release 1.0. It forces bit 4 of the match length that lands at slot 24 of lane 2's ring (the port taken when ``hit_first`` is high). A push of length L has its single target bit at L - 1 and lands at slot L - 1 or L - 2, depending on whether the head stepped on the way, so only lengths 25 and 26 land at slot 24, and both have bit 4 set. In release 1.0 a copy of the RTL with a check on every landing ran all twelve runs, with 418 landings at slot 24, all within that range.
+
+``make formal`` (``formal/ring.sby``) proves the mutant equal at the ring's outputs with free inputs, by k-induction of depth 2 with Yices (task ``landing_length_bit4_prove``, 98 s). The ring is the same in every lane, so the miter compares one ring with a copy whose slot 24 has the forced bit. The induction carries three lemmas: both copies hold the same state, a push's target bit lies at its length less one, and a valid landing's length is its slot plus one or two. As in the emitter's miter, the clock gate is a plain wire, and the same proof shows that no ring flop changes in a cycle in which the gate would be closed. The push and landing data are left out of that check, because they load on every edge and are read only under valid bits that are low while the gate is closed. The miter catches bit 1 forced on the same line at slot 3, where both landing lengths, 4 and 5, have it clear (``landing_length_slot3_caught``, a difference at the ports at step 6). A mutant at slot 24 that does change the outputs, such as bit 2 forced, first reaches the ports at step 27, and a bounded check to that depth did not finish within the 600 s limit, so the caught task uses slot 3.
 
 Two control mutants survive:
 

@@ -21,6 +21,14 @@ case $mutant in
     module=lzp_token_emitter line=100
     from="token_length <= word_start ? 6'd1 : token_length + 6'd1;"
     to="token_length <= (word_start ? 6'd1 : token_length + 6'd1) \\& 6'h2F;" ;;
+  landing_length_bit4)
+    module=lzp_cost_ring line=154
+    from='assign incoming_length = hit_first ? landing_length[0] : landing_length[1];'
+    to="assign incoming_length = hit_first ? ((slot == 24) ? (landing_length[0] | 6'h10) : landing_length[0]) : landing_length[1];" ;;
+  landing_length_slot3)
+    module=lzp_cost_ring line=154
+    from='assign incoming_length = hit_first ? landing_length[0] : landing_length[1];'
+    to="assign incoming_length = hit_first ? ((slot == 3) ? (landing_length[0] | 6'h02) : landing_length[0]) : landing_length[1];" ;;
   *)
     echo "unknown mutant $mutant" >&2
     exit 1 ;;
@@ -32,7 +40,10 @@ if [[ "$(sed -n "${line}p" "$source")" != *"$from"* ]]; then
   exit 1
 fi
 
-sed -e "${line}s/${from}/${to}/" -e "s/^module ${module}\$/module ${module}_mutant/" "$source" > "$target"
+# brackets and other regex characters in the text are taken literally
+pattern=$(sed 's/[][\/.*^$]/\\&/g' <<< "$from")
+
+sed -e "${line}s/${pattern}/${to}/" -e "s/^module ${module}\$/module ${module}_mutant/" "$source" > "$target"
 
 if [[ $(diff "$source" "$target" | grep -c '^>') -ne 2 ]]; then
   echo "mutation of $source did not change exactly two lines" >&2
