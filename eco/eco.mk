@@ -23,7 +23,7 @@ ECO_SPARE_REACH = 25
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
 
-ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/route_changed.tcl eco/spare_cells.tcl flow/scripts/route_pre_grt.tcl
+ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/free_nets.tsv eco/route_changed.tcl eco/spare_cells.tcl flow/scripts/route_pre_grt.tcl
 ECO_FINAL_INPUTS := $(FINAL_INPUTS)
 
 .PHONY: eco eco-src eco-synth eco-start eco-logic eco-function spare-map views-change

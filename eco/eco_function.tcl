@@ -453,6 +453,60 @@ dict for {net_name reason} $changed {
   }
   dict set changed_guides $net_name $guides
 }
+proc free_nets {freed reason} {
+  global block changed changed_guides route_file
+  # The freed nets get new guides from a global route of those nets alone. Their stored guides
+  # are the start's, which leave some of their pins uncovered (DRT-0215), and the router refuses
+  # them (DRT-0218 in run r20's trial and in a second trial with guides drawn along the old
+  # wires); an incremental global route keeps them unchanged, since the nets' pins have not moved.
+  # Their pins' access points are cleared as well. Freed before the router's first call, nets so
+  # treated route (a test of five nets on the start), but a second router call in the same
+  # session still stopped on DRT-0215 and DRT-0218 with them in three runs, so nets found in the
+  # way by an earlier run are listed in free_nets.tsv and freed before the first call.
+  foreach net_name $freed {
+    set net [$block findNet $net_name]
+    dict set changed $net_name $reason
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    grt::add_net_to_route $net
+    puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
+  }
+  global_route
+  foreach net_name $freed {
+    set guides {}
+    foreach guide [[$block findNet $net_name] getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    if {[llength $guides] == 0} {
+      error "the global route gave freed net $net_name no guides"
+    }
+    dict set changed_guides $net_name [concat $guides [lzp_pin_guides [$block findNet $net_name]]]
+  }
+}
+
+# nets that stood in the way of the change in an earlier run are freed from the start
+set free_file [file join $eco_dir free_nets.tsv]
+set free_first [dict create]
+if {[file exists $free_file]} {
+  foreach line [split [string trim [exec grep -v {^#} $free_file]] \n] {
+    lassign [split $line \t] net_name reason
+    if {[$block findNet $net_name] eq "NULL" || [dict exists $changed $net_name]} {
+      error "net $net_name of $free_file is not an unchanged net of the start"
+    }
+    dict lappend free_first $reason $net_name
+  }
+}
+dict for {reason names} $free_first {
+  free_nets $names $reason
+}
+
 set markers [lzp_route_changed $changed $route_file [file join $::env(LOG_DIR) 5_0_eco_function.log] \
   $::env(LZP_ECO_FUNCTION_DROUTE_END)]
 
@@ -485,40 +539,7 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
   if {[llength $freed] == 0} {
     break
   }
-  # The freed nets get new guides from a global route of those nets alone. Their stored guides
-  # are the start's, which leave some of their pins uncovered (DRT-0215), and the router refuses
-  # them (DRT-0218 in run r20's trial and in a second trial with guides drawn along the old
-  # wires); an incremental global route keeps them unchanged, since the nets' pins have not moved.
-  # Their pins' access points, which the router's first call stored while the nets were held and
-  # their own wires stood as fixed shapes, are cleared as well: with them the second call left
-  # pins uncovered (DRT-0215) and stopped (DRT-0218) even with the new guides, and without them a
-  # test of the same five nets on the start routed.
-  foreach net_name $freed {
-    set net [$block findNet $net_name]
-    dict set changed $net_name "unchanged net in a marker of the change, round $freeing"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    grt::add_net_to_route $net
-    puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
-  }
-  global_route
-  foreach net_name $freed {
-    set guides {}
-    foreach guide [[$block findNet $net_name] getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested]]
-    }
-    if {[llength $guides] == 0} {
-      error "the global route gave freed net $net_name no guides"
-    }
-    dict set changed_guides $net_name [concat $guides [lzp_pin_guides [$block findNet $net_name]]]
-  }
+  free_nets $freed "unchanged net in a marker of the change, round $freeing"
   utl::info FLW 907 "$markers markers: [llength $freed] unchanged nets in them routed again"
   dict for {net_name guides} $changed_guides {
     lzp_restore_guides [$block findNet $net_name] $guides
