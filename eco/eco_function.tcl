@@ -554,6 +554,11 @@ if {![design_is_routed]} {
   error "the change left unrouted nets"
 }
 
+# the same check before fill, for the record
+lassign [check_new_cell_boxes 5_eco_function_drc_routed] index found text
+puts $route_file [join [list check_routed $index $found] \t]
+utl::info FLW 910 "design-rule check in $index boxes around the new cells before fill: $found markers"
+
 # fill: the start's fill where no new cell stands, then new fill in the sites left free
 set occupied [dict create]
 foreach inst $new_insts {
@@ -685,7 +690,10 @@ lassign [check_new_cell_boxes 5_eco_function_drc] index found text
 puts $route_file [join [list check $index $found] \t]
 utl::info FLW 906 "design-rule check in $index boxes around the new cells with fill: $found markers"
 if {$found > 0} {
-  error "$found design-rule markers around the new cells"
+  close $changes_file
+  close $route_file
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_function_markers.odb
+  error "$found design-rule markers around the new cells (database in 5_eco_function_markers.odb)"
 }
 
 close $changes_file
