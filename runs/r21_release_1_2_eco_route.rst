@@ -1,0 +1,61 @@
+Run r21: routing release 1.2's change on the final database
+============================================================
+
+``make eco-logic NUM_CORES=8`` on r20's start (release 1.1's final database, rebuilt by ``make final``), five times, each on a new commit of ``eco/``. Every run added the same cells and changed the same nets:
+
+* 238 logic cells and 340 spare cells in 20 groups (38.20 um2), 466 nets routed again, 80,403 fill cells of the start taken out.
+* 76,655 other nets held as special nets with 141,374 patches (76,650 with 141,280 when five more nets are routed).
+
+The router's first call always gave the same passes (529, 175, 13, 11, 11, 6, 6, 6, 6, 6 markers from pass 0 to 9). The six markers that stay are M2 shorts between a new tie net and an unchanged net's wire, which is fixed while held::
+
+   srcs: net:_006055_ net:_016748_        (179.878, 2.268) M2   _016748_ feeds eco_version_bit_12
+   srcs: net:net6709 net:eco_version_tie_12
+   srcs: net:net6709 net:eco_version_tie_14
+   srcs: net:net8142 net:spare_g10_tie
+   srcs: net:_002425_ net:spare_g19_tie
+   srcs: net:net7057 net:spare_g02_tie
+
+The passes now stop after four without a lower count (r20's trial ran to pass 16 at 6 markers).
+
+Second router call
+------------------
+
+The script then routes the five unchanged nets in those markers again. In four runs the router's second call in the same session stopped on DRT-0218 (guide not connected to the design) for ``_002425_``, ``net8142`` and ``net6709``, each after DRT-0215 (pin not covered by guide) on some of their pins, such as ``place8311/A`` and ``u_lane0.u_packer.spare_valid$_SDFF_PP0_/QN``:
+
+=========== ============================================================== ==========================
+Commit      Guides of the freed nets                                        Result
+=========== ============================================================== ==========================
+0bf35ca     drawn gcell by gcell along their old wires                      DRT-0218
+854c3b9     a global route of those nets alone (``grt::add_net_to_route``) DRT-0218
+00c5046     as 854c3b9, with M1 and M2 guides over every gcell of each pin   DRT-0218
+c4cf337     as 00c5046, with the pins' stored access points cleared          DRT-0218
+=========== ============================================================== ==========================
+
+An incremental global route keeps a net's stored guides unchanged when its pins have not moved, even with a connection taken off and put back. In a test session on the start alone, the five nets freed with the guides of 00c5046, with and without their access points cleared, passed the router's guide processing (pass 0: 63 markers, no DRT-0215 or DRT-0218, about 4 minutes). The cause of the refusal in the second call of one session was not found.
+
+Commit 2980e71 therefore lists the five nets in ``eco/free_nets.tsv``, with the marker each stood in, and frees them before the first call. Their wires are destroyed and they are routed with the changed nets, which makes 471 rerouted nets.
+
+Result of 2980e71
+-----------------
+
+Router passes: 573, 177, 7, 6, 6, 0 markers (1,690 s). The fill step kept 79,773 fill cells of the start in place, left out 630 that new cells displaced and placed 1,211 new ones. The router's own check in 33 boxes around the new cells, after fill, then found 30 markers, and the stage stopped without writing a database::
+
+   Lef58EolKeepOut     net:u_lane3.u_packer.length_truncated\[3\]          M2   (145.949, 39.870)
+   Lef58EolKeepOut     net:net7057                                         M5   (83.808, 20.051)
+   Lef58EolKeepOut     net:spare_g10_tie                                   M3   (103.752, 45.959)
+   Lef58EolKeepOut     net:spare_g16_tie                                   M2   (17.447, 103.752)
+   Lef58EolKeepOut     net:_003586_ net:clknet_leaf_130_clk_regs           M3   (135.054, 59.851)
+   Min Width           net:eco_far_short_1_1_low_01                        M3   (125.928, 59.837)
+   Corner Spacing      net:spare_g15_tie                                   M2   (71.591, 75.798)
+
+Most are end-of-line and width rules on a single changed net, which the router's passes had not reported, so the router's check after the held nets are given back sees rules that the passes among special nets did not. Whether fill plays a part is not known. Commit 2dc0c55 runs the same check before fill as well, and writes the database as ``5_eco_function_markers.odb`` before the stage fails, so that the markers can be read on it.
+
+Bench and proofs of release 1.2
+-------------------------------
+
+``signoff run signoff/lzp_slice.toml --only design,bench,coverage,mutants,size -D build=build/eco`` on the patch of 1ea2e06: design 14 of 14, size 2 of 2 (73,824 cells), bench 16 of 16, coverage passing, mutants 29 of 30 and 17 of 20 in control, with survivors 2 (cost ring), 92 (the crossing request's reset gate), 94 (the traceback's ``window_start``) and 103 (the emitter's token length). Survivor 92 changes the wait states of the next read when ``hresetn`` falls in a write's first data cycle, which no run had swept. The fabric-reset run now does (commit 67a490a), and the same group in a clone then gave mutants 29 of 30 and 18 of 20, coverage 99.389% of lines and 99.219% of branches. Survivor 94 is the mutant that ``formal/traceback.sby`` proves equal. Survivor 2 is now proved equal by ``formal/ring.sby`` (commit a41030e); ``make formal`` in a clone passed all eight tasks as expected.
+
+Not run
+-------
+
+The ECO's database has not been written, so the repair round, finish, GDS, views, sign-off of the ECO layout (frozen, equiv, rtl and the rest), the own checks and the spare-cell map have not run.

@@ -12,9 +12,13 @@ Release 1.2 is a functional ECO on release 1.1's routed layout: a match token of
 
 Landed: the specification and interface of the change, the reference model and cases, the bench with the rule's items (16 of 16 pass on the patched design with the sign-off configuration of 1.2), the review of the change in the *lzp_slice Design Review*, the synthesis of the 1.2 RTL with 1.1's settings (`make eco-synth`: 73,832 cells, the eight version tie cells kept), the ECO scripts and their make stages, the spare-cell plan and map generator, and `make views-change` (each model arc's largest change against release 1.1's views, and whether the abstract is byte-equal). `make ci` passed in a fresh clone of commit 153dd7b with an empty HOME (pytest installed as `.ci/run` does; `.ci/run`'s apt step was not run).
 
-What has been run of the ECO script: its logic, placement and the route of the changed nets ran on the global-routed database of the rebuild (578 cells added, 238 of logic and 340 spare, 466 nets routed again; router pass 0 left 93 markers and pass 1 none), which has no detailed wires, so the figure says nothing of routing among release 1.1's wires; its fill step ran on a filled copy of the tree database (6 fill cells displaced by 5 test cells, 10 new fill cells, the placement check passing).
+Run r20 (`runs/r20_release_1_2_start_and_eco_trial.rst`) rebuilt the start with `make final` at 8 threads: its netlist's checksum equals release 1.1's manifest, and its GDS differs from release 1.1's only in its write time.
 
-Run r20 (`runs/r20_release_1_2_start_and_eco_trial.rst`) rebuilt the start with `make final` at 8 threads: its netlist's checksum equals release 1.1's manifest, and its GDS differs from release 1.1's only in its write time. A trial of the ECO script on the routed database before the repair round left 6 markers after 16 router passes, and its rerouting of the unchanged nets in them stopped with DRT-0218, since the changed nets' guides do not survive the router's first call. Open: that fix, the ECO on the final database, the repair round, finish, GDS and views of 1.2, its sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
+Run r21 (`runs/r21_release_1_2_eco_route.rst`) ran `make eco-logic` on that start at 8 threads. The change adds 578 cells (238 of logic and 340 spare) and routes 471 nets again, the 466 whose pins changed and 5 unchanged nets that stood in the way of new tie nets (`eco/free_nets.tsv`). On commit 2980e71 the router reached 0 markers after pass 5, and fill kept 79,773 of the start's fill cells in place and placed 1,211 new ones where 630 were displaced. The router's own check around the new cells then found 30 markers, mostly end-of-line and width rules on single changed nets, and the stage stopped. That is the open item now. Commit 2dc0c55 writes the database before failing and checks before fill as well, and its run had not ended when these figures were written.
+
+The bench of 1.2 catches one more control mutant (the fabric-reset run sweeps `hresetn` across a write's first data cycle), and `make formal` proves the cost ring's surviving mutant equal. Sign-off's function group on the patched design gives mutants 29 of 30 and 18 of 20 (run r21 record).
+
+Open for release 1.2: the 30 markers, then the repair round, finish, GDS and views, the sign-off run with `[frozen]` and its figures (cells added, removed, resized and moved, nets rerouted), the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -100,7 +104,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make picture` | draws `runs/layout_placed.png` from the placed database (`PICTURE_ODB` and `PICTURE` for another) |
 | `make unit` | the unit testbench of the traceback and emitter (`tests/unit/`), every token checked, in CI |
-| `make formal` | the formal miters: proves the emitter's `token_length` mutant equal under the lane's bound on token length and the traceback's `window_start` mutant with free inputs, and must catch a mutant that changes the outputs in each |
+| `make formal` | the formal miters: proves the emitter's `token_length` mutant equal under the lane's bound on token length, and the traceback's `window_start` mutant and the cost ring's `landing_length` mutant with free inputs, and must catch a mutant that changes the outputs in each |
 | `make views` | the hand-off views in `build/views`: abstract LEF, late and early timing models at SS, TT and FF (one corner to a session), stand-alone SDCs of both modes, netlist, GDS, SPEF, removed-cell list and manifest; `make views-commit` copies the committed ones to `views/` |
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
