@@ -48,7 +48,7 @@ Router passes: 573, 177, 7, 6, 6, 0 markers (1,690 s). The fill step kept 79,773
    Min Width           net:eco_far_short_1_1_low_01                        M3   (125.928, 59.837)
    Corner Spacing      net:spare_g15_tie                                   M2   (71.591, 75.798)
 
-Most are end-of-line and width rules on a single changed net, which the router's passes had not reported, so the router's check after the held nets are given back sees rules that the passes among special nets did not. Whether fill plays a part is not known. Commit 2dc0c55 runs the same check before fill as well, and writes the database as ``5_eco_function_markers.odb`` before the stage fails, so that the markers can be read on it.
+Most are end-of-line and width rules on a single changed net, which the router's passes had not reported. The same check, ``drt::check_drc -box`` over 16 um boxes at the seven places above, found 10, 17, 38, 13, 10, 5 and 30 markers on the untouched start, of the same kinds (for example ``Lef58EolKeepOut`` and ``Metal Spacing`` on ``net7550`` alone, on M5). The start passed sign-off's routing check in release 1.1, and sign-off leaves out the false markers that a bare check reports at its tiles' edges, so the script's own check was stricter than sign-off and wrong. Commit 2dc0c55 (checks before and after fill, database written on failure) was stopped after a few minutes, and commit 81ea039 drops the own check after fill: the stage fails on router markers and unrouted nets, and sign-off's routing check judges the written database.
 
 Bench and proofs of release 1.2
 -------------------------------
