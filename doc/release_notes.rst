@@ -1,6 +1,27 @@
 lzp_slice Release Notes
 =======================
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 is a functional ECO on release 1.1's routed layout. It is not signed off, and release 1.1 stays the release for integration. The ECO's logic, placement and route have run (runs r20 and r21); its repair round, finish, GDS, views and sign-off have not.
+
+Changes
+~~~~~~~
+
+* A candidate whose truncated length is 4 and whose offset is above 4,096 is dropped like one shorter than 4. The block-end check and ``ERRORS<i>`` still count it (*lzp_slice Specification*, section Candidates).
+* ``ID`` bits 15:8 read 0x02. Each version bit is driven by a tie cell of its own, so a later version can be set in metal only (*lzp_slice Specification*, section Release 1.2 engineering change).
+* 340 spare cells in 20 groups, inputs tied and outputs open, for later metal-only changes.
+* Ports, throughput, the latency bound, the stall rule and the register map do not change.
+* The bench adds the rule's directed items and checks every token against the rule in every run, and the fabric-reset run sweeps ``hresetn`` across a write's first data cycle. ``make formal`` proves the cost ring's surviving mutant equal.
+
+Known misses of 1.2 so far
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Not signed off: the repair round, finish, GDS, views, the sign-off run with ``[frozen]``, the own checks and the release run are open.
+* The ECO script's second router call in one session stopped on DRT-0218 in every run, so unchanged nets in the way of the change are listed by hand in ``eco/free_nets.tsv`` from an earlier run's markers.
+* The emitter's surviving mutant is still proved only under an assumption on its ports.
+
 Release 1.1
 -----------
 
