@@ -84,7 +84,8 @@ $(ECO_STAMPS)/logic.hash: $(ECO_STAMPS)/start.hash
 	@{ sha256sum $(ECO_LOGIC_INPUTS); cat $(ECO_STAMPS)/start.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the logic change, new cells placed and touched nets routed, on the start
+# the logic change, new cells placed and touched nets routed, on the start; its records are kept
+# in records/, since the repair round clears the results' 5_eco_* files
 eco-logic: $(ECO_STAMPS)/logic.done
 $(ECO_STAMPS)/logic.done: $(ECO_STAMPS)/logic.hash $(ECO_STAMPS)/start.done
 	rm -f $(ECO_RESULTS)/5_route_pre_eco.odb
@@ -94,6 +95,8 @@ $(ECO_STAMPS)/logic.done: $(ECO_STAMPS)/logic.hash $(ECO_STAMPS)/start.done
 	  LZP_ROUTE_PRE_GRT=$(abspath flow/scripts/route_pre_grt.tcl) LZP_ECO_FUNCTION_DROUTE_END=$(LZP_ECO_FUNCTION_DROUTE_END) \
 	  LZP_ECO_SPARE_CELLS=$(abspath eco/spare_cells.tcl)
 	grep -q '^functional change written' $(ECO_LOGS)/5_0_eco_function.log
+	mkdir -p $(ECO_BUILD)/records
+	cp $(ECO_RESULTS)/5_eco_function_changes.tsv $(ECO_RESULTS)/5_eco_function_route.tsv $(ECO_BUILD)/records/
 	touch $@
 
 $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash

@@ -60,7 +60,12 @@ proc add_cell {group name master inputs {output ""}} {
   }
   set net ""
   if {$output ne ""} {
+    # a net named as a cell makes the written Verilog unreadable, since both share one namespace
     lassign $output pin net_name
+    set net_name ${net_name}_out
+    if {[$block findInst $net_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+      error "new net name $net_name is taken"
+    }
     set net [odb::dbNet_create $block $net_name]
     [$inst findITerm $pin] connect $net
     mark $net "new net of [$inst getName]"
