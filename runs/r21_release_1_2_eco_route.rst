@@ -50,6 +50,16 @@ Router passes: 573, 177, 7, 6, 6, 0 markers (1,690 s). The fill step kept 79,773
 
 Most are end-of-line and width rules on a single changed net, which the router's passes had not reported. The same check, ``drt::check_drc -box`` over 16 um boxes at the seven places above, found 10, 17, 38, 13, 10, 5 and 30 markers on the untouched start, of the same kinds (for example ``Lef58EolKeepOut`` and ``Metal Spacing`` on ``net7550`` alone, on M5). The start passed sign-off's routing check in release 1.1, and sign-off leaves out the false markers that a bare check reports at its tiles' edges, so the script's own check was stricter than sign-off and wrong. Commit 2dc0c55 (checks before and after fill, database written on failure) was stopped after a few minutes, and commit 81ea039 drops the own check after fill: the stage fails on router markers and unrouted nets, and sign-off's routing check judges the written database.
 
+Result of 81ea039
+-----------------
+
+Router passes 573, 177, 7, 6, 6, 0 markers again (1,802 s), the same fill, and ``5_route_pre_eco.odb`` written. A first sign-off run on it (``--only placement,routing,structure,frozen,equiv,rtl,crossings -D stage=5_route_pre_eco``) passed placement (4 of 4), and equiv, rtl, structure, crossings and frozen stopped in Yosys on the layout's netlist::
+
+   final.v:288159: ERROR: Cannot add cell `\eco_far_short_0_0_kept' because a signal with the same
+   name was already created at final.v:76449.7-76449.29!
+
+The script named each new cell's output net after the cell, and Verilog gives nets and instances one namespace. Commit 60cad01 names them ``<cell>_out`` and fails on a taken name; ``make eco-logic`` then runs again. The repair round started on the 81ea039 database was stopped.
+
 Bench and proofs of release 1.2
 -------------------------------
 
@@ -58,4 +68,4 @@ Bench and proofs of release 1.2
 Not run
 -------
 
-The ECO's database has not been written, so the repair round, finish, GDS, views, sign-off of the ECO layout (frozen, equiv, rtl and the rest), the own checks and the spare-cell map have not run.
+No ECO database with readable names has been written yet, so the repair round, finish, GDS, views, sign-off of the ECO layout (frozen, equiv, rtl and the rest), the own checks and the spare-cell map have not run. Sign-off's routing check on the 81ea039 database was running when this record was written.
