@@ -512,6 +512,37 @@ dict for {reason names} $free_first {
   free_nets $names $reason
 }
 
+# new cells with metal on M2 (of the spare cells, the scan flop) sit under the start's M2 wires,
+# which sign-off's routing check found shorted to their pins and obstructions in run r21: the
+# unchanged nets with M2 wires or vias over such a cell are routed again as well
+set metal_insts {}
+foreach inst $new_insts {
+  set layers {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  foreach shape [[$inst getMaster] getObstructions] {
+    lappend layers [[$shape getTechLayer] getName]
+  }
+  if {"M2" in $layers} {
+    lappend metal_insts $inst
+  }
+}
+set over {}
+foreach net_name [lzp_nets_over_cells $metal_insts [expr {round(0.05 * $units)}]] {
+  if {![dict exists $changed $net_name]} {
+    lappend over $net_name
+  }
+}
+utl::info FLW 911 "[llength $metal_insts] new cells with M2 metal, [llength $over] unchanged nets over them"
+if {[llength $over] > 0} {
+  free_nets $over "unchanged net over a new cell's M2 metal"
+}
+
 set markers [lzp_route_changed $changed $route_file [file join $::env(LOG_DIR) 5_0_eco_function.log] \
   $::env(LZP_ECO_FUNCTION_DROUTE_END)]
 

@@ -66,6 +66,75 @@ proc lzp_pin_guides {net} {
   return $guides
 }
 
+# nets whose wires on M2, or vias to it, cross the given cells' boxes widened by margin (DBU):
+# a cell with metal on M2 (the scan flop's pins and obstruction) placed under such a wire shorts it
+proc lzp_nets_over_cells {insts margin} {
+  set block [ord::get_db_block]
+  set tile [expr {5 * [$block getDbUnitsPerMicron]}]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set cell_box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $cell_box x0 y0 x1 y1
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        dict lappend boxes $tx,$ty $cell_box
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set tx [expr {$sx0 / $tile}]} {!$hit && $tx <= $sx1 / $tile} {incr tx} {
+          for {set ty [expr {$sy0 / $tile}]} {!$hit && $ty <= $sy1 / $tile} {incr ty} {
+            if {![dict exists $boxes $tx,$ty]} {
+              continue
+            }
+            foreach cell_box [dict get $boxes $tx,$ty] {
+              lassign $cell_box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # changed: dict of net name to reason, whose wires are already destroyed and whose guides the
 # incremental global route has written; route_file: open channel for the route record
 proc lzp_route_changed {changed route_file log_name pass_limit} {
