@@ -58,7 +58,22 @@ Router passes 573, 177, 7, 6, 6, 0 markers again (1,802 s), the same fill, and `
    final.v:288159: ERROR: Cannot add cell `\eco_far_short_0_0_kept' because a signal with the same
    name was already created at final.v:76449.7-76449.29!
 
-The script named each new cell's output net after the cell, and Verilog gives nets and instances one namespace. Commit 60cad01 names them ``<cell>_out`` and fails on a taken name; ``make eco-logic`` then runs again. The repair round started on the 81ea039 database was stopped.
+The script named each new cell's output net after the cell, and Verilog gives nets and instances one namespace. Commit 60cad01 names them ``<cell>_out`` and fails on a taken name. The repair round started on the 81ea039 database was stopped.
+
+Sign-off's routing check on the same database (``--only placement,routing,frozen`` in a copy of the build folder, 1,493 s) failed with 107 markers and 30 shorts::
+
+   FAIL  routing      4 of 10 items passed, 1493 s
+         fail rules/Short/M2: 82 ... _000022_ and inst:spare_g12_sdfh_0 at 165.240 47.061 um, ...
+         fail rules/Lef58EolKeepOut/M2: 12 ... _004824_ and spare_g13_tie at 15.975 76.176 um, ...
+         fail rules/Corner_Spacing/M2: 8, rules/Metal_Spacing/M2: 3, rules/Lef58SpacingEndOfLine/M2: 2
+         fail shorts: 30 shorts: _027353_ to spare_g07_tie on M2 at 16.488 49.095 um, ...
+
+Every marker involves one of the 40 spare scan flops: 59 name a flop's obstruction and the rest its tie net. Of the spare and new masters, only ``SDFHx1_ASAP7_75t_L`` has metal on M2 (the D, SE and SI pins and an obstruction), and the spare flops were placed under the start's M2 wires, which the router held as fixed shapes and did not report against. The new logic cells, all M1-only, have no marker. Commit c7d2afb routes again every unchanged net whose M2 wires or vias cross a new cell with M2 metal (widened by 50 nm). On the 81ea039 database that rule finds 199 nets, among them 68 of the 69 unchanged nets in the markers; the one it misses is the clock net ``clknet_2_1__leaf_u_regs.g_lane[0].u_half_gate.gated_clk``, in an M2 short with ``spare_g11_tie`` at (136.035, 45.945) um.
+
+Result of 60cad01
+-----------------
+
+The same router passes (573, 177, 7, 6, 6, 0; 1,775 s) and fill as 81ea039, with the new net names.
 
 Bench and proofs of release 1.2
 -------------------------------
@@ -68,4 +83,4 @@ Bench and proofs of release 1.2
 Not run
 -------
 
-No ECO database with readable names has been written yet, so the repair round, finish, GDS, views, sign-off of the ECO layout (frozen, equiv, rtl and the rest), the own checks and the spare-cell map have not run. Sign-off's routing check on the 81ea039 database was running when this record was written.
+The repair round, finish, GDS, views, the full sign-off of the ECO layout, the own checks and the spare-cell map have not run. ``make eco-logic`` on c7d2afb, and sign-off's structure, frozen, equiv, rtl and crossings checks on the 60cad01 database, were running when this record was written.
