@@ -604,7 +604,7 @@ The restricted list has no multiplexer, so a multiplexer is made from a NAND2 pa
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each new logic cell starts at the centre of the start cells on its nets, or, where it connects only to new cells, at the centre of their starting points; a spare group starts at its centre. The fill is taken out and recorded, every start cell is locked, and legalization takes each new cell to the nearest free site, with one free site kept on each side of it so that its pins stay reachable between the fixed wires. The script fails if a start cell moved. The nets whose pins changed lose their wires, incremental global route gives them guides, and the detailed router routes them with every other net held as fixed shapes, the method of the repair round's buffer step. The passes stop after four without a lower marker count. Unchanged nets that stand in the way of new nets, found in the markers of an earlier run, are listed in ``eco/free_nets.tsv`` with the marker each stood in. They lose their wires before the router's first call and are routed with the changed nets, on guides from a global route of those nets alone, widened over every gcell that their pins touch. On release 1.1's layout these are five nets, each in an M2 short with a new tie net. Where markers still remain, every unchanged net in a marker is routed again in a second call, at most twice, and is listed in the route record with that reason. In run r21 every such second call stopped on DRT-0218 (guide not connected to the design), so a net found so must be added to the list. After routing, every fill cell of the start that no new cell displaced comes back under its name in its place, and only the sites left free get new fill (``ECO_FILL_``). The script fails on any router marker left or any net left unrouted. The route is then judged by sign-off's routing check, since the router's bare check reports false markers at its tiles' edges (5 to 38 in each of seven 16 um boxes of the untouched start).
+Each new logic cell starts at the centre of the start cells on its nets, or, where it connects only to new cells, at the centre of their starting points; a spare group starts at its centre. The fill is taken out and recorded, every start cell is locked, and legalization takes each new cell to the nearest free site, with one free site kept on each side of it so that its pins stay reachable between the fixed wires. The script fails if a start cell moved. The nets whose pins changed lose their wires, incremental global route gives them guides, and the detailed router routes them with every other net held as fixed shapes, the method of the repair round's buffer step. The passes stop after four without a lower marker count. Unchanged nets that stand in the way of new nets, found in the markers of an earlier run, are listed in ``eco/free_nets.tsv`` with the marker each stood in. They lose their wires before the router's first call and are routed with the changed nets, on guides from a global route of those nets alone, widened over every gcell that their pins touch. On release 1.1's layout these are five nets, each in an M2 short with a new tie net. The spare scan flop (``SDFHx1_ASAP7_75t_L``) is the only new master with metal on M2, its D, SE and SI pins and an obstruction, so every unchanged net whose M2 wires or vias cross such a cell, widened by 50 nm, is routed again with the change as well. Where markers still remain, every unchanged net in a marker is routed again in a second call, at most twice, and is listed in the route record with that reason. In run r21 every such second call stopped on DRT-0218 (guide not connected to the design), so a net found so must be added to the list. After routing, every fill cell of the start that no new cell displaced comes back under its name in its place, and only the sites left free get new fill (``ECO_FILL_``). The script fails on any router marker left or any net left unrouted. The route is then judged by sign-off's routing check, since the router's bare check reports false markers at its tiles' edges (5 to 38 in each of seven 16 um boxes of the untouched start).
 
 Verification
 ------------
