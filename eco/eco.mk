@@ -80,7 +80,7 @@ $(ECO_STAMPS)/start.done: $(ECO_STAMPS)/start.hash $(STAMPS)/final.done
 	cat $(ECO_BUILD)/start_check.tsv
 	touch $@
 
-$(ECO_STAMPS)/logic.hash: $(ECO_STAMPS)/start.hash
+$(ECO_STAMPS)/logic.hash: $(ECO_STAMPS)/start.hash FORCE
 	@{ sha256sum $(ECO_LOGIC_INPUTS); cat $(ECO_STAMPS)/start.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -99,7 +99,7 @@ $(ECO_STAMPS)/logic.done: $(ECO_STAMPS)/logic.hash $(ECO_STAMPS)/start.done
 	cp $(ECO_RESULTS)/5_eco_function_changes.tsv $(ECO_RESULTS)/5_eco_function_route.tsv $(ECO_BUILD)/records/
 	touch $@
 
-$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash FORCE
 	@{ sha256sum $(ECO_FINAL_INPUTS); cat $(ECO_STAMPS)/logic.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
