@@ -73,7 +73,16 @@ Every marker involves one of the 40 spare scan flops: 59 name a flop's obstructi
 Result of 60cad01
 -----------------
 
-The same router passes (573, 177, 7, 6, 6, 0; 1,775 s) and fill as 81ea039, with the new net names.
+The same router passes (573, 177, 7, 6, 6, 0; 1,775 s) and fill as 81ea039, with the new net names. Sign-off's logic checks on this database, in a copy of the build folder (``--only structure,frozen,equiv,rtl,crossings -D stage=5_route_pre_eco``, ``runs/r21/``)::
+
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  crossings    8 of 8 items passed, 165 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   FAIL  frozen       5 of 6 items passed, 296 s
+         fail clock_tree: 40 changes: spare_g00_sdfh_0 (added), spare_g00_sdfh_1 (added), ...
+   PASS  rtl          6 of 6 items passed, 297 s
+
+Equivalence proves all 170 outputs and the next states, clocks and resets of all 11,535 registers equal to the resynthesized release 1.2 RTL, and ``rtl`` proves the netlist against the RTL itself, with no point left to random runs. The frozen figures: 558 cells added, 0 removed, 0 resized, 0 moved, 471 nets rerouted. Ports, pins, pin order, outline and placement are unchanged. The clock tree item counts the 40 spare scan flops as added, although their clock pins are tied low, so the configuration now lists them under ``[frozen] except`` with that reason (the sign-off command's closing notes give the same entry for added flops).
 
 Bench and proofs of release 1.2
 -------------------------------
@@ -83,4 +92,4 @@ Bench and proofs of release 1.2
 Not run
 -------
 
-The repair round, finish, GDS, views, the full sign-off of the ECO layout, the own checks and the spare-cell map have not run. ``make eco-logic`` on c7d2afb, and sign-off's structure, frozen, equiv, rtl and crossings checks on the 60cad01 database, were running when this record was written.
+The repair round, finish, GDS, views, the full sign-off of the ECO layout, the own checks and the spare-cell map have not run. ``make eco-logic`` on cc36250 (the rule of c7d2afb, after a stamp fix) was running when this record was written. A run of ``make eco-logic`` on c7d2afb itself did nothing, since the stage's stamp was not recomputed when only the script changed; commit cc36250 recomputes the logic and final stamps on every call.

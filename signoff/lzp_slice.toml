@@ -38,7 +38,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 [frozen]
 start = "$build/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed layout: new cells only, in free sites, and only the touched nets routed again"
+except = ["spare_g*_sdfh_*"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed layout: new cells only, in free sites, and only the touched nets routed again. The 40 spare scan flops are new flops, which the clock_tree item counts as added, but their clock, scan enable and scan input are tied low, so they are no clock sink until a later change uses them"
 
 # the ECO's own targets: no start cell moved or removed
 [[goal]]
