@@ -1,4 +1,4 @@
-# unchanged nets routed again with the change: each stood in a router marker against a new tie net
+# unchanged nets routed again with the change, each from a router marker of the change
 # after the first router call of make eco-logic at 8 threads (run r21: the first five on commits 00c5046 and c4cf337, the last on cc36250)
 _006055_	unchanged net in a marker of the change: eco_version_tie_12 load path
 net6709	unchanged net in a marker of the change: eco_version_tie_12 and _14

@@ -80,6 +80,8 @@ Closed in release 1.1 (r19, release run on commit 0befc8d): the specification wi
 
 Open:
 
+- Release 1.2 (section Release 1.2 above): an ECO route with 0 router markers that passes sign-off's routing check, then the repair round, finish, GDS, views, the full sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration notes of 1.2 and the release run from a clean checkout. The whole chain from an empty folder (`make signoff`) takes about 8 to 9 hours on this machine at 8 threads, more than one session, so the release run of 1.2 is at risk of needing a session of its own.
+- The ECO script's second router call in one session stops on DRT-0218; nets in the way of the change are therefore listed in `eco/free_nets.tsv` from an earlier run's markers.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
