@@ -92,4 +92,4 @@ Bench and proofs of release 1.2
 Not run
 -------
 
-The repair round, finish, GDS, views, the full sign-off of the ECO layout, the own checks and the spare-cell map have not run. ``make eco-logic`` on cc36250 (the rule of c7d2afb, after a stamp fix) found 40 new cells with M2 metal and 175 unchanged nets over them, and routed 646 nets with 76,474 held. Router passes: 1,613, 383, 9, 4, 4, 1, then 1 marker to pass 9 (2,163 s). The marker is an M2 short at (82.093, 18.468) um between ``_021469_``, a net routed again over a spare flop, and the unchanged ``_021592_``. The script then routed ``_021592_`` again in a second router call, which had stopped on DRT-0218 in every earlier run, and that call had not ended when this record was written. ``_021592_`` is added to ``eco/free_nets.tsv`` for the next run. A run of ``make eco-logic`` on c7d2afb itself did nothing, since the stage's stamp was not recomputed when only the script changed; commit cc36250 recomputes the logic and final stamps on every call.
+The repair round, finish, GDS, views, the full sign-off of the ECO layout, the own checks and the spare-cell map have not run. ``make eco-logic`` on cc36250 (the rule of c7d2afb, after a stamp fix) found 40 new cells with M2 metal and 175 unchanged nets over them, and routed 646 nets with 76,474 held. Router passes: 1,613, 383, 9, 4, 4, 1, then 1 marker to pass 9 (2,163 s). The marker is an M2 short at (82.093, 18.468) um between ``_021469_``, a net routed again over a spare flop, and the unchanged ``_021592_``. The script then routed ``_021592_`` again in a second router call, which stopped, this time on ``[ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.``, so no database was written. ``_021592_`` is added to ``eco/free_nets.tsv`` (commit b721ae5) for the next run, which has not been made. A run of ``make eco-logic`` on c7d2afb itself did nothing, since the stage's stamp was not recomputed when only the script changed; commit cc36250 recomputes the logic and final stamps on every call.

@@ -14,7 +14,7 @@ Landed: the specification and interface of the change, the reference model and c
 
 Run r20 (`runs/r20_release_1_2_start_and_eco_trial.rst`) rebuilt the start with `make final` at 8 threads: its netlist's checksum equals release 1.1's manifest, and its GDS differs from release 1.1's only in its write time.
 
-Run r21 (`runs/r21_release_1_2_eco_route.rst`) ran `make eco-logic` on that start at 8 threads. The change adds 578 cells (238 of logic and 340 spare) and routes 471 nets again, the 466 whose pins changed and 5 unchanged nets that stood in the way of new tie nets (`eco/free_nets.tsv`). The router reaches 0 markers after pass 5, and fill keeps 79,773 of the start's fill cells in place and places 1,211 new ones where 630 were displaced. Sign-off's placement check passed on that database (commit 81ea039), and its routing check failed with 107 markers, every one at one of the 40 spare scan flops, whose M2 pins and obstruction lie under the start's M2 wires. Commit c7d2afb routes again the unchanged nets whose M2 wires cross such a cell (175 nets). Its run (on cc36250) left 1 router marker after pass 9, whose unchanged net is now in `eco/free_nets.tsv`; the next `make eco-logic` must show 0 markers and pass sign-off's routing check. The netlist of 81ea039 was also unreadable, because new nets were named as their cells, which commit 60cad01 fixed. On the database of 60cad01, sign-off's equiv (against the resynthesized 1.2 RTL), rtl, structure and crossings checks pass, and frozen gives 558 cells added, 0 removed, 0 resized, 0 moved and 471 nets rerouted, with ports, pins, pin order, outline and placement unchanged. Its clock-tree item counted the 40 spare scan flops as added flops; their clock pins are tied, and they are now listed under `[frozen] except` with that reason.
+Run r21 (`runs/r21_release_1_2_eco_route.rst`) ran `make eco-logic` on that start at 8 threads. The change adds 578 cells (238 of logic and 340 spare) and routes 471 nets again, the 466 whose pins changed and 5 unchanged nets that stood in the way of new tie nets (`eco/free_nets.tsv`). The router reaches 0 markers after pass 5, and fill keeps 79,773 of the start's fill cells in place and places 1,211 new ones where 630 were displaced. Sign-off's placement check passed on that database (commit 81ea039), and its routing check failed with 107 markers, every one at one of the 40 spare scan flops, whose M2 pins and obstruction lie under the start's M2 wires. Commit c7d2afb routes again the unchanged nets whose M2 wires cross such a cell (175 nets). Its run (on cc36250) left 1 router marker after pass 9, and the second router call for that marker's unchanged net stopped (DRT-0053), so it wrote no database. That net is now in `eco/free_nets.tsv`; the next `make eco-logic`, not yet run, must show 0 markers and pass sign-off's routing check. The netlist of 81ea039 was also unreadable, because new nets were named as their cells, which commit 60cad01 fixed. On the database of 60cad01, sign-off's equiv (against the resynthesized 1.2 RTL), rtl, structure and crossings checks pass, and frozen gives 558 cells added, 0 removed, 0 resized, 0 moved and 471 nets rerouted, with ports, pins, pin order, outline and placement unchanged. Its clock-tree item counted the 40 spare scan flops as added flops; their clock pins are tied, and they are now listed under `[frozen] except` with that reason.
 
 The bench of 1.2 catches one more control mutant (the fabric-reset run sweeps `hresetn` across a write's first data cycle), and `make formal` proves the cost ring's surviving mutant equal. Sign-off's function group on the patched design gives mutants 29 of 30 and 18 of 20 (run r21 record).
 
@@ -81,7 +81,7 @@ Closed in release 1.1 (r19, release run on commit 0befc8d): the specification wi
 Open:
 
 - Release 1.2 (section Release 1.2 above): an ECO route with 0 router markers that passes sign-off's routing check, then the repair round, finish, GDS, views, the full sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration notes of 1.2 and the release run from a clean checkout. The whole chain from an empty folder (`make signoff`) takes about 8 to 9 hours on this machine at 8 threads, more than one session, so the release run of 1.2 is at risk of needing a session of its own.
-- The ECO script's second router call in one session stops on DRT-0218; nets in the way of the change are therefore listed in `eco/free_nets.tsv` from an earlier run's markers.
+- The ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one); nets in the way of the change are therefore listed in `eco/free_nets.tsv` from an earlier run's markers.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
