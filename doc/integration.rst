@@ -46,7 +46,7 @@ The port budgets count from the mean arrival at the registers on port paths (325
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the fabric side of the register block. The fabric side then resets the core half of the clock-domain crossing itself, by a request that it holds until it sees that reset echoed back on ``hclk``. Both pins are active low and may be asserted and released at any time, in any order and each alone, because each is synchronized inside the slice. The slice resets synchronously and needs its clocks running while a reset is held. After ``hresetn`` both clocks must run until the hand-off of the crossing reset is complete, a few cycles of each after the pin rises.
+``rst_n`` resets the core domain and ``hresetn`` the fabric side of the register block. The fabric side then resets the core half of the clock-domain crossing itself, by a request that it holds until it sees that reset echoed back on ``hclk``. Both pins are active low and may be asserted and released at any time, in any order and each alone, because each is synchronized inside the slice. The slice resets synchronously and needs its clocks running while a reset is held. After ``hresetn`` both clocks must run until the hand-off of the crossing reset is complete, a few cycles of each after the pin rises. Outside a reset and its hand-off, ``hclk`` may stop while no register access is in flight, and ``clk`` while every lane is idle and no access is in flight.
 
 =============================================== ========= ======================================================
 Synchronizer                                    Clock     Input
@@ -140,7 +140,7 @@ A literal price above the bound of the *lzp_slice Interface*, section Parameters
 Changing tables between streams
 -------------------------------
 
-A new literal table alone can be brought in during traffic. Software writes it into the other bank while no swap is armed, then writes bit i of ``SWAP``. The swap takes effect when the lane prices its next last-byte word, so the new table applies from the following block, and ``STATUS.ARMED`` bit i clears then. Literal writes to the lane get ERROR until then.
+A new literal table alone can be brought in during traffic. Software writes it into the other bank while no swap is armed, then writes bit i of ``SWAP``. The swap takes effect when the lane prices the first last-byte word that it takes after the swap is armed, so the new table applies from the following block, and ``STATUS.ARMED`` bit i clears then. Literal writes to the lane get ERROR until then.
 
 New length or bucket prices need a stopped lane:
 

@@ -87,7 +87,7 @@ Latency and throughput
 
 A lane takes one word in every cycle in which the match finder offers one, with no stall between windows or blocks, as long as the entropy coder keeps ``tok<i>_ready`` high. The four lanes together take 4 positions per cycle.
 
-With ``tok<i>_ready`` held high, the last token of a block leaves no later than 3 x WINDOW + 32 cycles after the block's last-byte word is taken, whether or not more words follow. The only input stall is the token backlog rule: a lane lowers ``cand<i>_ready`` when its next position would be 128 or more positions ahead of the oldest position that the emitter has not yet read. Up to three tokens that are not yet taken lie behind that point, the one that the emitter is reading and two in its output stages, so at the port a lane can be up to 128 positions plus the length of those three tokens ahead of the oldest token not yet taken. The stall can happen only while ``tok<i>_ready`` is held low.
+With ``tok<i>_ready`` held high since a cycle in which every token of the words taken so far had been taken, the last token of a block leaves no later than 3 x WINDOW + 32 cycles after the block's last-byte word is taken, whether or not more words follow. The same bound holds for the last token of each window, counted from the word of the window's last position. The only input stall is the token backlog rule: a lane stops taking words from its two-word input buffer when its next position would be 128 or more positions ahead of the oldest position that the emitter has not yet read, and lowers ``cand<i>_ready`` once that buffer is full. Up to three tokens that are not yet taken lie behind that point, the one that the emitter is reading and two in its output stages, so at the port a lane can be up to 130 positions plus the length of those three tokens ahead of the oldest token not yet taken. The stall can happen only while ``tok<i>_ready`` is held low.
 
 Register map
 ------------
@@ -114,7 +114,7 @@ Address                         Name     Access Fields
 Lane state
 ~~~~~~~~~~
 
-A lane is *accepting* while ``ENABLE`` is set, or while a block is in progress, that is after a word without the last-byte flag has been taken and before the word with the flag. Clearing ``ENABLE`` in the middle of a block therefore takes effect after the block's last-byte word is taken. A lane is *idle* (``STATUS.IDLE``) when it is not accepting, holds no word in any stage and has sent every token.
+A lane is *accepting* while ``ENABLE`` is set, or while a block is in progress, that is after a word without the last-byte flag has been taken and before the word with the flag. Clearing ``ENABLE`` in the middle of a block therefore takes effect after the block's last-byte word is taken. A ``CTRL`` write takes effect at the lanes before its response ends. A lane is *idle* (``STATUS.IDLE``) when it is not accepting, holds no word in any stage, and every token has been taken by the entropy coder.
 
 Literal price tables
 ~~~~~~~~~~~~~~~~~~~~

@@ -177,7 +177,7 @@ A token that spans m positions leaves m cycles after its start is read, so a mat
 Stall rule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It lowers ``cand<i>_ready`` when its next position would reach the oldest unsent position plus 128, which protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's next read position. A position that the emitter has read no longer needs its store entry or its SRAM word, and up to three tokens that are not yet taken lie behind the read position: the one being walked and the two entries of the output skid buffer. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (69 at ``WINDOW`` 28, 93 at 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
+Apart from a lane that is not accepting (see the *lzp_slice Interface*, section Lane state), the only stall is at the packer. It stops taking words from its two-word input buffer when its next position would reach the oldest unsent position plus 128, and lowers ``cand<i>_ready`` once that buffer is full. This protects the candidate SRAM and the token store, both indexed modulo 128. The oldest unsent position is the emitter's next read position. A position that the emitter has read no longer needs its store entry or its SRAM word, and up to three tokens that are not yet taken lie behind the read position: the one being walked and the two entries of the output skid buffer. Every unit after the packer handles at least one position a cycle while it has work. With ``tok<i>_ready`` held high the packer's next position stays within 2 x ``WINDOW`` + 13 positions of the oldest unsent one (69 at ``WINDOW`` 28, 93 at 40). The rule therefore acts only while the token link is held not ready, and a lane accepts one position every cycle with no stall between windows for any mix of block lengths. The throughput does not depend on ``WINDOW``.
 
 The slice sustains 4 positions per cycle, which is 3.6 G positions/s and 28.8 Gb/s at 900 MHz. The bench's workload run measures it.
 
