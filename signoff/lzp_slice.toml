@@ -7,6 +7,8 @@ patience = 4
 [vars]
 build = "build/eco"
 stage = "6_final"
+# release 1.2's patched sources, constraints included
+src = "build/eco/src"
 
 [files]
 synth = "$build/orfs/results/asap7/lzp_slice/base/1_2_yosys.v"
@@ -52,11 +54,11 @@ max = 0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lzp_slice.func.sdc"]
+sdc = ["$src/constraints/lzp_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lzp_slice.shift.sdc"]
+sdc = ["$src/constraints/lzp_slice.shift.sdc"]
 
 # ready signals are budgeted with their link
 [[timing.port]]
@@ -109,9 +111,10 @@ reason = "held access and response, stable while the request or acknowledge that
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata", "tok*_data[22]", "tok*_data[23]", "tok*_data[24]", "tok*_data[25]", "tok*_data[26]",
+names = ["hrdata[16]", "hrdata[18]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[28]",
+  "hrdata[29]", "hrdata[31]", "tok*_data[22]", "tok*_data[23]", "tok*_data[24]", "tok*_data[25]", "tok*_data[26]",
   "tok*_data[27]", "tok*_data[28]", "tok*_data[29]"]
-reason = "read data bits that no register sets are always zero, and token bits 29:22 are zero by the token word format"
+reason = "the hrdata bits above bit 15 that are zero in ID (0x4C5A_02_1C) are set by no register, because every other register is at most 16 bits wide. Token bits 29:22 are zero by the token word format."
 
 [[allow]]
 what = "unread_input"
