@@ -6,6 +6,8 @@ PYTHON_EXE ?= python3
 PYTHON ?= python3
 NUM_CORES ?= 8
 LZP_SCAN ?= 1
+# the constraints of the release in BUILD: release 1.1's here, release 1.2's patched copy for the ECO
+CONSTRAINTS ?= constraints
 
 BUILD := build
 WORK := $(abspath $(BUILD)/orfs)
@@ -172,8 +174,9 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 # Release 1.2 is signed off in the ECO's folder: release 1.1's stages, the ECO (eco/eco.mk),
 # then the views, which come first since sign-off compares the committed ones with them
 signoff: eco
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target BUILD=$(ECO_BUILD) CHECK_SPARE_REACH=$(ECO_SPARE_REACH) \
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints views
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
+	  CHECK_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  GLS_BENCH_ROOT=$(ECO_SRC) signoff-run signoff-own
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
@@ -195,7 +198,7 @@ signoff-own: scan-sim gls-reset
 SIGNOFF_CI := $(BUILD)/signoff_ci
 ci:
 	$(PYTHON) model/gen_cases.py --check
-	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py tests/start_check
 	$(MAKE) --no-print-directory eco-function
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory views-qa

@@ -9,16 +9,23 @@ ECO_LOGS := $(ECO_WORK)/logs/asap7/lzp_slice/base
 ECO_REPORTS := $(ECO_WORK)/reports/asap7/lzp_slice/base
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_SRC := $(ECO_BUILD)/src
-ECO_SOURCES := rtl tb model tests sim formal design.json
+ECO_SOURCES := rtl constraints tb model tests sim formal design.json
 
 ECO_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ECO_WORK) RESTRICTED_LIB_DIR=$(abspath $(BUILD)/lib) NUM_CORES=$(NUM_CORES) LZP_SCAN=$(LZP_SCAN)
 
-# release 1.1's views manifest, against which the start is compared
+# release 1.1's views manifest, against which the start is compared. The GDS carries its write
+# time, so the start's copy is compared with every time set to release 1.1's, found in run r20.
 ECO_START_MANIFEST := eco/start_manifest.tsv
+ECO_START_GDS_TIME := 2026-12-24 07:47:14
 
 # the specification's distance from any logic cell to its nearest spare cell, in um
 ECO_SPARE_REACH = 25
+
+# the hold chains' step in ps: BUFx2_ASAP7_75t_R at FF gives 12.4 ps into another, 11.8 ps with the
+# early derate, and the rest is left for wire. The shift mode's capture paths from the hclk registers
+# to the gated clk registers need about 150 ps.
+ECO_HOLD_CHAIN_STEP = 11
 
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
@@ -41,7 +48,7 @@ eco-src:
 
 $(ECO_STAMPS)/synth.hash: eco-src $(STAMPS)/lib.hash
 	@mkdir -p $(ECO_STAMPS)
-	@{ sha256sum $$(ls $(ECO_SRC)/rtl/*.sv | sort) flow/synth.mk $(wildcard constraints/*.sdc) \
+	@{ sha256sum $$(ls $(ECO_SRC)/rtl/*.sv | sort) $(ECO_SRC)/constraints/lzp_slice.func.sdc flow/synth.mk \
 	  $(wildcard flow/synth* flow/scripts/synth*); cat $(STAMPS)/lib.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -49,12 +56,13 @@ $(ECO_STAMPS)/synth.hash: eco-src $(STAMPS)/lib.hash
 eco-synth: $(ECO_STAMPS)/synth.done
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash $(STAMPS)/lib.done
 	rm -f $(ECO_RESULTS)/1_*
-	$(ECO_ORFS) synth VERILOG_FILES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')"
+	$(ECO_ORFS) synth VERILOG_FILES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \
+	  SDC_FILE=$(abspath $(ECO_SRC))/constraints/lzp_slice.func.sdc
 	touch $@
 
-$(ECO_STAMPS)/start.hash: $(STAMPS)/final.hash eco/eco.mk $(ECO_START_MANIFEST) eco/start_check.tcl
+$(ECO_STAMPS)/start.hash: $(STAMPS)/final.hash eco/eco.mk $(ECO_START_MANIFEST) eco/start_check.tcl eco/start_check.py
 	@mkdir -p $(ECO_STAMPS)
-	@{ sha256sum eco/eco.mk $(ECO_START_MANIFEST) eco/start_check.tcl; cat $(STAMPS)/final.hash; } | sha256sum > $@.new
+	@{ sha256sum eco/eco.mk $(ECO_START_MANIFEST) eco/start_check.tcl eco/start_check.py; cat $(STAMPS)/final.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the start: release 1.1's final database, compared with release 1.1's hand-off
@@ -62,22 +70,15 @@ eco-start: $(ECO_STAMPS)/start.done
 $(ECO_STAMPS)/start.done: $(ECO_STAMPS)/start.hash $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	ln -sfn $(abspath $(BUILD)/lib) $(ECO_BUILD)/lib
+	rm -f $(ECO_RESULTS)/start.odb $(ECO_BUILD)/start.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath eco/start_check.tcl) RUN_LOG_NAME_STEM=eco_start_check \
+	  LZP_START_ODB=$(RESULTS)/6_final.odb LZP_START_NETLIST=$(abspath $(ECO_BUILD)/start.v)
+	$(PYTHON) eco/start_check.py --manifest $(ECO_START_MANIFEST) --netlist $(ECO_BUILD)/start.v \
+	  --gds $(RESULTS)/6_final.gds --gds-time "$(ECO_START_GDS_TIME)" --def $(RESULTS)/6_final.def \
+	  --out $(ECO_BUILD)/start_check.tsv
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/start.odb
 	cp $(RESULTS)/6_final.odb $(ECO_BUILD)/start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath eco/start_check.tcl) RUN_LOG_NAME_STEM=eco_start_check \
-	  LZP_START_ODB=$(RESULTS)/6_final.odb LZP_START_NETLIST=$(abspath $(ECO_BUILD)/start.v)
-	{ printf 'file\tsha256\trelease_1_1\tresult\n'; \
-	  for pair in lzp_slice.v:$(ECO_BUILD)/start.v lzp_slice.gds:$(RESULTS)/6_final.gds; do \
-	    view=$${pair%%:*}; file=$${pair#*:}; \
-	    built=$$(sha256sum $$file | cut -d' ' -f1); \
-	    expected=$$(awk -F'\t' -v view=$$view '$$1 == view { print $$3 }' $(ECO_START_MANIFEST)); \
-	    test -n "$$expected"; \
-	    printf '%s\t%s\t%s\t%s\n' $$view $$built $$expected $$([ $$built = $$expected ] && echo equal || echo different); \
-	  done; \
-	  printf '6_final.def\t%s\t-\tnot in the manifest\n' $$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1); \
-	} > $(ECO_BUILD)/start_check.tsv
-	cat $(ECO_BUILD)/start_check.tsv
 	touch $@
 
 $(ECO_STAMPS)/logic.hash: $(ECO_STAMPS)/start.hash FORCE
@@ -106,7 +107,8 @@ $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash FORCE
 # then the repair round, finish and GDS of the release 1.1 flow, in the ECO's folder
 eco: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/logic.done $(ECO_STAMPS)/synth.done
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) eco-round
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
+	  LZP_ECO_HOLD_CHAIN_STEP=$(ECO_HOLD_CHAIN_STEP) eco-round
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	touch $@
