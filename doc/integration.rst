@@ -201,7 +201,7 @@ Chain   Clock    Ports                             Flops
 
 The lengths are those of r18's final netlist as ``make scan-sim`` traced them (11,535 scan flops, 186 clock gates on ``test_mode``), and the shift of a 1,699-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
 
-The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so both shift and capture are timed. The reset and crossing bounds are those of ``func`` with the shift period. In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
+The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so shift and capture within each clock domain are timed. The reset and crossing bounds are those of ``func`` with the shift period, so the paths between the domains have no hold check. From ``u_regs.held_*`` on ``hclk`` into the core half of the crossing (47 endpoints) such a path lacks about 140 ps of delay for hold at FF, because in r19 the gated ``clk`` registers there are clocked at 197.0 to 248.6 ps and the ``hclk`` registers at 52.0 to 57.1 ps. A capture pulse that clocks both domains can therefore capture the new value where the ATPG model expects the old one, so the test program must pulse one clock domain in each capture cycle. Release 1.2's constraints keep these hold checks (*lzp_slice Release Notes*). In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
 
 Hand-off views
 --------------

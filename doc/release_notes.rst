@@ -12,6 +12,8 @@ Changes
 * A candidate whose truncated length is 4 and whose offset is above 4,096 is dropped like one shorter than 4. The block-end check and ``ERRORS<i>`` still count it (*lzp_slice Specification*, section Candidates).
 * ``ID`` bits 15:8 read 0x02. Each version bit is driven by a tie cell of its own, so a later version can be set in metal only (*lzp_slice Specification*, section Release 1.2 engineering change).
 * 340 spare cells in 20 groups, inputs tied and outputs open, for later metal-only changes.
+* ``STATUS.IDLE`` reads 1 for every lane from the first ``clk`` cycle after the core reset, and a ``LENPRICE`` or ``BKTPRICE`` write served in that cycle is done. In release 1.1 the lanes read busy in that cycle and such a write got ERROR.
+* The ``shift`` constraints keep the setup and hold checks of every path between ``clk`` and ``hclk``, which are in phase in that mode. Release 1.1's dropped the hold checks into the core half of the crossing (47 endpoints), so a capture pulse on both clocks is not timed across the domains in release 1.1.
 * Ports, throughput, the latency bound, the stall rule and the register map do not change.
 * The bench adds the rule's directed items and checks every token against the rule in every run, and the fabric-reset run sweeps ``hresetn`` across a write's first data cycle. ``make formal`` proves the cost ring's surviving mutant equal.
 
@@ -19,6 +21,7 @@ Known misses of 1.2 so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Not signed off: the repair round, finish, GDS, views, the sign-off run with ``[frozen]``, the own checks and the release run are open.
+* The hold chains of the ``shift`` capture paths have not yet been through the repair round, so whether they meet hold with the 10 ps margin is open.
 * The ECO script's second router call in one session stopped on DRT-0218 in every run, so unchanged nets in the way of the change are listed by hand in ``eco/free_nets.tsv`` from an earlier run's markers.
 * The emitter's surviving mutant is still proved only under an assumption on its ports.
 

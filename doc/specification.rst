@@ -542,12 +542,12 @@ The supply is fed from the chip's bumps, a 40 um checkerboard of VDD and VSS bum
 Release 1.2 engineering change
 ------------------------------
 
-Release 1.2 adds the far 4-byte rule (section Candidates) and version 0x02 as an ECO on release 1.1's routed layout. The outline, pins, clock tree and every placed cell stay where they are. Only new cells are placed, into free sites, and only the nets whose pins change are routed again. No flip-flop is added, because a new flop would be a new sink of the clock tree.
+Release 1.2 adds the far 4-byte rule (section Candidates), version 0x02 and a lane that reads idle from the first cycle after the core reset as an ECO on release 1.1's routed layout. Its shift constraints keep the hold checks between the two clocks, which the repair round meets with chains of hold buffers. The outline, pins, clock tree and every placed cell stay where they are. Only new cells are placed, into free sites, and only the nets whose pins change are routed again. No flip-flop is added, because a new flop would be a new sink of the clock tree.
 
 Sources and stages
 ~~~~~~~~~~~~~~~~~~
 
-The RTL and flow scripts of release 1.1 stay as they are, so the Makefile's stages rebuild release 1.1's final database in ``build/``, and that database is the start. The change to the RTL, the reference model, the cases and the testbench is the patch ``eco/function.patch``. ``make eco-src`` applies it to a copy of the sources in ``build/eco/src``, and every result of the ECO lies in ``build/eco``, laid out like a run folder. The cases in the patch are written by the patched ``model/gen_cases.py``, and ``make eco-function`` checks them against it.
+The RTL and flow scripts of release 1.1 stay as they are, so the Makefile's stages rebuild release 1.1's final database in ``build/``, and that database is the start. The change to the RTL, the shift constraints, the reference model, the cases and the testbench is the patch ``eco/function.patch``. ``make eco-src`` applies it to a copy of the sources in ``build/eco/src``, and every result of the ECO lies in ``build/eco``, laid out like a run folder. The cases in the patch are written by the patched ``model/gen_cases.py``, and ``make eco-function`` checks them against it.
 
 .. list-table::
    :header-rows: 1
@@ -558,11 +558,11 @@ The RTL and flow scripts of release 1.1 stay as they are, so the Makefile's stag
    * - ``eco-synth``
      - the patched RTL synthesized with release 1.1's settings, the reference of equivalence and of the cell count
    * - ``eco-start``
-     - release 1.1's final database copied as the start, its netlist and GDS compared with release 1.1's views manifest (``eco/start_manifest.tsv``)
+     - release 1.1's final database copied as the start, after its netlist and GDS are compared with release 1.1's views manifest (``eco/start_manifest.tsv``) by ``eco/start_check.py``. The GDS carries its write time, so every time record of the start's copy is first set to release 1.1's (2026-12-24 07:47:14, found in run r20). The target fails unless both checksums equal the manifest's, and ``tests/start_check`` shows it failing on a moved shape and on a changed netlist
    * - ``eco-logic``
      - ``eco/eco_function.tcl`` on the start: the new cells and connections, the spare cells, placement of the new cells, the route of the changed nets and fill
    * - ``eco``
-     - the repair round of the final stage, finish and GDS, in ``build/eco``
+     - the repair round of the final stage with release 1.2's constraints and hold chains, finish and GDS, in ``build/eco``
 
 Gate change
 ~~~~~~~~~~~
@@ -570,6 +570,16 @@ Gate change
 The change follows the RTL difference in the input packer, with the nets of the start database. For each lane and candidate, the release 1.1 presence term (net ``present[c]``, length after truncation at least 4 and offset not zero) is the counted term of release 1.2. It gates each of the six ``match_length`` inputs through an AND2, so a candidate that does not count registers length 0. A new network gives the kept term, counted and not (length 4 and offset above 4,096), at the ``match_present`` input. The offset flops have only an inverted output, so the offset test is built on inverted bits: offset[11:0] is zero when four AND3 gates, two NAND2 gates and a NOR2 agree, and the offset is at most 4,096 when bits 15 to 13 are zero and bit 12 is zero or bits 11 to 0 are. A NOR3, a NOR2 and a NAND3 decode a truncated length other than 4, and an OA21 forms the kept term. These are 19 cells a candidate, 152 in the slice.
 
 The block-end reach logic of release 1.1 reads ``match_present`` as presence. In release 1.2 it reads the gated ``match_length`` alone, so every load of ``match_present``, in either polarity, other than the pricing register ``priced_match_present`` and the scan path, is tied to the constant that means present (a TIEHI on the true polarity, a TIELO on the flop's inverted output). The script follows the flop's output through inverters and buffers, fails unless it reaches the pricing register exactly once in true polarity, and ties each load cell with a tie cell of its own, placed beside it, so that no tie net crosses the packer's crowded wiring (68 loads on release 1.1's layout; an earlier form of the script with one tie cell a polarity and candidate, 14 in all, left tie nets across the packer and most of the router's markers on them).
+
+Lane idle after the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 each lane's ``idle`` register was reset to 0, so in the first ``clk`` cycle after the core reset every lane read busy in ``STATUS`` and a ``LENPRICE`` or ``BKTPRICE`` write served in that cycle was refused. Release 1.2 resets it to 1. Its next state becomes D or ``core_reset``, written as NAND2(``core_reset_n``, INV(D)), because the reset synchronizer's output and its buffer tree carry ``core_reset_n``. The script follows that tree through buffers and inverters and takes the net of the right polarity whose driver lies nearest to each lane's register. This takes 8 cells. The other inputs of ``STATUS`` and of the access rules (``ENABLE``, ``ARMED``, ``BANK``, the half-word valid bits and ``ERRORS``) reset to the value that they report once the reset is over.
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's shift constraints kept the functional mode's exceptions between the clocks, with the shift period, and so dropped the hold checks into the synchronizers' first stages and from ``u_regs.held_*`` to ``clk``. In the shift mode the two clocks are in phase, and in a capture cycle that pulses both these are ordinary same-edge paths. The 45 flops ``u_regs.core_*`` take ``u_regs.held_*`` directly and sit behind ``u_capture_gate``. In r19 at FF the ``hclk`` registers were clocked at 52.0 to 57.1 ps and the gated ``clk`` registers at 197.0 to 248.6 ps, so these paths need about 150 ps of delay for hold. Release 1.2's shift constraints keep every path between the clocks with its setup and hold check. Its repair round puts a chain of ``BUFx2_ASAP7_75t_R`` before each endpoint that the swaps leave short, one buffer for each 11 ps of shortfall below the 10 ps margin (the buffer gives 12.4 ps at FF into another, 11.8 ps with the early derate), spread along the line from the driver to the endpoint. Release 1.1's round put one buffer before each short endpoint, and the start is rebuilt that way. In ``func`` the same paths are bounded to one period of the capturing clock, which leaves room for the chains.
 
 Version bits
 ~~~~~~~~~~~~

@@ -38,7 +38,7 @@
   "model": "build/eco/src/model/lzp_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lzp_slice.func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["build/eco/src/constraints/lzp_slice.func.sdc"]},
   "goal": {"figure": "bench_positions_per_cycle", "claimed": 4.0},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -251,6 +251,60 @@ foreach bit {8 9 10 11 12 13 14 15} {
   move_pin [$flop findITerm D] $next "ID version bit from its own tie cell"
 }
 
+# Lane idle after the core reset. Each lane's idle register takes D | core_reset, written as
+# NAND2(core_reset_n, ~D), since the reset synchronizer and its buffer tree carry core_reset_n.
+# The NAND2 reads the tree net whose driver lies nearest to the lane's register.
+set reset_flop [find_inst {u_core_reset_sync.reset_out$_DFF_P_}]
+set reset_n_nets {}
+set walk [list [list [pin_net $reset_flop QN] 0]]
+while {[llength $walk] > 0} {
+  lassign [lindex $walk 0] net polarity
+  set walk [lrange $walk 1 end]
+  if {$polarity == 0} {
+    lappend reset_n_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match "INV*" $master]} {
+      lappend walk [list [pin_net $load Y] [expr {1 - $polarity}]]
+    } elseif {[string match "BUF*" $master]} {
+      lappend walk [list [pin_net $load Y] $polarity]
+    }
+  }
+}
+utl::info FLW 926 "core reset tree: [llength $reset_n_nets] nets carry core_reset_n"
+foreach lane {0 1 2 3} {
+  set group "lane${lane}_idle"
+  set prefix "eco_idle_${lane}"
+  set flop [find_inst [format {u_lane%d.idle$_SDFF_PP0_} $lane]]
+  lassign [$flop getLocation] flop_x flop_y
+  set reset_n ""
+  set best ""
+  foreach net $reset_n_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set reset_n $net
+        }
+      }
+    }
+  }
+  if {$reset_n eq ""} {
+    error "no net of the core reset tree reaches lane $lane"
+  }
+  set next_n [add_cell $group ${prefix}_next_n INVx1_ASAP7_75t_R [list A [pin_net $flop D]] [list Y ${prefix}_next_n]]
+  set next [add_cell $group ${prefix}_next NAND2xp5_ASAP7_75t_R [list A $reset_n B $next_n] [list Y ${prefix}_next]]
+  move_pin [$flop findITerm D] $next "idle is set while the core reset is held"
+  utl::info FLW 927 "lane $lane idle: core_reset_n from [$reset_n getName], [format %.1f [expr {double($best) / $units}]] um away"
+}
+
 # spare cells
 set spare_insts {}
 set spare_nets {}

@@ -335,8 +335,11 @@ def main():
     parser = argparse.ArgumentParser(description="views QA test of the committed hand-off views")
     parser.add_argument("--views", default=str(ROOT / "views"))
     parser.add_argument("--netlist")
+    parser.add_argument("--constraints", default=str(ROOT / "constraints"),
+                        help="the folder of the SDC files that the views were written from")
     arguments = parser.parse_args()
     views = Path(arguments.views)
+    constraints = Path(arguments.constraints)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
     # files, headers and manifest
@@ -523,7 +526,7 @@ def main():
 
     # each corner written alone
     for mode in MODES:
-        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        source_sdc = constraints / f"lzp_slice.{mode}.sdc"
         load = sdc_number(source_sdc.read_text(), r"^set_load\s+(\S+)\s+\[all_outputs\]", source_sdc)
         outputs = {}
         tree = {}
@@ -567,7 +570,7 @@ def main():
     # free one is timed with a setup and a hold check at every corner, so a model written with
     # the other mode's SDC fails here
     for mode in MODES:
-        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        source_sdc = constraints / f"lzp_slice.{mode}.sdc"
         held = set(re.findall(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\w+)\}?\]",
                               source_sdc.read_text(), re.M))
         wrong = []
@@ -600,7 +603,7 @@ def main():
         if entry.get("what") in ("unread_input", "constant_output"):
             allowed += [(entry["what"], name) for name in entry["names"]]
     for mode in MODES:
-        source_sdc = ROOT / "constraints" / f"lzp_slice.{mode}.sdc"
+        source_sdc = constraints / f"lzp_slice.{mode}.sdc"
         source_text = source_sdc.read_text()
         load = sdc_number(source_text, r"^set_load\s+(\S+)\s+\[all_outputs\]", source_sdc)
         handed = views / f"lzp_slice.{mode}.sdc"

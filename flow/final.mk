@@ -15,6 +15,7 @@ LZP_ECO_SESSIONS = 4
 export LZP_ECO_SLVT_LIMIT = 0.32
 # the slowest buffer of the restricted set, which has none of the HB delay cells
 export LZP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# one buffer an endpoint, unless LZP_ECO_HOLD_CHAIN_STEP (ps a buffer at the fast corner) sizes chains
 # an input port whose net reaches a cell further than this, in um, gets a buffer at its pin, so
 # that the top's driver sees a pin and not a long wire; at 30 um on r18: scan_in[0] (120 um),
 # scan_en (42), scan_in[3] (42) and scan_in[1] (40), with the next at 27 (tok0_ready)
@@ -37,7 +38,7 @@ eco-round:
 	for session in $$(seq 1 $(LZP_ECO_SESSIONS)); do \
 	  mode=$${modes[$$(( (session - 1) % $${#modes[@]} ))]}; \
 	  $(call ECO_RUN,eco_swap,5_4_eco_swap_$$session) LZP_ECO_MODE=$$mode LZP_ECO_FIX=1 \
-	    LZP_ECO_ODB=5_route_pre_eco.odb LZP_ECO_SPEF=5_eco_before.spef LZP_ECO_SDC=$(abspath constraints/lzp_slice.$$mode.sdc) \
+	    LZP_ECO_ODB=5_route_pre_eco.odb LZP_ECO_SPEF=5_eco_before.spef LZP_ECO_SDC=$(abspath $(CONSTRAINTS)/lzp_slice.$$mode.sdc) \
 	    LZP_ECO_STATE=$(RESULTS)/5_eco_state.tsv LZP_ECO_MEASURE=$(RESULTS)/5_eco_before_$$mode.tsv \
 	    LZP_ECO_SHORT=$(RESULTS)/5_eco_short_$$mode.tsv; \
 	  changes=$$(sed -n "s/^eco $$mode session done: \([0-9]*\) changes.*/\1/p" $(LOGS)/5_4_eco_swap_$$session.log); \
@@ -54,7 +55,7 @@ eco-round:
 	grep -q '^extraction written' $(LOGS)/5_4_eco_extract_after.log
 	for mode in $(LZP_ECO_MODES); do \
 	  $(call ECO_RUN,eco_swap,5_4_eco_check_$$mode) LZP_ECO_MODE=$$mode LZP_ECO_FIX=0 \
-	    LZP_ECO_ODB=5_route.odb LZP_ECO_SPEF=5_eco_after.spef LZP_ECO_SDC=$(abspath constraints/lzp_slice.$$mode.sdc) \
+	    LZP_ECO_ODB=5_route.odb LZP_ECO_SPEF=5_eco_after.spef LZP_ECO_SDC=$(abspath $(CONSTRAINTS)/lzp_slice.$$mode.sdc) \
 	    LZP_ECO_STATE=$(RESULTS)/5_eco_check_state.tsv LZP_ECO_PINS=$(RESULTS)/5_eco_changes.tsv \
 	    LZP_ECO_MEASURE=$(RESULTS)/5_eco_after_$$mode.tsv LZP_ECO_SHORT=$(RESULTS)/5_eco_short_after_$$mode.tsv; \
 	  grep -q "^eco $$mode session done: 0 changes, 0 swaps held" $(LOGS)/5_4_eco_check_$$mode.log; \

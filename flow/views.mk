@@ -41,13 +41,13 @@ views:
 	    RUN_LOG_NAME_STEM=views_$${corner}_$${task}_$$mode CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$(VIEW_TYPICAL_LIBS) $$(ADDITIONAL_LIBS)' \
 	    LZP_VIEW_CORNER=$$corner LZP_VIEW_TASK=$$task LZP_VIEW_ODB=$(abspath $(VIEW_ODB)) \
-	    LZP_VIEW_SDC=$(abspath constraints)/lzp_slice.$$mode.sdc LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF)) \
+	    LZP_VIEW_SDC=$(abspath $(CONSTRAINTS))/lzp_slice.$$mode.sdc LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF)) \
 	    LZP_VIEW_DIR=$(abspath $(VIEWS)) LZP_VIEW_WORK=$(abspath $(VIEW_WORK)) \
 	    | tee $(VIEW_WORK)/$${corner}_$${task}_$$mode.log; \
 	  grep -q '^views written' $(VIEW_WORK)/$${corner}_$${task}_$$mode.log; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  tclsh flow/handover_sdc.tcl constraints/lzp_slice.$$mode.sdc $(VIEW_WORK)/arrival_slow_$$mode.txt \
+	  tclsh flow/handover_sdc.tcl $(CONSTRAINTS)/lzp_slice.$$mode.sdc $(VIEW_WORK)/arrival_slow_$$mode.txt \
 	    $(VIEW_WORK)/arrival_fast_$$mode.txt $(VIEWS)/lzp_slice.$$mode.sdc; \
 	done
 	cp $(VIEW_GDS) $(VIEWS)/lzp_slice.gds
@@ -57,7 +57,7 @@ views:
 	  printf 'view\tbytes\tsha256\tsource\n'; \
 	  for view in $(VIEW_FILES) $(VIEW_BUILT_ONLY); do \
 	    case $$view in \
-	      *.sdc) source=constraints/$$view ;; \
+	      *.sdc) source=$(CONSTRAINTS)/$$view ;; \
 	      *.gds) source=$(VIEW_GDS) ;; \
 	      *.spef) source=$(VIEW_SPEF) ;; \
 	      removed_cells.txt) source=$(VIEW_LIB)/removed_cells.txt ;; \
@@ -76,7 +76,7 @@ views-commit:
 # the views QA test reads the committed views, and the netlist of the build folder when it is there
 VIEWS_QA_NETLIST = $(wildcard $(VIEWS)/lzp_slice.v)
 views-qa:
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_views.py --views $(VIEWS_COMMITTED) $(if $(VIEWS_QA_NETLIST),--netlist $(VIEWS_QA_NETLIST))
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_views.py --views $(VIEWS_COMMITTED) --constraints $(CONSTRAINTS) $(if $(VIEWS_QA_NETLIST),--netlist $(VIEWS_QA_NETLIST))
 
 # each bad input is made from the committed views, and the test must fail on it with its message
 VIEWS_FAULTS := $(BUILD)/views_faults
@@ -99,7 +99,7 @@ views-both-corners:
 	test $(VIEW_LIB)/dont_use.mk -nt flow/make_restricted_lib.py
 	$(ORFS) RESTRICTED_LIB_DIR=$(abspath $(VIEW_LIB)) run RUN_SCRIPT=$(abspath tests/cases/views/both_corners.tcl) \
 	  RUN_LOG_NAME_STEM=views_both_corners CORNERS="slow fast" LZP_VIEW_ODB=$(abspath $(VIEW_ODB)) \
-	  LZP_VIEW_SDC=$(abspath constraints/lzp_slice.func.sdc) LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF)) \
+	  LZP_VIEW_SDC=$(abspath $(CONSTRAINTS)/lzp_slice.func.sdc) LZP_VIEW_SPEF=$(abspath $(VIEW_SPEF)) \
 	  LZP_VIEW_MODEL=$(abspath $(BUILD)/views_both_corners/lzp_slice_fast.lib) | tee $(BUILD)/views_both_corners.log
 	grep -q '^model written' $(BUILD)/views_both_corners.log
 	cp $(BUILD)/views_both_corners/lzp_slice_fast.lib tests/cases/views/lzp_slice_fast_both_corners.lib

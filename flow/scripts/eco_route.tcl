@@ -1,6 +1,6 @@
 # the repaired database: held swaps, a buffer at each input port whose net reaches far into
-# the block, then one hold buffer before each endpoint that the swaps left short, with an
-# incremental route of exactly the nets that the buffers change
+# the block, then one hold buffer before each endpoint that the swaps left short (a chain where
+# LZP_ECO_HOLD_CHAIN_STEP is set), with an incremental route of exactly the nets that the buffers change
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set changes_file [open $::env(LZP_ECO_CHANGES) w]
@@ -169,15 +169,27 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
       error "no driver on the net of $pin_name"
     }
     lassign [$driver getLocation] x y
-    # both names are given, because insert_buffer crashes without them; it appends a number
-    set buffer [insert_buffer -buffer_cell $::env(LZP_ECO_HOLD_BUFFER) -net [get_nets [$net getName]] \
-      -load_pins [get_pins $pin_name] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name eco_hold_buffer -net_name eco_hold_net]
-    set buffer [sta::sta_to_db_inst $buffer]
-    lappend buffers $buffer
-    puts $changes_file [join [list buffer [$buffer getName] - $::env(LZP_ECO_HOLD_BUFFER) \
-      "hold at $pin_name, $slack ps after the swaps" $pin_name] \t]
-    utl::info FLW 882 "[$buffer getName] ($::env(LZP_ECO_HOLD_BUFFER)) before $pin_name, driven by [$driver getName]"
+    lassign [[$iterm getInst] getLocation] load_x load_y
+
+    # a chain, where a step is given, long enough to cover the shortfall at that delay a buffer
+    set count 1
+    if {[info exists ::env(LZP_ECO_HOLD_CHAIN_STEP)] && $::env(LZP_ECO_HOLD_CHAIN_STEP) ne ""} {
+      set count [expr {max(1, int(ceil(($::env(LZP_ECO_HOLD_MARGIN) - $slack) / double($::env(LZP_ECO_HOLD_CHAIN_STEP)))))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set fraction [expr {$count == 1 ? 0.0 : double($index + 1) / ($count + 1)}]
+      set buffer_x [expr {($x + $fraction * ($load_x - $x)) / $units}]
+      set buffer_y [expr {($y + $fraction * ($load_y - $y)) / $units}]
+      # both names are given, because insert_buffer crashes without them; it appends a number
+      set buffer [insert_buffer -buffer_cell $::env(LZP_ECO_HOLD_BUFFER) -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins $pin_name] -location [list $buffer_x $buffer_y] \
+        -buffer_name eco_hold_buffer -net_name eco_hold_net]
+      set buffer [sta::sta_to_db_inst $buffer]
+      lappend buffers $buffer
+      puts $changes_file [join [list buffer [$buffer getName] - $::env(LZP_ECO_HOLD_BUFFER) \
+        "hold at $pin_name, $slack ps after the swaps" $pin_name] \t]
+    }
+    utl::info FLW 882 "$count $::env(LZP_ECO_HOLD_BUFFER) up to [$buffer getName] before $pin_name, driven by [$driver getName]"
   }
 
   # places of every cell that legalization may move
