@@ -15,7 +15,7 @@ Changes
 * ``STATUS.IDLE`` reads 1 for every lane from the first ``clk`` cycle after the core reset, and a ``LENPRICE`` or ``BKTPRICE`` write served in that cycle is done. In release 1.1 the lanes read busy in that cycle and such a write got ERROR.
 * The ``shift`` constraints keep the setup and hold checks of every path between ``clk`` and ``hclk``, which are in phase in that mode. Release 1.1's dropped the hold checks into the core half of the crossing (47 endpoints), so a capture pulse on both clocks is not timed across the domains in release 1.1.
 * Ports, throughput, the latency bound, the stall rule and the register map do not change.
-* The bench adds the rule's directed items and checks every token against the rule in every run, and the fabric-reset run sweeps ``hresetn`` across a write's first data cycle. ``make formal`` proves the cost ring's surviving mutant equal.
+* The bench adds the rule's directed items and checks every token against the rule in every run, the fabric-reset run sweeps ``hresetn`` across a write's first data cycle, and the core-reset run and the gate-level reset check sweep the end of ``rst_n`` so that accesses are served in the first cycle after it. ``make formal`` proves the cost ring's surviving mutant equal.
 
 Known misses of 1.2 so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -630,7 +630,7 @@ backpressure    ``tok_ready`` low for 500 cycles, then sparse, then random
 pricebound      every literal price at the bound, and writes above it
 swap            swaps during traffic, on a disabled idle lane, and pending until a lane is idle, then the next stream
 tables          table access rules, both ends of the length table, interleaved halves, unmatched high halves
-core_reset      ``rst_n`` alone in traffic with ``tok_ready`` low and a push in flight, and around a crossing write
+core_reset      ``rst_n`` alone in traffic with ``tok_ready`` low and a push in flight, around a crossing write, and a release sweep that serves accesses in the first cycle after the reset
 fabric_reset    ``hresetn`` alone in traffic, short pulses across ``SWAP`` writes that must act once, address phases during the reset
 errors          candidates past block ends, counted and too short after truncation, then ``ERRORS`` cleared, then the ``far_short`` case
 ties            price tables with many equal-cost paths, random gaps and ``tok_ready``
@@ -673,4 +673,6 @@ The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were 
 
 The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, and the default of the bus state machine, which cannot be reached.
 
-The final netlist has two checks of its own. ``make scan-sim`` traces every chain from ``scan_in`` to ``scan_out`` through the netlist (``flow/scan_chains.py``), fails on a broken chain, a flop in no chain, a chain across clocks or one that ends on a synchronizer's first stage, and then shifts a pattern longer than the longest chain through all eight chains at the 10 ns shift period, checking every bit against the traced length and inversion. ``make gls-reset`` runs the netlist in Icarus with every flop unknown at start, holds both resets, releases them and then loads tables, runs a stream on lane 0 and resets the core alone in traffic, and fails if any ready, valid, ``hreadyout`` or ``hresp`` output is unknown at a sampled edge once the synchronized reset has acted. This covers R6 and, for the first block after reset, R8. Both pass on the clock-tree netlist of run r05, and each was seen to fail on corrupted copies (a cut or crossed chain, a gate enable without its reset, an undriven ``hresp``).
+In release 1.2 the ``core_reset`` run ends ``rst_n`` under one access at a time, a ``STATUS`` read, a ``CTRL`` write of 0 and a ``LENPRICE`` write of 0x1234 to lane 1, with ``hclk`` realigned to rise 0.3 ns after a ``clk`` edge and the release moved in 240 steps of 14 ps (about three ``clk`` periods). The bench counts from its own ``clk`` the edge at which the core leaves reset. A ``STATUS`` read and a ``CTRL`` write are refused only by the reset, so the last edge that still serves them is the one at which the core acts, and a release that ends the reset there puts the access in the first cycle after it. The step fails unless the sweep crosses the reset, both kinds agree on that edge, some release lands in that cycle, every answer in it is OKAY, every OKAY ``STATUS`` reads 0xF and every written price reads back. On the release 1.2 RTL without the idle change it failed (80 of 240 releases wrong for the read and for the write), and the release 1.1 bench had passed there. A probe outside the bench, bound to the register block, confirmed that releases 73 to 152 are the ones that act in that cycle. The gate-level reset check below has the same sweep, on ports only. The sweep uses one phase of the two clocks, covers the end of ``rst_n`` but not of ``hresetn``, and its window is set for the 1.111 and 2.5 ns periods.
+
+The final netlist has two checks of its own. ``make scan-sim`` traces every chain from ``scan_in`` to ``scan_out`` through the netlist (``flow/scan_chains.py``), fails on a broken chain, a flop in no chain, a chain across clocks or one that ends on a synchronizer's first stage, and then shifts a pattern longer than the longest chain through all eight chains at the 10 ns shift period, checking every bit against the traced length and inversion. ``make gls-reset`` runs the netlist in Icarus with every flop unknown at start, holds both resets, releases them and then loads tables, runs a stream on lane 0 and resets the core alone in traffic, and fails if any ready, valid, ``hreadyout`` or ``hresp`` output is unknown at a sampled edge once the synchronized reset has acted. This covers R6 and, for the first block after reset, R8. In release 1.2 it ends with the first-cycle sweep of the ``core_reset`` run, which failed on the synthesized release 1.2 netlist without the idle change (80 of 240 releases wrong for the read and for the write) and passed with it, and which makes the check take about 340 s in place of 30 s. Both pass on the clock-tree netlist of run r05, and each was seen to fail on corrupted copies (a cut or crossed chain, a gate enable without its reset, an undriven ``hresp``).
