@@ -1,7 +1,8 @@
-# Release 1.2: the functional change as an ECO on release 1.1's final database. The RTL and flow
-# scripts of release 1.1 stay as they are, so the stages of the Makefile rebuild the start in
-# build/; the change's RTL, model, bench and cases are eco/function.patch, applied to a copy in
-# build/eco/src, and every result of the ECO lies in build/eco, laid out like a run folder.
+# Release 1.2: the functional change as an ECO on release 1.1's final database. The RTL,
+# constraints and flow scripts of release 1.1 stay as they are, so the stages of the Makefile
+# rebuild the start in build/. The change's RTL, shift constraints, model, bench and cases are
+# eco/function.patch, applied to a copy in build/eco/src, and every result of the ECO lies in
+# build/eco, laid out like a run folder.
 ECO_BUILD := $(BUILD)/eco
 ECO_WORK := $(abspath $(ECO_BUILD)/orfs)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/lzp_slice/base
