@@ -579,7 +579,7 @@ In release 1.1 each lane's ``idle`` register was reset to 0, so in the first ``c
 Shift constraints
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1's shift constraints kept the functional mode's exceptions between the clocks, with the shift period, and so dropped the hold checks into the synchronizers' first stages and from ``u_regs.held_*`` to ``clk``. In the shift mode the two clocks are in phase, and in a capture cycle that pulses both these are ordinary same-edge paths. The 45 flops ``u_regs.core_*`` take ``u_regs.held_*`` directly and sit behind ``u_capture_gate``. In r19 at FF the ``hclk`` registers were clocked at 52.0 to 57.1 ps and the gated ``clk`` registers at 197.0 to 248.6 ps, so these paths need about 150 ps of delay for hold. Release 1.2's shift constraints keep every path between the clocks with its setup and hold check. Its repair round puts a chain of ``BUFx2_ASAP7_75t_R`` before each endpoint that the swaps leave short, one buffer for each 11 ps of shortfall below the 10 ps margin (the buffer gives 12.4 ps at FF into another, 11.8 ps with the early derate), spread along the line from the driver to the endpoint. Release 1.1's round put one buffer before each short endpoint, and the start is rebuilt that way. In ``func`` the same paths are bounded to one period of the capturing clock, which leaves room for the chains.
+Release 1.1's shift constraints kept the functional mode's exceptions between the clocks, with the shift period, and so dropped the hold checks into the synchronizers' first stages and from ``u_regs.held_*`` to ``clk``. In the shift mode the two clocks are in phase, and in a capture cycle that pulses both these are ordinary same-edge paths. The 45 flops ``u_regs.core_*`` take ``u_regs.held_*`` directly and sit behind ``u_capture_gate``. In r19 at FF the ``hclk`` registers were clocked at 52.0 to 57.1 ps and the gated ``clk`` registers at 197.0 to 248.6 ps, so these paths need about 150 ps of delay for hold. Release 1.2's shift constraints keep every path between the clocks with its setup and hold check. Before the chains, release 1.2's layout was short of that margin by up to 207 ps at SS and 160 ps at FF on these paths (run r22), because the clock trees' latencies scale with the corner. Its repair round runs up to 12 sessions of swaps, since each shift session swaps at most 20 cells on these paths, and then puts a chain of ``BUFx2_ASAP7_75t_R`` before each endpoint that the swaps leave short. The chain has as many buffers as the largest shortfall below the 10 ps margin at any corner needs at 22 ps a buffer at SS and 11 ps at FF (the buffer gives 25.2 and 12.4 ps into another, 24.0 and 11.8 ps with the early derate), and its buffers are spread along the line from the driver to the endpoint. Release 1.1's round put one buffer before each short endpoint, and the start is rebuilt that way. In ``func`` the same paths are bounded to one period of the capturing clock, which leaves room for the chains.
 
 Version bits
 ~~~~~~~~~~~~

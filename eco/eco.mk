@@ -23,10 +23,13 @@ ECO_START_GDS_TIME := 2026-12-24 07:47:14
 # the specification's distance from any logic cell to its nearest spare cell, in um
 ECO_SPARE_REACH = 25
 
-# the hold chains' step in ps: BUFx2_ASAP7_75t_R at FF gives 12.4 ps into another, 11.8 ps with the
-# early derate, and the rest is left for wire. The shift mode's capture paths from the hclk registers
-# to the gated clk registers need about 150 ps.
-ECO_HOLD_CHAIN_STEP = 11
+# the hold chains' step in ps a buffer at each corner: BUFx2_ASAP7_75t_R into another gives 25.2 ps
+# at SS and 12.4 ps at FF, 24.0 and 11.8 ps with the early derate, and the rest is left for wire.
+# The shift mode's capture paths from the hclk registers to the gated clk registers were short by
+# up to 207 ps at SS and 160 ps at FF before the chains (run r22).
+ECO_HOLD_CHAIN_STEP = slow 22 fast 11
+# the shift sessions swap at most 20 cells each on those paths before the chains take them
+ECO_SESSIONS = 12
 
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
@@ -109,7 +112,7 @@ $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash FORCE
 eco: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/logic.done $(ECO_STAMPS)/synth.done
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
-	  LZP_ECO_HOLD_CHAIN_STEP=$(ECO_HOLD_CHAIN_STEP) eco-round
+	  LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) eco-round
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	touch $@

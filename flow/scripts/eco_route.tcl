@@ -21,6 +21,7 @@ if {[file exists $::env(LZP_ECO_STATE)]} {
 
 # endpoints left short, by the last timing of each mode
 set short [dict create]
+set short_at [dict create]
 foreach file $::env(LZP_ECO_SHORT_FILES) {
   set stream [open $file]
   foreach line [split [read $stream] \n] {
@@ -33,6 +34,9 @@ foreach file $::env(LZP_ECO_SHORT_FILES) {
     }
     if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
       dict set short $pin $slack
+    }
+    if {![dict exists $short_at $pin $corner] || $slack < [dict get $short_at $pin $corner]} {
+      dict set short_at $pin $corner $slack
     }
   }
   close $stream
@@ -171,10 +175,16 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
     lassign [$driver getLocation] x y
     lassign [[$iterm getInst] getLocation] load_x load_y
 
-    # a chain, where a step is given, long enough to cover the shortfall at that delay a buffer
+    # a chain, where steps are given (corner and ps a buffer), long enough for the shortfall at each corner
     set count 1
     if {[info exists ::env(LZP_ECO_HOLD_CHAIN_STEP)] && $::env(LZP_ECO_HOLD_CHAIN_STEP) ne ""} {
-      set count [expr {max(1, int(ceil(($::env(LZP_ECO_HOLD_MARGIN) - $slack) / double($::env(LZP_ECO_HOLD_CHAIN_STEP)))))}]
+      dict for {corner corner_slack} [dict get $short_at $pin_name] {
+        if {![dict exists $::env(LZP_ECO_HOLD_CHAIN_STEP) $corner]} {
+          error "no hold chain step for the $corner corner"
+        }
+        set step [dict get $::env(LZP_ECO_HOLD_CHAIN_STEP) $corner]
+        set count [expr {max($count, int(ceil(($::env(LZP_ECO_HOLD_MARGIN) - $corner_slack) / double($step))))}]
+      }
     }
     for {set index 0} {$index < $count} {incr index} {
       set fraction [expr {$count == 1 ? 0.0 : double($index + 1) / ($count + 1)}]

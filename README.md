@@ -8,17 +8,28 @@ The picture is the final database of run r19 (release 1.1), drawn by `make pictu
 
 ## Release 1.2 (open: not signed off)
 
-Release 1.2 is a functional ECO on release 1.1's routed layout: a match token of length 4 whose offset is above 4,096 is no longer sent, the `ID` version field becomes 0x02 with each version bit driven by its own tie cell, and 340 spare cells in 20 groups are added for later metal-only changes (*lzp_slice Specification*, section Release 1.2 engineering change). The RTL, model, cases and bench of the change are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`; `rtl/` and `flow/` stay release 1.1's, so the stages of the Makefile rebuild release 1.1's final database as the ECO's start. `make signoff` now runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start) and the own checks.
+Release 1.2 is a functional ECO on release 1.1's routed layout (*lzp_slice Specification*, section Release 1.2 engineering change). Its changes:
 
-Landed: the specification and interface of the change, the reference model and cases, the bench with the rule's items (16 of 16 pass on the patched design with the sign-off configuration of 1.2), the review of the change in the *lzp_slice Design Review*, the synthesis of the 1.2 RTL with 1.1's settings (`make eco-synth`: 73,832 cells, the eight version tie cells kept), the ECO scripts and their make stages, the spare-cell plan and map generator, and `make views-change` (each model arc's largest change against release 1.1's views, and whether the abstract is byte-equal). `make ci` passed in a fresh clone of commit 153dd7b with an empty HOME (pytest installed as `.ci/run` does; `.ci/run`'s apt step was not run).
+- A match token of length 4 whose offset is above 4,096 is no longer sent.
+- The `ID` version field is 0x02, each version bit driven by its own tie cell.
+- `STATUS.IDLE` reads 1 for every lane from the first `clk` cycle after the core reset, so a `LENPRICE` or `BKTPRICE` write served in that cycle is done. In release 1.1 every lane read busy in that cycle and such writes got ERROR.
+- The `shift` constraints keep the setup and hold checks of every path between `clk` and `hclk`, which are in phase in that mode, and the repair round meets hold there with chains of buffers. Release 1.1's dropped 47 of those hold checks, so its integration notes require one clock domain per capture pulse.
+- 340 spare cells in 20 groups for later metal-only changes.
 
-Run r20 (`runs/r20_release_1_2_start_and_eco_trial.rst`) rebuilt the start with `make final` at 8 threads: its netlist's checksum equals release 1.1's manifest, and its GDS differs from release 1.1's only in its write time.
+The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/`, `constraints/` and `flow/` stay release 1.1's, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest (the GDS compared with its time records set to release 1.1's write time). `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks.
 
-Run r21 (`runs/r21_release_1_2_eco_route.rst`) ran `make eco-logic` on that start at 8 threads. The change adds 578 cells (238 of logic and 340 spare) and routes 471 nets again, the 466 whose pins changed and 5 unchanged nets that stood in the way of new tie nets (`eco/free_nets.tsv`). The router reaches 0 markers after pass 5, and fill keeps 79,773 of the start's fill cells in place and places 1,211 new ones where 630 were displaced. Sign-off's placement check passed on that database (commit 81ea039), and its routing check failed with 107 markers, every one at one of the 40 spare scan flops, whose M2 pins and obstruction lie under the start's M2 wires. Commit c7d2afb routes again the unchanged nets whose M2 wires cross such a cell (175 nets). Its run (on cc36250) left 1 router marker after pass 9, and the second router call for that marker's unchanged net stopped (DRT-0053), so it wrote no database. That net is now in `eco/free_nets.tsv`; the next `make eco-logic`, not yet run, must show 0 markers and pass sign-off's routing check. The netlist of 81ea039 was also unreadable, because new nets were named as their cells, which commit 60cad01 fixed. On the database of 60cad01, sign-off's equiv (against the resynthesized 1.2 RTL), rtl, structure and crossings checks pass, and frozen gives 558 cells added, 0 removed, 0 resized, 0 moved and 471 nets rerouted, with ports, pins, pin order, outline and placement unchanged. Its clock-tree item counted the 40 spare scan flops as added flops; their clock pins are tied, and they are now listed under `[frozen] except` with that reason.
+Results of run r22 (`runs/r22_release_1_2_repairs_and_eco_logic.rst`), on commits 158898b (start and ECO logic) and 9b939a8 (function):
 
-The bench of 1.2 catches one more control mutant (the fabric-reset run sweeps `hresetn` across a write's first data cycle), and `make formal` proves the cost ring's surviving mutant equal. Sign-off's function group on the patched design gives mutants 29 of 30 and 18 of 20 (run r21 record).
+| Item | Result |
+|---|---|
+| Start | rebuilt; `make eco-start` passed (netlist equal, GDS equal after restamping), and the same check failed on a start with one shape moved and on one with a cell changed |
+| Function (`signoff run --only lock,design,bench,mutants,coverage`) | pass: bench 16 of 16, lines 99.39%, branches 99.22%, mutants 29 of 30 and 19 of 20 in control |
+| First cycle after the core reset | the new bench step and the gate-level reset check fail on the 1.2 RTL and netlist without the idle change (80 of 240 releases wrong) and pass with it |
+| ECO logic and route | 586 cells added (246 logic, 340 spare), 663 nets routed, router 0 markers after pass 5 |
+| Sign-off on the routed ECO database (`5_route_pre_eco`) | placement, routing, frozen, equiv, rtl, structure and crossings pass; frozen: 566 cells added, 0 removed, 0 resized, 0 moved, 652 nets rerouted |
+| Repair round | the first stopped: its swap sessions did not settle in four, with the shift mode's hold short by up to 207.5 ps at SS and 160.0 ps at FF before any chain. Per-corner chain sizing and up to 12 sessions are committed and not yet run through `make eco` |
 
-Open for release 1.2: an ECO database that passes sign-off's routing check, then the repair round, finish, GDS and views, the sign-off run with `[frozen]` and its figures (cells added, removed, resized and moved, nets rerouted), the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: the repair round with the hold chains, finish, GDS and views, the sign-off run with `[frozen]` and its figures, the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -80,7 +91,8 @@ Closed in release 1.1 (r19, release run on commit 0befc8d): the specification wi
 
 Open:
 
-- Release 1.2 (section Release 1.2 above): an ECO route with 0 router markers that passes sign-off's routing check, then the repair round, finish, GDS, views, the full sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration notes of 1.2 and the release run from a clean checkout. The whole chain from an empty folder (`make signoff`) takes about 8 to 9 hours on this machine at 8 threads, more than one session, so the release run of 1.2 is at risk of needing a session of its own.
+- Release 1.2 (section Release 1.2 above): the repair round with the hold chains of the shift mode's capture paths, finish, GDS, views, the full sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration notes of 1.2 and the release run from a clean checkout. The whole chain from an empty folder (`make signoff`) takes about 8 to 9 hours on this machine at 8 threads, more than one session, so the release run of 1.2 is at risk of needing a session of its own.
+- The bench's step for the first cycle after a reset uses one phase of the two clocks and the end of `rst_n`; the end of `hresetn` has no such step, and the landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist).
 - The ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one); nets in the way of the change are therefore listed in `eco/free_nets.tsv` from an earlier run's markers.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
