@@ -472,7 +472,7 @@ The candidate pins are on M4 (notch west edge) and M5 (notch south edge). The da
 
 Clock nets are routed on M4 to M7 and other signals on M2 to M7. Global route keeps 60% of M2 and 45% of M3 free for the cells' pin access, and 25% of M4 to M7. Before the detailed route, an SRAM whose pin edge lies on the M5 track grid is moved 16 nm east (a third of the M5 pitch) into its channel (``flow/scripts/route_pre_drt.tcl``). With the SRAM pitch of the floorplan this finds nothing to move. It was needed for the layouts of r08, whose channels were 5 um wide.
 
-Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. At the SRAM inputs the margin is 35 ps: while the flow repairs, the SRAM clock pins carry 28 ps of hold uncertainty in place of the constraints' 8 ps, which is cleared again before each stage writes its constraints (``flow/scripts/sram_clock.tcl``). Routed again from the same clock tree, r14 read the hold slack of one SRAM input 32 ps below r13, where the flow had met its 15 ps and sign-off found -9.5 ps. Register endpoints moved by 2.8 ps (one standard deviation) between the two routes, and four SRAM write-address inputs by 15 to 18 ps, so the wider margin is kept to the SRAM inputs. The same repairs keep 15 ps of setup margin, because detailed routing of r12 took 6.8 ps from the slack of global route, and the repair of slew and capacitance at global route keeps 15% and 10% below the limits, because the extracted layout of r12 broke the slew limit at 22 pins that global route had passed. After detailed routing and fill, the final stage repairs the routed database (``flow/final.mk``). It extracts the layout as sign-off does, with the kit's extraction rules and cut resistances, in a session of its own, because extraction drops the router's patches from the database that it reads (``flow/scripts/eco_extract.tcl``). It then times each mode at SS and FF with that extraction and the committed constraints, and repairs what is short of 5 ps of setup margin or 10 ps of hold margin, and any slew or capacitance violation (``flow/scripts/eco_swap.tcl``). It first swaps cells for their threshold-voltage twins or for other sizes of the same footprint, from the restricted list, with no SLVT flop, latch or clock gate and the SLVT share kept below 32%. A swap stays only if no endpoint below its margin gets worse at either corner, and the modes take turns until a session changes nothing. A swap of the same footprint needs no new wire. The round then puts a buffer (BUFx4, RVT) at the pin of every input other than a clock whose net reaches a cell more than 30 um away, so that the chip top's driver sees one cell input and not a long wire: the timing model gives each input one lumped capacitance, and in r18 the top's driver into that load made the model's hold slack at ``scan_in[0]``, which ran 120 um to its first cell, 13.4 ps higher than flat timing. In r18's layout this rule takes ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_en``, and the next input reaches 27 um. Only hold that is still short then gets a buffer. The nets of the new buffers alone are routed again (``flow/scripts/eco_route.tcl``). The result is extracted and timed again, every change is written to ``5_eco.rpt`` with its slack before and after at each corner and mode, and the stage fails if anything is left short (``flow/scripts/eco_report.tcl``). The database before the round is kept as ``5_route_pre_eco.odb``. On r14's database the round reproduced sign-off's figures and closed its one hold miss (-9.52 ps) by three RVT swaps on the path, to +3.08 ps. On r18's database it swapped 14 cells and added 3 hold buffers, and routed their 6 nets again with no marker left.
+Hold is repaired twice. The flow repairs it after the tree and at global route, with estimated parasitics and both corners loaded, to a margin of 15 ps. At the SRAM inputs the margin is 35 ps: while the flow repairs, the SRAM clock pins carry 28 ps of hold uncertainty in place of the constraints' 8 ps, which is cleared again before each stage writes its constraints (``flow/scripts/sram_clock.tcl``). Routed again from the same clock tree, r14 read the hold slack of one SRAM input 32 ps below r13, where the flow had met its 15 ps and sign-off found -9.5 ps. Register endpoints moved by 2.8 ps (one standard deviation) between the two routes, and four SRAM write-address inputs by 15 to 18 ps, so the wider margin is kept to the SRAM inputs. The same repairs keep 15 ps of setup margin, because detailed routing of r12 took 6.8 ps from the slack of global route, and the repair of slew and capacitance at global route keeps 15% and 10% below the limits, because the extracted layout of r12 broke the slew limit at 22 pins that global route had passed. After detailed routing and fill, the final stage repairs the routed database (``flow/final.mk``). It extracts the layout as sign-off does, with the kit's extraction rules and cut resistances, in a session of its own, because extraction drops the router's patches from the database that it reads (``flow/scripts/eco_extract.tcl``). It then times each mode at SS and FF with that extraction and the committed constraints, and repairs what is short of 5 ps of setup margin or 10 ps of hold margin, and any slew or capacitance violation (``flow/scripts/eco_swap.tcl``). It first swaps cells for their threshold-voltage twins or for other sizes of the same footprint, from the restricted list, with no SLVT flop, latch or clock gate and the SLVT share kept below 32%. A swap stays only if no endpoint below its margin gets worse at either corner, and the modes take turns until a session changes nothing. A swap of the same footprint needs no new wire. The round then puts a buffer (BUFx4, RVT) at the pin of every input other than a clock whose net reaches a cell more than 30 um away, so that the chip top's driver sees one cell input and not a long wire: the timing model gives each input one lumped capacitance, and in r18 the top's driver into that load made the model's hold slack at ``scan_in[0]``, which ran 120 um to its first cell, 13.4 ps higher than flat timing. In r18's layout this rule takes ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_en``, and the next input reaches 27 um. Only hold that is still short then gets a buffer. The nets of the new buffers alone are routed again (``flow/scripts/eco_route.tcl``), with every other net held. The router's repair passes go on while they lower the marker count, stopping after four without a lower count or after 5 passes (16 in release 1.2's round, for its hold chains), and the stage fails on any marker left. Sign-off's routing check judges the result, because the router's own check in a box reports false markers at its tiles' edges. The result is extracted and timed again, every change is written to ``5_eco.rpt`` with its slack before and after at each corner and mode, and the stage fails if anything is left short (``flow/scripts/eco_report.tcl``). The database before the round is kept as ``5_route_pre_eco.odb``. On r14's database the round reproduced sign-off's figures and closed its one hold miss (-9.52 ps) by three RVT swaps on the path, to +3.08 ps. On r18's database it swapped 14 cells and added 3 hold buffers, and routed their 6 nets again with no marker left.
 
 The rows are cut at every SRAM channel, and the cut reaches through the macro halo above and below each row, so the tap step leaves no short row segment between two halos. In r12 it left 3 um slivers at the channel mouths, whose ground rails crossed no supply strap, and the worst VSS drop (3.9%) lay in one. Before the final report, any rail of a row segment under 5 um that no strap crosses is still joined on M2 to the same rail of the nearest segment that one does cross (``flow/scripts/pre_final_report.tcl``).
 

@@ -30,6 +30,8 @@ ECO_SPARE_REACH = 25
 ECO_HOLD_CHAIN_STEP = slow 22 fast 11
 # the shift sessions swap at most 20 cells each on those paths before the chains take them
 ECO_SESSIONS = 12
+# the repair round's router passes, for about 700 new buffers in place of a few
+ECO_ROUND_DROUTE_END = 16
 
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
@@ -112,7 +114,8 @@ $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash FORCE
 eco: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/logic.done $(ECO_STAMPS)/synth.done
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
-	  LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) eco-round
+	  LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) \
+	  LZP_ECO_DROUTE_END=$(ECO_ROUND_DROUTE_END) eco-round
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	touch $@

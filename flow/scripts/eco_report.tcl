@@ -105,13 +105,11 @@ foreach change $changes {
 if {$route_name ne "" && [file exists $route_name] && [file size $route_name] > 0} {
   set nets {}
   set passes {}
-  set checks {}
   foreach row [rows $route_name] {
     set values [lrange $row 1 end]
     switch -- [lindex $row 0] {
       net { lappend nets $values }
       pass { lappend passes $values }
-      check { lappend checks $values }
       default { set route([lindex $row 0]) $values }
     }
   }
@@ -132,13 +130,6 @@ if {$route_name ne "" && [file exists $route_name] && [file size $route_name] > 
   }
   lassign $route(router) seconds last markers attempts
   puts $out "router: $seconds s in $attempts call(s), passes 0 to $last, $markers markers left"
-  if {[llength $checks] == 0} {
-    error "the buffer step's route record has no design-rule check"
-  }
-  foreach check $checks {
-    lassign $check found box
-    puts $out "design-rule check around a buffer with fill ($box um): $found markers"
-  }
 }
 
 puts $out ""

@@ -363,11 +363,11 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   # The router is driven pass by pass, since its own schedule visits every tile again in
   # passes 1 and 2. Pass 0 routes the changed nets. The repair passes follow the schedule
   # from its fourth row (drc, marker and fixed-shape cost, the offset stepping through the
-  # tile) and visit only the tiles around the markers, but only while the markers stay within
-  # the router's limit for that (100): above it, pass 1 would visit every tile.
+  # tile). Every other net is fixed, so a pass rips up only changed nets, and above the
+  # router's limit of 100 markers it visits every tile. The passes stop once four in a row
+  # have not lowered the count.
   set shape_cost 8
   set marker_cost 32
-  set local_limit 100
   set log_name [file join $::env(LOG_DIR) $::env(LZP_ECO_ROUTE_LOG)]
   set router_start [clock milliseconds]
   for {set attempt 1} {1} {incr attempt} {
@@ -402,10 +402,9 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
       set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
       puts $route_file [join [list pass $pass $markers $seconds] \t]
       utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
-      if {$markers > $local_limit} {
-        utl::warn FLW 892 "$markers markers after pass 0, more than $local_limit: no repair pass"
-      }
-      while {$markers > 0 && $markers <= $local_limit && $pass < $::env(LZP_ECO_DROUTE_END)} {
+      set best $markers
+      set best_pass 0
+      while {$markers > 0 && $pass < $::env(LZP_ECO_DROUTE_END) && $pass - $best_pass < 4} {
         incr pass
         set row [expr {($pass - 1) / 7}]
         set start [clock milliseconds]
@@ -415,6 +414,10 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
         set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
         puts $route_file [join [list pass $pass $markers $seconds] \t]
         utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
+        if {$markers < $best} {
+          set best $markers
+          set best_pass $pass
+        }
       }
       drt::step_end
     } message]
@@ -488,29 +491,15 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
     error "the repair round left unrouted nets"
   }
 
-  # fill, and a design-rule check of the buffers' surroundings with the fill in place
+  # fill; sign-off's routing check judges the result, because the router's check in a box
+  # reports false markers at its tiles' edges
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  # one small box a buffer: a box around all of them spans the die when they lie far apart,
-  # and the check of r17's four buffers in one box took 37 GB
-  set margin [expr {10 * $units}]
-  set found 0
-  set index 0
-  foreach buffer $buffers {
-    set bounds [$buffer getBBox]
-    set box [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
-      [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
-    set check_report $::env(REPORTS_DIR)/5_eco_drc_check_$index.rpt
-    drt::check_drc -box $box -output_file $check_report
-    set stream [open $check_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    incr found $markers
-    incr index
-    puts $route_file [join [list check $markers [lmap value $box { format %.2f [expr {double($value) / $units}] }]] \t]
+  if {$markers > 0} {
+    orfs_write_db $results/5_eco_route_markers.odb
+    error "$markers router markers left after the repair round's passes"
   }
-  utl::info FLW 890 "design-rule check around the buffers with fill: $found markers"
 }
 
 close $changes_file
