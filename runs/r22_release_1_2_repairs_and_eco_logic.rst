@@ -36,7 +36,14 @@ First repair round
 
 The round now runs up to 12 sessions for the ECO, and a chain has as many ``BUFx2_ASAP7_75t_R`` as the largest shortfall at any corner needs, at 22 ps a buffer at SS and 11 ps at FF (25.2 and 12.4 ps each into another buffer, measured in OpenSTA on the restricted Liberty set). A single step for the worst slack would have given 21 buffers an endpoint where 16 are enough.
 
+Second repair round
+-------------------
+
+``make eco-round`` with those settings, run by hand in ``build/eco`` on commit a82ea1b (as ``make eco`` calls it), settled in five sessions (15, 20, 11, 19 and 0 changes, 65 swaps held). The buffer step put 670 buffers before 56 endpoints, chains of 15 or 16 before the 47 capture endpoints and single buffers before the 9 ``func`` endpoints, with 6.7 um of largest displacement and no other cell moved, and routed 726 nets again. The router's pass 0 left 165 markers. The round ran no repair pass above 100 markers, did not fail on the markers left, and then started a design-rule check in a 20 um box around each of the 670 buffers, so it was stopped.
+
+Commit 6b20d65 lets the repair passes go on above 100 markers until four passes in a row do not lower the count (at most 16 in the ECO's round), fails the stage on any marker left, and drops the box check, which reports false markers at its tiles' edges (run r21). A third round with these settings was started on 6b20d65.
+
 Not run
 -------
 
-The second repair round (with those settings), finish, GDS, views, the full sign-off run with ``[frozen]``, the own checks and the release run. The repair round's scripts are inputs of the start's final stage too, so the next build runs that stage again; with the hold chain steps unset it gives one buffer an endpoint as before, and ``make eco-start`` must again find the start equal to release 1.1.
+The end of a repair round, finish, GDS, views, the full sign-off run with ``[frozen]``, the own checks and the release run. The repair round's scripts are inputs of the start's final stage too, so the next build runs that stage again; with the hold chain steps unset it gives one buffer an endpoint as before, and ``make eco-start`` must again find the start equal to release 1.1.
