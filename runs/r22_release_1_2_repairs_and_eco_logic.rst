@@ -41,9 +41,9 @@ Second repair round
 
 ``make eco-round`` with those settings, run by hand in ``build/eco`` on commit a82ea1b (as ``make eco`` calls it), settled in five sessions (15, 20, 11, 19 and 0 changes, 65 swaps held). The buffer step put 670 buffers before 56 endpoints, chains of 15 or 16 before the 47 capture endpoints and single buffers before the 9 ``func`` endpoints, with 6.7 um of largest displacement and no other cell moved, and routed 726 nets again. The router's pass 0 left 165 markers. The round ran no repair pass above 100 markers, did not fail on the markers left, and then started a design-rule check in a 20 um box around each of the 670 buffers, so it was stopped.
 
-Commit 6b20d65 lets the repair passes go on above 100 markers until four passes in a row do not lower the count (at most 16 in the ECO's round), fails the stage on any marker left, and drops the box check, which reports false markers at its tiles' edges (run r21). A third round with these settings was started on 6b20d65.
+Commit 6b20d65 lets the repair passes go on above 100 markers until four passes in a row do not lower the count (at most 16 in the ECO's round), fails the stage on any marker left, and drops the box check, which reports false markers at its tiles' edges (run r21). A third round with these settings ran on 6b20d65 (by hand, as ``make eco`` calls it). It settled in five sessions again and placed the same 670 buffers. The router's passes gave 165, 66, 32, 27, 27, 24, 24, 24, 24 and 24 markers (1,269 s) and stopped after four without a lower count, and the stage failed on the 24 markers left, as it now must (database kept as ``5_eco_route_markers.odb``, markers in ``r22/repair_round_markers.txt``). All 24 lie on M2 between a new hold-chain net and an unchanged net's held M2 wire: 20 shorts, and a spacing and end-of-line group on one pair. The unchanged nets are 20 signal and scan-enable nets and four clock nets (``clknet_leaf_128_clk_regs``, ``clknet_leaf_149_clk_regs``, ``clknet_leaf_175_clk_regs`` and ``clknet_3_3_0_hclk``). This is the case that the ECO logic meets at its spare scan flops, where the unchanged nets whose M2 wires cross a new cell are routed again with the change. The repair round has no such step yet.
 
 Not run
 -------
 
-The end of a repair round, finish, GDS, views, the full sign-off run with ``[frozen]``, the own checks and the release run. The repair round's scripts are inputs of the start's final stage too, so the next build runs that stage again; with the hold chain steps unset it gives one buffer an endpoint as before, and ``make eco-start`` must again find the start equal to release 1.1.
+A repair round that ends with 0 markers (the next step is to route again the unchanged nets whose M2 wires cross a new buffer, or to keep the buffers off such sites, with the clock nets left held), finish, GDS, views, the full sign-off run with ``[frozen]``, the own checks and the release run. The repair round's scripts are inputs of the start's final stage too, so the next build runs that stage again; with the hold chain steps unset it gives one buffer an endpoint as before, and ``make eco-start`` must again find the start equal to release 1.1.

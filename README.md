@@ -27,9 +27,9 @@ Results of run r22 (`runs/r22_release_1_2_repairs_and_eco_logic.rst`), on commit
 | First cycle after the core reset | the new bench step and the gate-level reset check fail on the 1.2 RTL and netlist without the idle change (80 of 240 releases wrong) and pass with it |
 | ECO logic and route | 586 cells added (246 logic, 340 spare), 663 nets routed, router 0 markers after pass 5 |
 | Sign-off on the routed ECO database (`5_route_pre_eco`) | placement, routing, frozen, equiv, rtl, structure and crossings pass; frozen: 566 cells added, 0 removed, 0 resized, 0 moved, 652 nets rerouted |
-| Repair round | the first stopped: its swap sessions did not settle in four, with the shift mode's hold short by up to 207.5 ps at SS and 160.0 ps at FF before any chain. The second settled in five sessions and placed 670 buffers (47 chains of 15 or 16), and its router left 165 markers after pass 0 with no repair pass, so it was stopped. The repair passes above 100 markers and the failure on markers left are committed (6b20d65) and not yet run to the end |
+| Repair round | the first stopped: its swap sessions did not settle in four, with the shift mode's hold short by up to 207.5 ps at SS and 160.0 ps at FF before any chain. The second settled in five sessions and placed 670 buffers (47 chains of 15 or 16), and its router left 165 markers after pass 0 with no repair pass, so it was stopped. The third (commit 6b20d65, repair passes above 100 markers) got to 24 markers after pass 9 and failed on them, as it must: every one is on M2 between a new hold-chain net and an unchanged net's held wire, four of them clock nets |
 
-Open for release 1.2: the repair round with the hold chains, finish, GDS and views, the sign-off run with `[frozen]` and its figures, the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: a repair round whose hold chains route with 0 markers (the unchanged nets whose M2 wires cross a new buffer must be routed with the change, as the ECO logic does at its spare flops), finish, GDS and views, the sign-off run with `[frozen]` and its figures, the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
