@@ -32,12 +32,14 @@ ECO_HOLD_CHAIN_STEP = slow 22 fast 11
 ECO_SESSIONS = 12
 # the repair round's router passes, for about 700 new buffers in place of a few
 ECO_ROUND_DROUTE_END = 16
+# unchanged nets that the repair round routes again with its buffers, found in an earlier run's markers
+ECO_ROUND_FREE_NETS := eco/round_free_nets.tsv
 
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
 
 ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/free_nets.tsv eco/route_changed.tcl eco/spare_cells.tcl flow/scripts/route_pre_grt.tcl
-ECO_FINAL_INPUTS := $(FINAL_INPUTS)
+ECO_FINAL_INPUTS := $(FINAL_INPUTS) $(ECO_ROUND_FREE_NETS)
 
 .PHONY: eco eco-src eco-synth eco-start eco-logic eco-function spare-map views-change
 
@@ -115,7 +117,7 @@ eco: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/logic.done $(ECO_STAMPS)/synth.done
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
 	  LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) \
-	  LZP_ECO_DROUTE_END=$(ECO_ROUND_DROUTE_END) eco-round
+	  LZP_ECO_DROUTE_END=$(ECO_ROUND_DROUTE_END) LZP_ECO_FREE_NETS=$(abspath $(ECO_ROUND_FREE_NETS)) eco-round
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	touch $@

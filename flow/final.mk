@@ -15,7 +15,7 @@ LZP_ECO_SESSIONS = 4
 export LZP_ECO_SLVT_LIMIT = 0.32
 # the slowest buffer of the restricted set, which has none of the HB delay cells
 export LZP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-# one buffer an endpoint, unless LZP_ECO_HOLD_CHAIN_STEP (ps a buffer at the fast corner) sizes chains
+# one buffer an endpoint, unless LZP_ECO_HOLD_CHAIN_STEP (each corner and its ps a buffer) sizes chains
 # an input port whose net reaches a cell further than this, in um, gets a buffer at its pin, so
 # that the top's driver sees a pin and not a long wire; at 30 um on r18: scan_in[0] (120 um),
 # scan_en (42), scan_in[3] (42) and scan_in[1] (40), with the next at 27 (tok0_ready)
@@ -23,6 +23,7 @@ export LZP_ECO_PORT_REACH = 30
 export LZP_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # the buffer step's router call: pass 0 and at most this many repair passes around its markers
 export LZP_ECO_DROUTE_END = 5
+# unless LZP_ECO_FREE_NETS names a file of them, no unchanged net is routed again with the buffers
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(2) \
   LZP_ECO_REMOVED_CELLS=$(abspath $(BUILD)/lib/removed_cells.txt)

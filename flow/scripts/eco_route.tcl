@@ -1,6 +1,7 @@
 # the repaired database: held swaps, a buffer at each input port whose net reaches far into
 # the block, then one hold buffer before each endpoint that the swaps left short (a chain where
 # LZP_ECO_HOLD_CHAIN_STEP is set), with an incremental route of exactly the nets that the buffers change
+# and of the unchanged nets that LZP_ECO_FREE_NETS lists
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set changes_file [open $::env(LZP_ECO_CHANGES) w]
@@ -245,6 +246,57 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   puts $route_file [join [list moved $moved] \t]
   utl::info FLW 883 "[llength $buffers] buffers added, $moved other cells moved, [dict size $changed] nets routed again"
   global_route -end_incremental
+
+  # Unchanged nets listed in LZP_ECO_FREE_NETS (a net and its reason a line) are routed again
+  # with the changed nets: held, a wire of theirs that an earlier run of the same round found
+  # over a new buffer's pin stays in the way of every access to that pin. They get new guides
+  # from a global route of those nets alone, since the incremental route keeps the stored
+  # guides of a net whose pins have not moved.
+  if {[info exists ::env(LZP_ECO_FREE_NETS)] && $::env(LZP_ECO_FREE_NETS) ne ""} {
+    set freed {}
+    set stream [open $::env(LZP_ECO_FREE_NETS)]
+    foreach line [split [read $stream] \n] {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      lassign [split $line \t] net_name reason
+      set net [$block findNet $net_name]
+      if {$reason eq "" || $net eq "NULL" || [dict exists $changed $net_name] || [$net isSpecial] ||
+          [$net getSigType] in {POWER GROUND}} {
+        error "line '$line' of $::env(LZP_ECO_FREE_NETS) does not name an unchanged signal net with a reason"
+      }
+      dict set changed $net_name $reason
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      foreach iterm [$net getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      grt::add_net_to_route $net
+      lappend freed $net
+      puts $route_file [join [list net $net_name $reason] \t]
+      # measured at the net's driver, in the timer's names
+      set driver -
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      puts $changes_file [join [list reroute $net_name - - $reason $driver] \t]
+    }
+    close $stream
+    if {[llength $freed] == 0} {
+      error "$::env(LZP_ECO_FREE_NETS) names no net"
+    }
+    global_route
+    foreach net $freed {
+      if {[llength [$net getGuides]] == 0} {
+        error "the global route gave freed net [$net getName] no guides"
+      }
+    }
+    utl::info FLW 928 "[llength $freed] unchanged nets of $::env(LZP_ECO_FREE_NETS) routed again"
+  }
 
   # nets that the router would take up besides the changed ones
   set unrouted {}
@@ -498,7 +550,27 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   global_connect
   if {$markers > 0} {
     orfs_write_db $results/5_eco_route_markers.odb
-    error "$markers router markers left after the repair round's passes"
+    # the unchanged nets in the markers, in the form of LZP_ECO_FREE_NETS
+    set report_name $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {![file exists $report_name]} {
+      error "$markers router markers left after the repair round's passes, and the router wrote no $report_name"
+    }
+    set stream [open $report_name]
+    set text [read $stream]
+    close $stream
+    set in_way {}
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![dict exists $changed $net_name] && $net_name ni $in_way} {
+        lappend in_way $net_name
+      }
+    }
+    set stream [open $results/5_eco_route_in_way.tsv w]
+    foreach net_name $in_way {
+      puts $stream [join [list $net_name "unchanged net in a marker of the repair round"] \t]
+    }
+    close $stream
+    error "$markers router markers left after the repair round's passes; [llength $in_way] unchanged nets in them are listed in $results/5_eco_route_in_way.tsv"
   }
 }
 
