@@ -112,12 +112,49 @@ $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/logic.hash FORCE
 	@{ sha256sum $(ECO_FINAL_INPUTS); cat $(ECO_STAMPS)/logic.hash; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The repair round runs again on its own result while its check leaves hold endpoints below the
+# margin, at most ECO_ROUND_PASSES times, each later pass in a folder of its own (round_2, ...)
+# whose start is the pass before's 5_route.odb; the last pass's 5_route.odb is the ECO's. Its
+# route moves the wires beside the ones that it changes, which can take an endpoint that was not
+# short before the round below the margin (trial of run r23: 11 endpoints left at +6.7 to +10.0 ps
+# at FF, three of them not short before the round). ECO_ROUND_FREE_NETS serves the first pass only.
+ECO_ROUND_PASSES = 3
+ECO_BUILD_PATH := $(abspath $(ECO_BUILD))
+ECO_ROUND_RESULTS = $(1)/orfs/results/asap7/lzp_slice/base
+ECO_ROUND_REPORTS = $(1)/orfs/reports/asap7/lzp_slice/base
+
 # then the repair round, finish and GDS of the release 1.1 flow, in the ECO's folder
 eco: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/logic.done $(ECO_STAMPS)/synth.done
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_SRC)/constraints \
-	  LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) \
-	  LZP_ECO_DROUTE_END=$(ECO_ROUND_DROUTE_END) LZP_ECO_FREE_NETS=$(abspath $(ECO_ROUND_FREE_NETS)) eco-round
+	rm -rf $(ECO_BUILD)/round_* $(ECO_REPORTS)/5_eco_round_*.rpt
+	pass=1; build=$(ECO_BUILD_PATH); free=$(abspath $(ECO_ROUND_FREE_NETS)); \
+	while true; do \
+	  results=$(call ECO_ROUND_RESULTS,$$build); reports=$(call ECO_ROUND_REPORTS,$$build); \
+	  if $(MAKE) --no-print-directory BUILD=$$build CONSTRAINTS=$(ECO_SRC)/constraints \
+	      LZP_ECO_HOLD_CHAIN_STEP="$(ECO_HOLD_CHAIN_STEP)" LZP_ECO_SESSIONS=$(ECO_SESSIONS) \
+	      LZP_ECO_DROUTE_END=$(ECO_ROUND_DROUTE_END) LZP_ECO_FREE_NETS=$$free eco-round; then \
+	    cp $$reports/5_eco.rpt $(ECO_REPORTS)/5_eco_round_$$pass.rpt; \
+	    break; \
+	  fi; \
+	  if ! grep -q '^Left short:' $$reports/5_eco.rpt 2>/dev/null; then \
+	    echo "repair round pass $$pass failed before its check" >&2; exit 1; \
+	  fi; \
+	  cp $$reports/5_eco.rpt $(ECO_REPORTS)/5_eco_round_$$pass.rpt; \
+	  if cat $$results/5_eco_short_after_*.tsv | grep -v '^hold' | grep -q .; then \
+	    echo "repair round pass $$pass left endpoints short of setup, which a buffer does not mend" >&2; exit 1; \
+	  fi; \
+	  if [ $$pass -ge $(ECO_ROUND_PASSES) ]; then \
+	    echo "endpoints still short after $$pass passes of the repair round" >&2; exit 1; \
+	  fi; \
+	  next=$(ECO_BUILD_PATH)/round_$$((pass + 1)); \
+	  mkdir -p $(call ECO_ROUND_RESULTS,$$next) $(call ECO_ROUND_REPORTS,$$next) $$next/orfs/logs/asap7/lzp_slice/base; \
+	  ln -sfn $(abspath $(BUILD)/lib) $$next/lib; \
+	  cp $$results/5_route.odb $(call ECO_ROUND_RESULTS,$$next)/5_route_pre_eco.odb; \
+	  cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/clock_period.txt $(ECO_RESULTS)/mem.json $(call ECO_ROUND_RESULTS,$$next)/; \
+	  pass=$$((pass + 1)); build=$$next; free=; \
+	done; \
+	if [ $$pass -gt 1 ]; then cp $$results/5_route.odb $(ECO_RESULTS)/5_route.odb; fi; \
+	echo "repair round: $$pass pass(es)" > $(ECO_REPORTS)/5_eco_round_passes.txt
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	touch $@
