@@ -201,8 +201,8 @@ ci:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py tests/start_check
 	$(MAKE) --no-print-directory eco-function
 	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory views-qa
-	$(MAKE) --no-print-directory acceptance-views
+	$(MAKE) --no-print-directory CONSTRAINTS=$(ECO_SRC)/constraints views-qa
+	$(MAKE) --no-print-directory CONSTRAINTS=$(ECO_SRC)/constraints acceptance-views
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-cells
 

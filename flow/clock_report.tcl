@@ -38,9 +38,19 @@ if {$spef != ""} {
   set source "placement estimate"
 }
 
-# sinks by clock and kind
+# sinks by clock and kind; a register whose clock pin a tie cell drives is a spare cell, which
+# is no clock sink until a metal change uses it, and is only counted
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set block [ord::get_db_block]
 set arrivals [dict create]
+set tied {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeregfile* $master]} {
@@ -60,6 +70,10 @@ foreach inst [$block getInsts] {
     if {$net == "NULL"} {
       puts "FAIL [$inst getName]/$pin has no clock"
       exit 1
+    }
+    if {$kind == "register" && [tied_net $net]} {
+      lappend tied [$inst getName]
+      continue
     }
     lassign [sram_clock_root $net] port gated
     if {$port == ""} {
@@ -174,6 +188,8 @@ if {[llength $sram_offsets] != 8} {
 foreach line [lsort $sram_offsets] {
   puts $out $line
 }
+puts $out ""
+puts $out "registers with a tied clock pin (spare cells, no clock sink), left out above: [llength $tied]"
 close $out
 puts [exec cat $::env(LZP_CLOCK_REPORT)]
 puts "clock report written"
