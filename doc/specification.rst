@@ -562,7 +562,7 @@ The RTL and flow scripts of release 1.1 stay as they are, so the Makefile's stag
    * - ``eco-logic``
      - ``eco/eco_function.tcl`` on the start: the new cells and connections, the spare cells, placement of the new cells, the route of the changed nets and fill
    * - ``eco``
-     - the repair round of the final stage with release 1.2's constraints and hold chains, finish and GDS, in ``build/eco``
+     - the repair round of the final stage with release 1.2's constraints and hold chains, in ``build/eco``, run again on its own result in ``build/eco/round_2`` and ``round_3`` while its check leaves hold endpoints below the margin (at most three passes), then finish and GDS of the last pass's result
 
 Gate change
 ~~~~~~~~~~~
@@ -580,6 +580,8 @@ Shift constraints
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1's shift constraints kept the functional mode's exceptions between the clocks, with the shift period, and so dropped the hold checks into the synchronizers' first stages and from ``u_regs.held_*`` to ``clk``. In the shift mode the two clocks are in phase, and in a capture cycle that pulses both these are ordinary same-edge paths. The 45 flops ``u_regs.core_*`` take ``u_regs.held_*`` directly and sit behind ``u_capture_gate``. In r19 at FF the ``hclk`` registers were clocked at 52.0 to 57.1 ps and the gated ``clk`` registers at 197.0 to 248.6 ps, so these paths need about 150 ps of delay for hold. Release 1.2's shift constraints keep every path between the clocks with its setup and hold check. Before the chains, release 1.2's layout was short of that margin by up to 207 ps at SS and 160 ps at FF on these paths (run r22), because the clock trees' latencies scale with the corner. Its repair round runs up to 12 sessions of swaps, since each shift session swaps at most 20 cells on these paths, and then puts a chain of ``BUFx2_ASAP7_75t_R`` before each endpoint that the swaps leave short. The chain has as many buffers as the largest shortfall below the 10 ps margin at any corner needs at 22 ps a buffer at SS and 11 ps at FF (the buffer gives 25.2 and 12.4 ps into another, 24.0 and 11.8 ps with the early derate), and its buffers are spread along the line from the driver to the endpoint. Release 1.1's round put one buffer before each short endpoint, and the start is rebuilt that way. In ``func`` the same paths are bounded to one period of the capturing clock, which leaves room for the chains.
+
+The buffer step holds every unchanged net's wires as fixed shapes. Where such a net has an M2 wire across every access of a new buffer's output pin, the router cannot reach the pin without a short: 20 unchanged nets, four of them clock nets, stood so in run r22. They are listed in ``eco/round_free_nets.tsv`` and lose their wires before the router's call of the ECO's round, and a global route of those nets alone gives them new guides, as in the ECO logic step. Where markers remain, the step writes the unchanged nets in them to ``5_eco_route_in_way.tsv`` in the list's form and fails. The route moves the wires beside the ones that it changes, so an endpoint can fall below the margin that was above it before the round (three packer flops in the trial of run r23), and a chain can give a little less than its planned delay. The ECO therefore runs the round again on its own result while its check leaves hold endpoints below the margin, at most three passes, with swaps first and then single buffers. The list of freed nets serves the first pass only.
 
 Version bits
 ~~~~~~~~~~~~
