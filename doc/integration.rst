@@ -3,7 +3,19 @@ lzp_slice Integration Notes
 
 The slice ``lzp_slice`` is the LZ optimal-parse selector of the compression chip. It sits between the match finder, which abuts it at the notch of its L-shaped outline, and the entropy coder at its west edge, and it is configured over AHB-Lite from the fabric. The chip carries 14 slices. Each has four lanes that take one byte position per core cycle, so a slice parses 28.8 Gb/s and 14 slices parse 14 x 28.8 = 403.2 Gb/s, above the chip's 400 Gb/s.
 
-Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives. Release 1.1 (run r19) is signed off by the sign-off command, and the project's own checks pass. Run r19 repeats r18's layout exactly up to detailed routing and adds four port buffers in the repair round, so figures marked r18 hold for r19 unless they concern those buffers; other figures are r19's. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+Ports and registers are given in the *lzp_slice Interface*, and the function, timing budgets and floorplan in the *lzp_slice Specification*. These notes give what the chip top must provide and what it receives, for release 1.2's layout (run r23), whose views ``views/`` holds. Release 1.2 is signed off by the sign-off command in run r23, and the project's own checks pass, but its release run from a clean checkout has not been made, so release 1.1 (run r19, views at commit 0befc8d) stays the release for integration; section Changes in release 1.2 gives what differs. Figures marked r18 or r19 concern parts of the layout that release 1.2's engineering change left in place; other figures are r23's. The tables headed as generated are written by ``make reports`` (section Hand-off reports) from a run's sign-off outputs, clock report and views, and each names the run folder it was made from, so a later run's figures replace them without editing this text.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is an engineering change on release 1.1's routed layout: outline, pins, pin order, supply, clock trees and every placed cell of release 1.1 stay where they are (``[frozen]`` of sign-off), and the abstract is byte-equal to release 1.1's. For the top:
+
+* ``ID`` bits 15:8 read 0x02. Software that checks the version must accept it.
+* A match token of length 4 with an offset above 4,096 is no longer sent (*lzp_slice Specification*, section Candidates). ``ERRORS<i>`` counts as before.
+* ``STATUS.IDLE`` reads 1 for every lane from the first ``clk`` cycle after the core reset, so the procedure of section Starting a lane may write ``LENPRICE`` and ``BKTPRICE`` in any cycle after ``rst_n``'s reset ends. With release 1.1 such a write in the first cycle after the reset got ERROR.
+* The ``shift`` constraints time every path between ``clk`` and ``hclk`` with its setup and hold check, and the layout meets them, so a capture pulse may clock both domains (section Test).
+* 340 spare cells in 20 groups (``runs/spare_map.rst``). The 40 spare scan flops are on no chain and their clocks are tied; the chains are those of release 1.1.
+* The timing models' largest arc change against release 1.1's is 100.92 ps, ``hready``'s setup at SS (321.3 to 422.2 ps for a rising input), because ``hready``'s worst path now runs through the version bits' logic. Every other arc changes by less (``runs/views_1_1_to_1_2.txt``), and every port still meets its budget.
 
 Outline and pins
 ----------------
@@ -41,7 +53,7 @@ Both trees of the slice start at their pins on the south edge. The SRAM clock pi
 
 .. include:: ../runs/handoff/clock_tree.rst
 
-The port budgets count from the mean arrival at the registers on port paths (325.0 ps at SS, 251.6 ps at TT and 210.8 ps at FF for ``clk``, 78.3, 60.8 and 50.9 ps for ``hclk``, r19). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (239.0 to 361.3 ps for ``clk`` in the slow model, r19). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
+The port budgets count from the mean arrival at the registers on port paths (326.3 ps at SS, 252.7 ps at TT and 211.8 ps at FF for ``clk``, 78.5, 60.9 and 51.1 ps for ``hclk``, r23). This is the balancing target. The top's tree must deliver the clock to the slice's pin that much earlier than to the boundary registers of the match finder, the entropy coder and the AHB interconnect, so that the slice's port registers and theirs see one edge. A tool that balances against the timing model takes the pin's insertion delay from the model's clock tree path instead (239.7 to 365.3 ps for ``clk`` in the slow model, r23). The slice's internal delay scales with the corner differently from the top's own tree, so the top must check the balance at each corner that it times.
 
 Resets
 ------
@@ -121,7 +133,7 @@ Minimum input and output delays are zero, so hold at the port flops depends on t
 
 .. include:: ../runs/handoff/port_slack.rst
 
-The smallest hold slacks are at the fast corner: 9.0 ps at ``cand3``'s inputs, 9.2 ps at ``cand2``'s, 10.8 ps at ``cand1``'s, 13.8 ps at the scan inputs and 13.9 ps at the AHB inputs (r19). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
+The smallest hold slacks are at the fast corner: 10.8 ps at ``cand2``'s and ``cand3``'s inputs, 11.9 ps at ``cand1``'s and at the scan inputs, and 13.9 ps at ``cand0``'s and at the AHB inputs (r23). The top's clock skew between the slice and its neighbours must stay within these figures, or the neighbours must add delay on those paths. ``rst_n`` and ``hresetn`` are not timed at the boundary. The worst paths of each mode and corner, a few lines each, are in the generated excerpt ``runs/handoff/timing_paths.txt``.
 
 Starting a lane
 ---------------
@@ -199,9 +211,9 @@ Chain   Clock    Ports                             Flops
 7       ``hclk`` ``scan_in[7]``, ``scan_out[7]``   99
 ======= ======== ================================= ============
 
-The lengths are those of r18's final netlist as ``make scan-sim`` traced them (11,535 scan flops, 186 clock gates on ``test_mode``), and the shift of a 1,699-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
+The lengths are those of r23's final netlist as ``make scan-sim`` traced them (11,535 scan flops, 186 clock gates on ``test_mode``, and 40 spare scan flops with a tied clock on no chain), and the shift of a 1,699-bit pattern through every chain passed. The order of the flops follows the clock tree and changes with every layout, so the test program must take the chains from the final netlist (``flow/scan_chains.py`` writes them with their lengths and inversions), never from the RTL.
 
-The ``shift`` constraints (``constraints/lzp_slice.shift.sdc``) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so shift and capture within each clock domain are timed. The reset and crossing bounds are those of ``func`` with the shift period, so the paths between the domains have no hold check. From ``u_regs.held_*`` on ``hclk`` into the core half of the crossing (47 endpoints) such a path lacks about 140 ps of delay for hold at FF, because in r19 the gated ``clk`` registers there are clocked at 197.0 to 248.6 ps and the ``hclk`` registers at 52.0 to 57.1 ps. A capture pulse that clocks both domains can therefore capture the new value where the ATPG model expects the old one, so the test program must pulse one clock domain in each capture cycle. Release 1.2's constraints keep these hold checks (*lzp_slice Release Notes*). In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
+The ``shift`` constraints of release 1.2 (``constraints/lzp_slice.shift.sdc`` of its patch) clock ``clk`` and ``hclk`` at 10 ns, in phase from one source, with 33 ps of setup and 8 ps of hold uncertainty and the same 5% derates as in ``func``. Every port keeps 30% of the period (3 ns) outside, counted from the mean arrival at the port registers of its clock, and ``scan_en`` and ``test_mode`` are left free, so shift and capture are timed. No exception stands between the clocks, since in this mode they are in phase, so every path between the domains has its setup and hold check. The 47 paths from ``u_regs.held_*`` on ``hclk`` into the core half of the crossing, whose gated ``clk`` registers are clocked about 150 ps after the ``hclk`` registers at FF, carry chains of hold buffers, and in r23 the worst hold slack of the mode is +10.6 ps at FF. A capture pulse may therefore clock both domains. With release 1.1, whose constraints dropped those hold checks, the test program must pulse one clock domain in each capture cycle. In ``func`` the scan ports keep the budgets of the port timing table, so the top's test wiring between its own flops and the scan pins may take 30% of each clock's period in either mode.
 
 Hand-off views
 --------------
@@ -227,9 +239,9 @@ GDS              layout with the SRAMs as empty cells, pins on the pin  rebuilt 
 SPEF             extraction of the routed slice                         rebuilt by ``make views``
 ================ ====================================================== ==================================
 
-The committed views are those of r19, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r19's final database, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r19.
+The committed views are release 1.2's, written by ``make views`` (``flow/views.mk``, ``flow/views.tcl``) from r23's final database with release 1.2's constraints, and sign-off compares them with those that ``make views`` writes again (``[[rebuilt]]`` in the sign-off configuration). The netlist, GDS and SPEF are rebuilt by the same command and not committed, and the manifest gives their checksums of r23. Release 1.1's views are those of commit 0befc8d.
 
-Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. Each input gets the slew that the budget's driver gives it in flat timing, which the arrival session of the same corner and mode measures, because the model's setup and hold checks at an input are single values. Written at an ideal edge, as in r18, the inputs' setup from the models was optimistic by up to 11.9 ps. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``): in r19 within -4.4 to +7.5 ps. The largest differences, at the AHB ports at SS, come from the clock pins, into whose lumped load the top's driver is faster than into the routed clock net. The ``shift`` models are written the same way from the ``shift`` constraints, under library names of their own so that a top can load both modes. The acceptance test holds them to the ``shift`` budgets with the reference arrivals of the handed-over ``shift`` SDC, but compares only the ``func`` models with flat timing. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
+Each timing model is written in a session that loads only its corner, from the constraints without their input driver, since the top adds its own. Each input gets the slew that the budget's driver gives it in flat timing, which the arrival session of the same corner and mode measures, because the model's setup and hold checks at an input are single values. Written at an ideal edge, as in r18, the inputs' setup from the models was optimistic by up to 11.9 ps. OpenSTA's model builder leaves out the derates and takes each output's clock-to-output arc from the late paths only, so the session first annotates the layout's own delays with the derates applied and then writes two models. The late model serves setup, and the early model, in which each output's clock-to-output table is moved by that output's early-minus-late difference, serves hold. The top reads the late model with ``read_liberty -max`` and the early one with ``-min``, and puts no derate of its own on the slice's instance (for example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells u_slice]``), since the models carry the slice's derates. With these models, every port's setup and hold slack at SS, TT and FF lies within 10 ps of flat timing of the routed layout (``make acceptance``): in r23 within -4.4 to +7.5 ps (r19: the same range). The largest differences, at the AHB ports at SS, come from the clock pins, into whose lumped load the top's driver is faster than into the routed clock net. The ``shift`` models are written the same way from the ``shift`` constraints, under library names of their own so that a top can load both modes. The acceptance test holds them to the ``shift`` budgets with the reference arrivals of the handed-over ``shift`` SDC, but compares only the ``func`` models with flat timing. Timing figures at the SRAM pins rest on the kit's typical-only SRAM model and are estimates.
 
 The handed-over SDCs stand alone. Each port delay is the budget with the clock arrival at the budget's reference register written in, the late arrival at SS for maximum delays and the early arrival at FF for minimum delays, so their figures are exact for setup at SS and hold at FF only.
 

@@ -1,29 +1,55 @@
 lzp_slice Release Notes
 =======================
 
-Release 1.2 (not released)
---------------------------
+Release 1.2 (signed off, not released)
+--------------------------------------
 
-Release 1.2 is a functional ECO on release 1.1's routed layout. It is not signed off, and release 1.1 stays the release for integration. The ECO's logic, placement and route have run (runs r20 and r21); its repair round, finish, GDS, views and sign-off have not.
+Release 1.2 is a functional ECO on release 1.1's routed layout. It is run r23 (``runs/r23_release_1_2_signoff.rst``): ``make eco`` on commit 766e66e, ``make views`` on b36c49b, and the sign-off part of ``make signoff`` with ``--record`` on 2da808c, on a start that run r22 rebuilt from an empty folder. The sign-off run in the ``func`` and ``shift`` modes at SS, TT and FF gave SIGNOFF PASS (31 groups pass, ``[frozen]`` against the start included), and the project's own checks pass. The release run from a clean checkout, one ``make signoff`` and then ``signoff run signoff/lzp_slice.toml --release``, has not been made, so release 1.1 stays the release for integration.
 
 Changes
 ~~~~~~~
 
 * A candidate whose truncated length is 4 and whose offset is above 4,096 is dropped like one shorter than 4. The block-end check and ``ERRORS<i>`` still count it (*lzp_slice Specification*, section Candidates).
 * ``ID`` bits 15:8 read 0x02. Each version bit is driven by a tie cell of its own, so a later version can be set in metal only (*lzp_slice Specification*, section Release 1.2 engineering change).
-* 340 spare cells in 20 groups, inputs tied and outputs open, for later metal-only changes.
+* 340 spare cells in 20 groups, inputs tied and outputs open, for later metal-only changes: 0.38% of the cell area, at most 21.1 um from any logic cell (``runs/spare_map.rst``). The 40 spare scan flops are on no chain, and their clocks are tied.
 * ``STATUS.IDLE`` reads 1 for every lane from the first ``clk`` cycle after the core reset, and a ``LENPRICE`` or ``BKTPRICE`` write served in that cycle is done. In release 1.1 the lanes read busy in that cycle and such a write got ERROR.
-* The ``shift`` constraints keep the setup and hold checks of every path between ``clk`` and ``hclk``, which are in phase in that mode. Release 1.1's dropped the hold checks into the core half of the crossing (47 endpoints), so a capture pulse on both clocks is not timed across the domains in release 1.1.
-* Ports, throughput, the latency bound, the stall rule and the register map do not change.
-* The bench adds the rule's directed items and checks every token against the rule in every run, the fabric-reset run sweeps ``hresetn`` across a write's first data cycle, and the core-reset run and the gate-level reset check sweep the end of ``rst_n`` so that accesses are served in the first cycle after it. ``make formal`` proves the cost ring's surviving mutant equal.
+* The ``shift`` constraints keep the setup and hold checks of every path between ``clk`` and ``hclk``, which are in phase in that mode, and the layout meets them (+10.6 ps of hold at FF), so a capture pulse on both clocks is timed. Release 1.1's dropped the hold checks into the core half of the crossing (47 endpoints), so its test program must pulse one clock domain in each capture cycle.
+* Ports, outline, pins, throughput, the latency bound, the stall rule and the register map do not change, and the abstract is byte-equal to release 1.1's. The largest change of any timing model arc is 100.92 ps, ``hready``'s setup at SS (321.3 to 422.2 ps), because its worst path now runs through the version bits' logic (``runs/views_1_1_to_1_2.txt``).
+* The bench adds the rule's directed items and checks every token against the rule in every run, the fabric-reset run sweeps ``hresetn`` across a write's first data cycle, and the core-reset run and the gate-level reset check sweep the end of ``rst_n`` so that accesses are served in the first cycle after it.
 
-Known misses of 1.2 so far
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Contents
+~~~~~~~~
 
-* Not signed off: the repair round, finish, GDS, views, the sign-off run with ``[frozen]``, the own checks and the release run are open.
-* The hold chains of the ``shift`` capture paths have not yet been through the repair round, so whether they meet hold with the 10 ps margin is open.
-* The ECO script's second router call in one session stopped on DRT-0218 in every run, so unchanged nets in the way of the change are listed by hand in ``eco/free_nets.tsv`` from an earlier run's markers.
-* The emitter's surviving mutant is still proved only under an assumption on its ports.
+The contents are those of release 1.1, renewed from r23: ``views/`` (abstract, late and early models of ``func`` and ``shift`` at SS, TT and FF, stand-alone SDCs, removed cells and manifest, with the netlist, GDS and SPEF rebuilt by ``make views``), the report excerpts in ``runs/handoff/``, the spare-cell map and the *lzp_slice Integration Notes*. Release 1.1's views and excerpts are those of commit 0befc8d.
+
+Figures of r23
+~~~~~~~~~~~~~~
+
+========================= ==============================================
+Figure                    r23
+========================= ==============================================
+setup, func, SS           +18.5 ps (1.111 ns, 33 ps uncertainty, 5% derate)
+hold, worst (FF)          +10.6 ps, func and shift
+clock slew at TT          36.5 ps (limit 60 ps)
+static drop VDD / VSS     1.75% / 1.17%
+power                     76.4 mW
+routing, DRC, LVS         no marker, pass, pass
+SLVT                      9.5% of 77,872 logic cells, no removed cell
+die                       233.28 x 116.64 um L, 27,210 um2 bounding box
+throughput                4.000 positions per cycle
+models against flat       -4.4 to +7.5 ps (tolerance 10 ps)
+ECO against the start     1,238 cells added, 0 removed, 72 resized,
+                          0 moved, 1,402 nets rerouted
+========================= ==============================================
+
+Known misses and weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Not released: the release run from a clean checkout is open.
+* The unchanged nets that the ECO routes again because they stood in the way of new cells come from lists of an earlier run's markers (``eco/free_nets.tsv``, ``eco/round_free_nets.tsv``), since the ECO script's second router call in one session stops on DRT-0218. A change that moves the new cells needs the lists renewed.
+* The repair round needed a second pass on its own result: its route moved wires beside the changed ones, which took three packer flops below the 10 ps hold margin, and its chains gave about 10.5 ps a buffer at FF where 11 ps was planned.
+* The emitter's surviving mutant is still proved only under an assumption on its ports, and ``make formal`` was last run on these units in run r21.
+* The misses of 1.1 below that concern the queue, the cell count, the SRAM view, the GDS pins, the handed-over SDCs and the models' input checks hold for 1.2 as well.
 
 Release 1.1
 -----------

@@ -611,7 +611,7 @@ TIEHIx1_ASAP7_75t_L         1         tie high, such as for a version bit
 TIELOx1_ASAP7_75t_L         1         ties the group's inputs
 =========================== ========= ======================================
 
-The restricted list has no multiplexer, so a multiplexer is made from a NAND2 pair or an AOI22. The 340 cells take 38.2 um\ :sup:`2`, 0.39% of the final cell area. Every input of a group, the flops' clock, scan enable and scan input included, is on the group's TIELO net, and every output is open. The spare flops are therefore on no scan chain and are no clock sink until used. ``flow/scan_chains.py`` passes a flop in no chain only when its name starts with ``spare_`` and its clock is tied, and the floorplan check fails on a spare cell with an output connected, an input not tied or a clock pin on a clock net. ``eco/spare_map.py`` writes the map of the groups (``runs/spare_map.rst`` and ``runs/spare_map.png``) from the final database.
+The restricted list has no multiplexer, so a multiplexer is made from a NAND2 pair or an AOI22. The 340 cells take 38.2 um\ :sup:`2`, 0.38% of the final cell area of run r23. Every input of a group, the flops' clock, scan enable and scan input included, is on the group's TIELO net, and every output is open. The spare flops are therefore on no scan chain and are no clock sink until used. ``flow/scan_chains.py`` passes a flop in no chain only when its name starts with ``spare_`` and its clock is tied, and the floorplan check fails on a spare cell with an output connected, an input not tied or a clock pin on a clock net. ``eco/spare_map.py`` writes the map of the groups (``runs/spare_map.rst`` and ``runs/spare_map.png``) from the final database.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~

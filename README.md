@@ -2,34 +2,40 @@
 
 `lzp_slice` is the windowed LZ optimal-parse selector of a network compression chip. Four independent parse lanes each take one byte position per 900 MHz cycle from the match finder, keep the cheapest cost of every position of a 28-position window in a shifting ring, trace the cheapest path back from each window end and send literal and match tokens in stream order to the entropy coder. Each lane has two 128x64 two-port SRAMs (candidates of the windows in flight, and two banks of literal prices). An AHB-Lite slave on the 400 MHz fabric clock loads the price tables and reports status. The block is implemented flat on ASAP7 with a restricted, yield-approved cell list, in an L-shaped outline notched for the match finder's history buffer.
 
-![Routed layout of run r19, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/layout_routed.png)
+![Routed layout of run r23, cells coloured by lane: lane 0 blue, lane 1 orange, lane 2 purple, lane 3 red, register block green](runs/r23/layout_routed.png)
 
-The picture is the final database of run r19 (release 1.1), drawn by `make picture PICTURE_ODB=.../6_final.odb PICTURE=runs/layout_routed.png`. It shows cells and SRAMs, not wires.
+The picture is the final database of run r23 (release 1.2's ECO on release 1.1's layout), drawn by `make picture BUILD=build/eco PICTURE_ODB=build/eco/orfs/results/asap7/lzp_slice/base/6_final.odb PICTURE=runs/r23/layout_routed.png`. It shows cells and SRAMs, not wires. Release 1.1's picture (run r19) is `runs/layout_routed.png`.
 
-## Release 1.2 (open: not signed off)
+## Release 1.2 (signed off in run r23; release run open)
 
 Release 1.2 is a functional ECO on release 1.1's routed layout (*lzp_slice Specification*, section Release 1.2 engineering change). Its changes:
 
 - A match token of length 4 whose offset is above 4,096 is no longer sent.
 - The `ID` version field is 0x02, each version bit driven by its own tie cell.
-- `STATUS.IDLE` reads 1 for every lane from the first `clk` cycle after the core reset, so a `LENPRICE` or `BKTPRICE` write served in that cycle is done. In release 1.1 every lane read busy in that cycle and such writes got ERROR.
-- The `shift` constraints keep the setup and hold checks of every path between `clk` and `hclk`, which are in phase in that mode, and the repair round meets hold there with chains of buffers. Release 1.1's dropped 47 of those hold checks, so its integration notes require one clock domain per capture pulse.
-- 340 spare cells in 20 groups for later metal-only changes.
+- `STATUS.IDLE` reads 1 for every lane from the first `clk` cycle after the core reset, so a `LENPRICE` or `BKTPRICE` write served in that cycle is done.
+- The `shift` constraints keep the setup and hold checks of every path between `clk` and `hclk`, which are in phase in that mode, and the layout meets them, so a capture pulse on both clocks is timed.
+- 340 spare cells in 20 groups for later metal-only changes (`runs/spare_map.rst`).
 
-The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/`, `constraints/` and `flow/` stay release 1.1's, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest (the GDS compared with its time records set to release 1.1's write time). `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks.
+The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/`, `constraints/` and `flow/` stay release 1.1's, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest. `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round with its hold chains, run again on its own result while hold endpoints are left below the 10 ps margin, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks. `views/` holds release 1.2's views.
 
-Results of run r22 (`runs/r22_release_1_2_repairs_and_eco_logic.rst`), on commits 158898b (start and ECO logic) and 9b939a8 (function):
+Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents only.
 
-| Item | Result |
-|---|---|
-| Start | rebuilt; `make eco-start` passed (netlist equal, GDS equal after restamping), and the same check failed on a start with one shape moved and on one with a cell changed |
-| Function (`signoff run --only lock,design,bench,mutants,coverage`) | pass: bench 16 of 16, lines 99.39%, branches 99.22%, mutants 29 of 30 and 19 of 20 in control |
-| First cycle after the core reset | the new bench step and the gate-level reset check fail on the 1.2 RTL and netlist without the idle change (80 of 240 releases wrong) and pass with it |
-| ECO logic and route | 586 cells added (246 logic, 340 spare), 663 nets routed, router 0 markers after pass 5 |
-| Sign-off on the routed ECO database (`5_route_pre_eco`) | placement, routing, frozen, equiv, rtl, structure and crossings pass; frozen: 566 cells added, 0 removed, 0 resized, 0 moved, 652 nets rerouted |
-| Repair round | the first stopped: its swap sessions did not settle in four, with the shift mode's hold short by up to 207.5 ps at SS and 160.0 ps at FF before any chain. The second settled in five sessions and placed 670 buffers (47 chains of 15 or 16), and its router left 165 markers after pass 0 with no repair pass, so it was stopped. The third (commit 6b20d65, repair passes above 100 markers) got to 24 markers after pass 9 and failed on them, as it must: every one is on M2 between a new hold-chain net and an unchanged net's held wire, four of them clock nets |
+| Figure | Release 1.1 (r19) | Release 1.2 (r23) |
+|---|---|---|
+| Cells after synthesis | 74,101 | 74,733 |
+| Cells placed | 76,614 | 77,872 |
+| Cell area, final | 9,880 um2 | 9,987 um2 |
+| Die (bounding box) | 233.28 x 116.64 um, 27,210 um2 | the same outline |
+| Power | 76.4 mW | 76.4 mW |
+| Setup at SS | +23.1 ps | +18.5 ps |
+| Hold, worst corner | +9.0 ps (FF) | +10.6 ps (FF, func and shift) |
+| Static IR drop | VDD 1.75%, VSS 1.17% | VDD 1.75%, VSS 1.17% |
+| SLVT | 9.7% | 9.5% (7,381 of 77,872) |
+| ECO against the start (`[frozen]`) | | 1,238 cells added (566 by the ECO logic, 340 of them spare; 672 hold buffers), 0 removed, 72 resized (threshold-voltage swaps), 0 moved, 1,402 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
+| Repair round | 4 port buffers, one hold buffer an endpoint | pass 1: 65 swaps and 670 hold buffers (47 chains of 15 or 16 before the shift mode's capture endpoints), routed with 20 freed unchanged nets, 0 markers after router pass 3; 11 endpoints left at +6.7 to +10.0 ps at FF. Pass 2: 7 swaps, 2 buffers, 0 markers, worst hold +10.01 ps |
+| Hand-off views | | abstract byte-equal to release 1.1's; largest change of any model arc 100.92 ps (`hready` setup at SS, through the version bits' logic); models within -4.4 to +7.5 ps of flat timing |
 
-Open for release 1.2: a repair round whose hold chains route with 0 markers (the unchanged nets whose M2 wires cross a new buffer must be routed with the change, as the ECO logic does at its spare flops), finish, GDS and views, the sign-off run with `[frozen]` and its figures, the own checks, the spare-cell map, the integration and release notes of 1.2, and the release run from a clean checkout. **Release 1.1 stays the signed-off release.** Release 1.1 is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: its release run. That is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`; the chain takes about 8 to 9 hours at 8 threads, more than one session leaves. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -57,31 +63,32 @@ The slice is one flat level, so flat timing of the whole layout is its sign-off 
 
 ## Targets and measured results
 
-All figures are release 1.1's, run r19, from the sign-off run with `SIGNOFF_RECORD=--record` on commit 0befc8d unless a row names another source.
+All figures are release 1.2's, run r23, from the sign-off run with `SIGNOFF_RECORD=--record` on commit 2da808c unless a row names another source. Release 1.1's (run r19) are in the table of section Release 1.2 and in its run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run`, workload run |
 | Bench | every run passes | 16 of 16 items | same |
 | Coverage | 90% lines and branches | 99.39% lines, 99.22% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20, 1 more proved equivalent by `signoff`); the emitter's `token_length` bit-5 survivor is proved equal by `make formal` under an assumption on the emitter's ports (specification, section Verification) | `signoff run`; `make formal` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20, 1 more proved equivalent by `signoff`). The survivors are the cost ring's `landing_length` mutant, which `make formal` proves equal with free inputs, and the emitter's `token_length` bit-5 mutant, which it proves equal under an assumption on the emitter's ports (specification, section Verification); `make formal` last ran in run r21 on the same units | `signoff run`; `make formal` |
 | Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | pass (11,535 registers, 170 outputs, 1,168 macro inputs) | same |
-| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +23.1 ps (func, SS), +263.2 ps at TT, +320.2 ps at FF; global route +16.6 ps | same |
-| Hold | no violation | +9.0 ps at FF (func and shift), +31.5 ps at SS, +20.8 ps at TT | same |
-| Clock tree | clock slew 60 ps at TT, port register skew | slew 36.7 ps; port registers within 41.6 ps of the mean (limit 55.6 ps) | same |
-| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 1,633 to 1,635 clk flops and 1 of 99 hclk flops; flush and four-state reset check pass | `make scan-sim`, `make gls-reset` |
-| Size | about 54,000 cells, WINDOW 28 to 40 | 74,101 cells after synthesis at WINDOW 28 (release 1.0: 106,752); 68,146 without buffers and ties | r16; `signoff run` |
+| Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +18.5 ps (func, SS), +262.1 ps at TT, +320.2 ps at FF | same |
+| Hold | no violation | +10.6 ps at FF (func and shift), +27.8 ps at SS, +20.8 ps at TT | same |
+| Clock tree | clock slew 60 ps at TT, port register skew | slew 36.5 ps; port registers within 43.6 ps of the mean (limit 55.6 ps) | same |
+| Scan | 8 chains, none across domains, flushed on the final netlist | 7 chains of 1,633 to 1,635 clk flops and 1 of 99 hclk flops, and the 40 spare scan flops in no chain; flush and four-state reset check pass | `make scan-sim`, `make gls-reset` |
+| Size | about 54,000 cells, WINDOW 28 to 40 | 74,733 cells after synthesis at WINDOW 28 (release 1.1: 74,101; 1.0: 106,752); 68,789 without buffers and ties | `signoff run` |
 | Restricted cells | none of the removed cells | 0 removed cells | `flow/check_cells.py` on the final netlist |
-| SLVT | at most 32% of instances | 9.7% (7,409 of 76,614) | same |
+| SLVT | at most 32% of instances | 9.5% (7,381 of 77,872) | same |
 | Die area | at most 36,450 um2 (goal) | 27,210 um2, box 233.28 x 116.64 um | `signoff run` |
-| Utilization | 53% at start | 56.6% of the L core on the final database; lane areas 52.8% to 61.9% against 50.6% to 62.6%, register block 90.3% in its area; 63 of 63 floorplan checks pass, no pending row | `make check-floorplan` |
-| Routing layers | signals on M1 to M7 | signals on M2 to M7, clocks on M4 to M7, none on M8 or M9; global route 0 overflow | r19 |
-| Routing | no marker | no marker; router passes 24,077, 3,059, 2,155, 34, 9, 9, 0; repair round 0 markers after its second pass | `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | pass | same |
+| Utilization | 53% at start | 57.1% of the L core on the final database; lane areas 52.9% to 62.2% against 51.1% to 63.1%, register block 90.3% in its area; 73 of 73 floorplan checks pass, no pending row | `make check-floorplan` |
+| Spare cells | about 25 um from any logic cell | 340 cells in 20 groups (0.38% of the cell area), farthest logic cell 21.1 um from a spare cell | `make check-floorplan`, `make spare-map` |
+| Routing layers | signals on M1 to M7 | signals on M2 to M7, none on M8 or M9 | `signoff run` |
+| Routing | no marker | no marker; the ECO logic's router 0 markers after pass 5, the repair round's 0 after pass 3 and 0 after pass 0 of its second pass | `signoff run`; r23 |
+| DRC and LVS | no class of error beyond a stock block's | pass | `signoff run` |
 | Static IR drop | 2% per rail at the bump feed points | VDD 1.75%, VSS 1.17% (76.4 mW in all) | same |
 | Hand-off views | accepted by the chip top | `make views-qa` passes; `make acceptance` passes, every port's setup and hold slack from the models within -4.4 to +7.5 ps of flat timing at SS, TT and FF (tolerance 10 ps) | `make signoff` |
-| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF PASS, and SIGNOFF PASS with `--release` | `make signoff`; `signoff run --release` |
+| Sign-off | SIGNOFF PASS in func and shift, every corner | SIGNOFF PASS with `[frozen]`; the release run with `--release` not made | `make signoff` |
 
 ## What is closed and what is open
 
@@ -89,15 +96,17 @@ Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both 
 
 Closed in release 1.1 (r19, release run on commit 0befc8d): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, the acceptance test of the timing models against flat timing, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
 
+Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function change with its bench items, the spare cells and the version bits, the lane's idle register set by the core reset, the shift constraints with every hold check between the clocks kept and met, the start check that fails on a start unlike release 1.1's, the ECO on release 1.1's layout with SIGNOFF PASS and `[frozen]`, the own checks, views and their change against release 1.1, the spare-cell map and the hand-off report excerpts in `runs/handoff/`.
+
 Open:
 
-- Release 1.2 (section Release 1.2 above): the repair round with the hold chains of the shift mode's capture paths, finish, GDS, views, the full sign-off run with `[frozen]`, the own checks, the spare-cell map, the integration notes of 1.2 and the release run from a clean checkout. The whole chain from an empty folder (`make signoff`) takes about 8 to 9 hours on this machine at 8 threads, more than one session, so the release run of 1.2 is at risk of needing a session of its own.
+- Release 1.2's release run: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`. The chain takes about 8 to 9 hours on this machine at 8 threads, more than one session leaves, so it needs a session of its own.
+- The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
 - The bench's step for the first cycle after a reset uses one phase of the two clocks and the end of `rst_n`; the end of `hresetn` has no such step, and the landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist).
-- The ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one); nets in the way of the change are therefore listed in `eco/free_nets.tsv` from an earlier run's markers.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
-- The cell count, 74,101, is still above the requirements' estimate of about 54,000.
+- The cell count, 74,733 after synthesis, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
 - The GDS carries the signal pins on the pin purpose only, so the chip top's wires must overlap the slice's drawn metal (*lzp_slice Integration Notes*, section Outline and pins).
 
@@ -112,7 +121,9 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make ci` | the test command: model tests and case check, the unit testbench, the views QA test and the build-free acceptance test on the committed views, `signoff run --only lock,design,bench,mutants,coverage`, the flow from a clean folder through global placement with its checks and `signoff run --early`, and the restricted-cell check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make place`, `make cts`, `make route`, `make droute`, `make final` | the flow stages in `build/orfs` (`route` is global route, `droute` detailed route and fill, `final` the repair round on the routed database, finish and GDS); a stage is redone when the content of its inputs changes |
-| `make signoff` | every stage from an empty folder to GDS, the views, then `signoff run signoff/lzp_slice.toml` and the own checks of the final layout side by side (`SIGNOFF_JOBS`, and `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) |
+| `make signoff` | every stage from an empty folder to release 1.1's GDS (the ECO's start), the ECO to its GDS (`make eco`), the views of the ECO's layout, then `signoff run signoff/lzp_slice.toml` and the own checks of that layout side by side (`SIGNOFF_JOBS`, and `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`) |
+| `make eco-src`, `make eco-synth`, `make eco-start`, `make eco-logic`, `make eco` | the ECO's stages in `build/eco`: the patched sources, their synthesis (the reference of equivalence), the start compared with release 1.1's manifest, the logic change with its placement and route, and the repair round (in passes), finish and GDS (*lzp_slice Specification*, section Sources and stages) |
+| `make spare-map`, `make views-change` | the spare-cell map `runs/spare_map.rst` and `.png` of the ECO's final database, and the committed views' change against release 1.1's in `runs/views_1_1_to_1_2.txt` |
 | `make scan-sim`, `make gls-reset` | the scan flush through every chain of the final netlist at the shift period, and the four-state reset check in Icarus |
 | `make clock-report` | skew and insertion delay of both trees by sink group, and each SRAM's clock offset against the registers that launch its inputs, one corner at a time |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
@@ -123,4 +134,4 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
 | `make reports` | the hand-off excerpts in `runs/handoff/` from a run's sign-off folder |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r19.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files. A run in another folder takes `BUILD=build/NAME`, and `signoff run` judges it with `-D build=build/NAME`. The netlist, GDS and SPEF are rebuilt by `make views` and not committed; `views/manifest.tsv` lists each with its size and checksum from r23.
