@@ -57,4 +57,4 @@ All passed (``r23/own_checks.txt``): the scan chains and their flush (11,535 flo
 Not run
 -------
 
-The release run: one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout with ``build`` linked to an empty folder, and then ``signoff run signoff/lzp_slice.toml --release``. ``make formal`` was not run again; its units are those of r21. ``make ci`` ran in a fresh clone of a19f870 with an empty ``HOME``; ``.ci/run`` with its apt and pip steps was not run.
+The release run: one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout with ``build`` linked to an empty folder, and then ``signoff run signoff/lzp_slice.toml --release``. ``make formal`` was not run again; its units are those of r21. ``make ci`` passed in a fresh clone of a19f870 with an empty ``HOME`` (about 19 minutes, views QA and the build-free acceptance test on release 1.2's views with its constraints); ``.ci/run`` with its apt and pip steps was not run.
