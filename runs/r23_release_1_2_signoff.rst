@@ -54,7 +54,12 @@ Own checks
 
 All passed (``r23/own_checks.txt``): the scan chains and their flush (11,535 flops in 8 chains, the 40 spare scan flops in none), the four-state reset check, the restricted cells (0 removed, 9.5% SLVT), the floorplan check on the final database (73 of 73, spare cells at most 21.1 um from any logic cell), views QA and the acceptance test, whose models lie within -4.4 to +7.5 ps of flat timing (``r23/acceptance_compare.txt``). The clock report stopped at first on ``spare_g00_sdfh_0/CLK``, a spare flop whose clock pin a tie cell drives; commit b36c49b counts such registers (40) instead of failing on them, and the report then passed. ``make spare-map`` and ``make reports`` wrote ``runs/spare_map.rst`` and ``runs/handoff/`` from this run, and ``make picture`` the layout picture ``r23/layout_routed.png``.
 
+Formal
+------
+
+``make formal`` on commit ae185ac passed (``build/formal/summary.txt``): the four proofs (``token_length_bit5_prove`` 12 s, ``longest_token_cover`` 1 s, ``window_start_kept_prove`` 22 s, ``landing_length_bit4_prove`` 43 s) and the four miters that must catch a mutant changing the outputs (6, 3, 69 and 9 s). It reads the committed units; release 1.2's patch leaves the emitter, traceback and cost ring unchanged and adds only a constant to ``lzp_pkg.sv``.
+
 Not run
 -------
 
-The release run: one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout with ``build`` linked to an empty folder, and then ``signoff run signoff/lzp_slice.toml --release``. ``make formal`` was not run again; its units are those of r21. ``make ci`` passed in a fresh clone of a19f870 with an empty ``HOME`` (about 19 minutes, views QA and the build-free acceptance test on release 1.2's views with its constraints); ``.ci/run`` with its apt and pip steps was not run.
+The release run: one ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout with ``build`` linked to an empty folder, and then ``signoff run signoff/lzp_slice.toml --release``. ``make ci`` passed in a fresh clone of a19f870 with an empty ``HOME`` (about 19 minutes, views QA and the build-free acceptance test on release 1.2's views with its constraints); ``.ci/run`` with its apt and pip steps was not run.

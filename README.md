@@ -70,7 +70,7 @@ All figures are release 1.2's, run r23, from the sign-off run with `SIGNOFF_RECO
 | Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run`, workload run |
 | Bench | every run passes | 16 of 16 items | same |
 | Coverage | 90% lines and branches | 99.39% lines, 99.22% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20, 1 more proved equivalent by `signoff`). The survivors are the cost ring's `landing_length` mutant, which `make formal` proves equal with free inputs, and the emitter's `token_length` bit-5 mutant, which it proves equal under an assumption on the emitter's ports (specification, section Verification); `make formal` last ran in run r21 on the same units | `signoff run`; `make formal` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20, 1 more proved equivalent by `signoff`). The survivors are the cost ring's `landing_length` mutant, which `make formal` proves equal with free inputs, and the emitter's `token_length` bit-5 mutant, which it proves equal under an assumption on the emitter's ports (specification, section Verification); `make formal` passed on commit ae185ac (run r23), on units that release 1.2's patch leaves unchanged | `signoff run`; `make formal` |
 | Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | pass (11,535 registers, 170 outputs, 1,168 macro inputs) | same |
 | Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +18.5 ps (func, SS), +262.1 ps at TT, +320.2 ps at FF | same |
