@@ -35,7 +35,7 @@ Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the 
 | Repair round | 4 port buffers, one hold buffer an endpoint | pass 1: 65 swaps and 670 hold buffers (47 chains of 15 or 16 before the shift mode's capture endpoints), routed with 20 freed unchanged nets, 0 markers after router pass 3; 11 endpoints left at +6.7 to +10.0 ps at FF. Pass 2: 7 swaps, 2 buffers, 0 markers, worst hold +10.01 ps |
 | Hand-off views | | abstract byte-equal to release 1.1's; largest change of any model arc 100.92 ps (`hready` setup at SS, through the version bits' logic); models within -4.4 to +7.5 ps of flat timing |
 
-Open for release 1.2: its release run. That is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`; the chain takes about 8 to 9 hours at 8 threads, more than one session leaves. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: its release run. That is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`; the chain takes about 8 to 9 hours at 8 threads and has not been run. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -100,7 +100,7 @@ Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function c
 
 Open:
 
-- Release 1.2's release run: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`. The chain takes about 8 to 9 hours on this machine at 8 threads, more than one session leaves, so it needs a session of its own.
+- Release 1.2's release run: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`. The chain takes about 8 to 9 hours on this machine at 8 threads and has not been run.
 - The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
 - The bench's step for the first cycle after a reset uses one phase of the two clocks and the end of `rst_n`; the end of `hresetn` has no such step, and the landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist).
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
