@@ -547,7 +547,7 @@ Release 1.2 adds the far 4-byte rule (section Candidates), version 0x02 and a la
 Sources and stages
 ~~~~~~~~~~~~~~~~~~
 
-The RTL and flow scripts of release 1.1 stay as they are, so the Makefile's stages rebuild release 1.1's final database in ``build/``, and that database is the start. The change to the RTL, the shift constraints, the reference model, the cases and the testbench is the patch ``eco/function.patch``. ``make eco-src`` applies it to a copy of the sources in ``build/eco/src``, and every result of the ECO lies in ``build/eco``, laid out like a run folder. The cases in the patch are written by the patched ``model/gen_cases.py``, and ``make eco-function`` checks them against it.
+The RTL and constraints of release 1.1 stay as they are. The flow's later changes leave the result of release 1.1's stages as it was, so the Makefile's stages rebuild release 1.1's final database in ``build/``, and that database is the start. The change to the RTL, the shift constraints, the reference model, the cases and the testbench is the patch ``eco/function.patch``. ``make eco-src`` applies it to a copy of the sources in ``build/eco/src``, and every result of the ECO lies in ``build/eco``, laid out like a run folder. The cases in the patch are written by the patched ``model/gen_cases.py``, and ``make eco-function`` checks them against it.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ Release 1.2 is a functional ECO on release 1.1's routed layout (*lzp_slice Speci
 - The `shift` constraints keep the setup and hold checks of every path between `clk` and `hclk`, which are in phase in that mode, and the layout meets them, so a capture pulse on both clocks is timed.
 - 340 spare cells in 20 groups for later metal-only changes (`runs/spare_map.rst`).
 
-The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/`, `constraints/` and `flow/` stay release 1.1's, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest. `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round with its hold chains, run again on its own result while hold endpoints are left below the 10 ps margin, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks. `views/` holds release 1.2's views.
+The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/` and `constraints/` stay release 1.1's. The flow's later changes leave the result of release 1.1's stages as it was, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest. `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round with its hold chains, run again on its own result while hold endpoints are left below the 10 ps margin, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks. `views/` holds release 1.2's views.
 
 Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents only.
 
