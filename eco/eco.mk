@@ -1,8 +1,9 @@
-# Release 1.2: the functional change as an ECO on release 1.1's final database. The RTL,
-# constraints and flow scripts of release 1.1 stay as they are, so the stages of the Makefile
-# rebuild the start in build/. The change's RTL, shift constraints, model, bench and cases are
-# eco/function.patch, applied to a copy in build/eco/src, and every result of the ECO lies in
-# build/eco, laid out like a run folder.
+# Release 1.2: the functional change as an ECO on release 1.1's final database. The RTL and
+# constraints of release 1.1 stay as they are, and the flow's later changes leave the result of
+# its stages as it was, so the stages of the Makefile rebuild the start in build/, which
+# eco-start compares with release 1.1's views manifest. The change's RTL, shift constraints,
+# model, bench and cases are eco/function.patch, applied to a copy in build/eco/src, and every
+# result of the ECO lies in build/eco, laid out like a run folder.
 ECO_BUILD := $(BUILD)/eco
 ECO_WORK := $(abspath $(ECO_BUILD)/orfs)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/lzp_slice/base
@@ -38,7 +39,8 @@ ECO_ROUND_FREE_NETS := eco/round_free_nets.tsv
 # repair passes of the router after pass 0 of the changed nets
 LZP_ECO_FUNCTION_DROUTE_END = 16
 
-ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/free_nets.tsv eco/route_changed.tcl eco/spare_cells.tcl flow/scripts/route_pre_grt.tcl
+ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/free_nets.tsv eco/route_changed.tcl eco/spare_cells.tcl \
+  flow/scripts/route_pre_grt.tcl flow/scripts/eco_free_net.tcl
 ECO_FINAL_INPUTS := $(FINAL_INPUTS) $(ECO_ROUND_FREE_NETS)
 
 .PHONY: eco eco-src eco-synth eco-start eco-logic eco-function spare-map views-change

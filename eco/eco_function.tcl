@@ -7,6 +7,7 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set eco_dir [file dirname [info script]]
 source $eco_dir/route_changed.tcl
+source [file join $eco_dir .. flow scripts eco_free_net.tcl]
 
 set changes_file [open $::env(LZP_ECO_FUNCTION_CHANGES) w]
 set route_file [open $::env(LZP_ECO_FUNCTION_ROUTE) w]
@@ -525,14 +526,7 @@ proc free_nets {freed reason} {
   foreach net_name $freed {
     set net [$block findNet $net_name]
     dict set changed $net_name $reason
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    grt::add_net_to_route $net
+    eco_free_net $net
     puts $route_file [join [list net $net_name [dict get $changed $net_name]] \t]
   }
   global_route

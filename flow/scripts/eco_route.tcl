@@ -122,6 +122,7 @@ proc signal_nets {inst} {
 if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] route_pre_grt.tcl]
+  source [file join [file dirname [info script]] eco_free_net.tcl]
 
   # only the new buffers move
   remove_fillers
@@ -266,14 +267,7 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
         error "line '$line' of $::env(LZP_ECO_FREE_NETS) does not name an unchanged signal net with a reason"
       }
       dict set changed $net_name $reason
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-      foreach iterm [$net getITerms] {
-        $iterm clearPrefAccessPoints
-      }
-      grt::add_net_to_route $net
+      eco_free_net $net
       lappend freed $net
       puts $route_file [join [list net $net_name $reason] \t]
       # measured at the net's driver, in the timer's names
