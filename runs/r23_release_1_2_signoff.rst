@@ -34,6 +34,8 @@ Sign-off
 
    cells_added 1238   cells_removed 0   cells_resized 72   cells_moved 0   nets_rerouted 1402
 
+The database has 1,258 new logic cells (the instance lists that ``[frozen]`` wrote for the start and the final database, ``signoff/frozen/start.txt`` and ``final.txt``, compared by name, fill and decap cells left out). The 20 that ``cells_added`` does not count match the 20 spare ``TIEHIx1`` cells, the only new cells with no pin connected (``spare_g00_tiehi_0 ();`` in ``final.v``). The check's own counting rule was not read.
+
 =================================== ===========================================================
 Figure                              r23
 =================================== ===========================================================

@@ -31,7 +31,7 @@ Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the 
 | Hold, worst corner | +9.0 ps (FF) | +10.6 ps (FF, func and shift) |
 | Static IR drop | VDD 1.75%, VSS 1.17% | VDD 1.75%, VSS 1.17% |
 | SLVT | 9.7% | 9.5% (7,381 of 77,872) |
-| ECO against the start (`[frozen]`) | | 1,238 cells added as `[frozen]` counts them (566 at the ECO logic step, whose own record lists 586 new cells, and the repair round's 672 hold buffers), 0 removed, 72 resized (threshold-voltage swaps), 0 moved, 1,402 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
+| ECO against the start (`[frozen]`) | | 1,238 cells added as `[frozen]` counts them (566 at the ECO logic step, whose own record lists 586 new cells, and the repair round's 672 hold buffers; the 20 left out are the spare `TIEHIx1` cells, which connect no pin), 0 removed, 72 resized (threshold-voltage swaps), 0 moved, 1,402 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
 | Repair round | 4 port buffers, one hold buffer an endpoint | pass 1: 65 swaps and 670 hold buffers (47 chains of 15 or 16 before the shift mode's capture endpoints), routed with 20 freed unchanged nets, 0 markers after router pass 3; 11 endpoints left at +6.7 to +10.0 ps at FF. Pass 2: 7 swaps, 2 buffers, 0 markers, worst hold +10.01 ps |
 | Hand-off views | | abstract byte-equal to release 1.1's; largest change of any model arc 100.92 ps (`hready` setup at SS, through the version bits' logic); models within -4.4 to +7.5 ps of flat timing |
 
