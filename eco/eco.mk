@@ -40,7 +40,7 @@ ECO_ROUND_FREE_NETS := eco/round_free_nets.tsv
 LZP_ECO_FUNCTION_DROUTE_END = 16
 
 ECO_LOGIC_INPUTS := eco/eco.mk eco/eco_function.tcl eco/free_nets.tsv eco/route_changed.tcl eco/spare_cells.tcl \
-  flow/scripts/route_pre_grt.tcl flow/scripts/eco_free_net.tcl
+  flow/scripts/route_pre_grt.tcl flow/scripts/eco_nets.tcl
 ECO_FINAL_INPUTS := $(FINAL_INPUTS) $(ECO_ROUND_FREE_NETS)
 
 .PHONY: eco eco-src eco-synth eco-start eco-logic eco-function spare-map views-change

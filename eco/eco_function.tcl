@@ -7,7 +7,7 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set eco_dir [file dirname [info script]]
 source $eco_dir/route_changed.tcl
-source [file join $eco_dir .. flow scripts eco_free_net.tcl]
+source [file join $eco_dir .. flow scripts eco_nets.tcl]
 
 set changes_file [open $::env(LZP_ECO_FUNCTION_CHANGES) w]
 set route_file [open $::env(LZP_ECO_FUNCTION_ROUTE) w]
@@ -505,13 +505,7 @@ global_route -end_incremental
 # the changed nets' guides, since the router's call does not leave them for a second call
 set changed_guides [dict create]
 dict for {net_name reason} $changed {
-  set guides {}
-  foreach guide [[$block findNet $net_name] getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  dict set changed_guides $net_name $guides
+  dict set changed_guides $net_name [eco_net_guides [$block findNet $net_name]]
 }
 proc free_nets {freed reason} {
   global block changed changed_guides route_file
@@ -531,12 +525,7 @@ proc free_nets {freed reason} {
   }
   global_route
   foreach net_name $freed {
-    set guides {}
-    foreach guide [[$block findNet $net_name] getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested]]
-    }
+    set guides [eco_net_guides [$block findNet $net_name]]
     if {[llength $guides] == 0} {
       error "the global route gave freed net $net_name no guides"
     }
@@ -626,7 +615,7 @@ for {set freeing 1} {$markers > 0 && $freeing <= 2} {incr freeing} {
   free_nets $freed "unchanged net in a marker of the change, round $freeing"
   utl::info FLW 907 "$markers markers: [llength $freed] unchanged nets in them routed again"
   dict for {net_name guides} $changed_guides {
-    lzp_restore_guides [$block findNet $net_name] $guides
+    eco_restore_guides [$block findNet $net_name] $guides
   }
   set markers [lzp_route_changed $changed $route_file [file join $::env(LOG_DIR) 5_0_eco_function.log] \
     $::env(LZP_ECO_FUNCTION_DROUTE_END)]

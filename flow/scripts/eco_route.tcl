@@ -122,7 +122,7 @@ proc signal_nets {inst} {
 if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] route_pre_grt.tcl]
-  source [file join [file dirname [info script]] eco_free_net.tcl]
+  source [file join [file dirname [info script]] eco_nets.tcl]
 
   # only the new buffers move
   remove_fillers
@@ -303,134 +303,21 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   puts $route_file [join [list unrouted [llength $unrouted]] \t]
   utl::info FLW 886 "[llength $unrouted] other nets without wires: [lrange $unrouted 0 9]"
 
-  # Every other net is held for the router's call as a special net, with its wires copied
-  # as special wires, which the router reads as fixed shapes. A tile that holds a regular net
-  # with wires costs the router as much as routing it, held nets cost nothing. The wires'
-  # patches are not reachable from Tcl and are read from a DEF. The wire itself is detached
-  # during the call, because the router's write-back destroys the wires of special nets, and
-  # the held pins lose their preferred access points, on which the write-back crashes.
-  set def_name $results/5_eco_hold.def
-  write_def $def_name
-  set patches [dict create]
-  set in_nets 0
-  foreach line [split [exec grep -E {^NETS |^END NETS|^    - | RECT \( } $def_name] \n] {
-    if {[string match "NETS *" $line]} {
-      set in_nets 1
-    } elseif {[string match "END NETS*" $line]} {
-      set in_nets 0
-    } elseif {$in_nets && [regexp {^    - (\S+)} $line -> name]} {
-      set net_name $name
-    } elseif {$in_nets && [regexp {(?:NEW|ROUTED) (\S+)(?: [A-Z]+)* \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
-        $line -> layer_name x y left bottom right top]} {
-      dict lappend patches $net_name [list $layer_name [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] \
-        [expr {$y + $top}]]
-    }
-  }
-  file delete $def_name
-
-  proc hold_wire {net patches} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y COREWIRE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
-        }
-      }
-    }
-    foreach patch $patches {
-      lassign $patch layer_name x0 y0 x1 y1
-      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1 COREWIRE
-    }
-    $net setSpecial
-    return $swire
-  }
-
-  set held {}
-  set held_patches 0
+  set patches [eco_wire_patches $results/5_eco_hold.def]
   set start [clock milliseconds]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
-      continue
-    }
-    if {[llength [$net getSWires]] > 0} {
-      error "net [$net getName] has special wires already"
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      $net setSpecial
-    } else {
-      set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-      incr held_patches [llength $net_patches]
-      hold_wire $net $net_patches
-      $wire detach
-    }
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    lappend held [list $net $wire]
-  }
+  lassign [eco_hold_nets $changed $patches] held held_patches
   set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   puts $route_file [join [list held [llength $held] $held_patches $seconds] \t]
   utl::info FLW 891 "[llength $held] other nets held as special nets, with $held_patches patches, $seconds s"
 
-  # the held nets' guides are set aside for the call and given back afterwards, since with
-  # guides track assignment takes up every net (521,817 wires on r14)
   set saved_guides [dict create]
-  proc restore_guides {net guides} {
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-  }
-
-  set router_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $results/eco_maze.log \
-    -verbose 1 -single_step_dr]
-  append_env_var router_args OR_SEED -or_seed 1
-  append_env_var router_args OR_K -or_k 1
-  append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-
-  # The router is driven pass by pass, since its own schedule visits every tile again in
-  # passes 1 and 2. Pass 0 routes the changed nets. The repair passes follow the schedule
-  # from its fourth row (drc, marker and fixed-shape cost, the offset stepping through the
-  # tile). Every other net is fixed, so a pass rips up only changed nets, and above the
-  # router's limit of 100 markers it visits every tile. The passes stop once four in a row
-  # have not lowered the count.
-  set shape_cost 8
-  set marker_cost 32
+  set router_args [eco_router_args $::env(REPORTS_DIR)/5_eco_drc.rpt $results/eco_maze.log]
   set log_name [file join $::env(LOG_DIR) $::env(LZP_ECO_ROUTE_LOG)]
   set router_start [clock milliseconds]
   for {set attempt 1} {1} {incr attempt} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0} {
-        set guides {}
-        foreach guide [$net getGuides] {
-          set box [$guide getBox]
-          lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested]]
-        }
-        dict set saved_guides [$net getName] $guides
-        $net clearGuides
-        incr cleared
-      }
-    }
+    set aside [eco_guides_aside $changed]
+    set saved_guides [dict merge $saved_guides $aside]
+    set cleared [dict size $aside]
     utl::info FLW 885 "guides of $cleared other nets set aside"
     puts $route_file [join [list guides_cleared $cleared] \t]
 
@@ -440,32 +327,7 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
       set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
       puts $route_file [join [list prepare $attempt $seconds] \t]
       utl::info FLW 887 "pin access, track assignment and router set-up: $seconds s"
-
-      set pass 0
-      set start [clock milliseconds]
-      drt::detailed_route_step_drt 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
-      set markers [detailed_route_num_drvs]
-      set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-      puts $route_file [join [list pass $pass $markers $seconds] \t]
-      utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
-      set best $markers
-      set best_pass 0
-      while {$markers > 0 && $pass < $::env(LZP_ECO_DROUTE_END) && $pass - $best_pass < 4} {
-        incr pass
-        set row [expr {($pass - 1) / 7}]
-        set start [clock milliseconds]
-        drt::detailed_route_step_drt 7 [expr {-(($pass - 1) % 7)}] 8 [expr {$shape_cost << $row}] $marker_cost \
-          [expr {($shape_cost << $row) * 2}] 0.95 0 0
-        set markers [detailed_route_num_drvs]
-        set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-        puts $route_file [join [list pass $pass $markers $seconds] \t]
-        utl::info FLW 888 "router pass $pass: $markers markers, $seconds s"
-        if {$markers < $best} {
-          set best $markers
-          set best_pass $pass
-        }
-      }
-      drt::step_end
+      lassign [eco_router_passes $::env(LZP_ECO_DROUTE_END) $route_file] pass markers
     } message]
     if {!$failed} {
       break
@@ -507,7 +369,7 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
     if {[dict exists $saved_guides [$net getName]]} {
-      restore_guides $net [dict get $saved_guides [$net getName]]
+      eco_restore_guides $net [dict get $saved_guides [$net getName]]
       dict unset saved_guides [$net getName]
     }
     dict set changed [$net getName] "DRT-1231 at $pin_name on attempt $attempt"
@@ -520,18 +382,9 @@ if {[dict size $short] > 0 || [llength $far_ports] > 0} {
   puts $route_file [join [list router $router_seconds $pass $markers $attempt] \t]
   utl::info FLW 889 "router: $router_seconds s, passes 0 to $pass, $markers markers"
 
-  foreach hold $held {
-    lassign $hold net wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {$wire ne "NULL"} {
-      $wire attach $net
-    }
-  }
+  eco_release_nets $held
   dict for {net_name guides} $saved_guides {
-    restore_guides [$block findNet $net_name] $guides
+    eco_restore_guides [$block findNet $net_name] $guides
   }
   if {![design_is_routed]} {
     error "the repair round left unrouted nets"
