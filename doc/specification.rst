@@ -633,7 +633,7 @@ pricebound      every literal price at the bound, and writes above it
 swap            swaps during traffic, on a disabled idle lane, and pending until a lane is idle, then the next stream
 tables          table access rules, both ends of the length table, interleaved halves, unmatched high halves
 core_reset      ``rst_n`` alone in traffic with ``tok_ready`` low and a push in flight, around a crossing write, and a release sweep that serves accesses in the first cycle after the reset
-fabric_reset    ``hresetn`` alone in traffic, short pulses across ``SWAP`` writes that must act once, address phases during the reset
+fabric_reset    a release sweep that serves accesses in the first cycle after ``hresetn``, then ``hresetn`` alone in traffic, short pulses across ``SWAP`` writes that must act once, address phases during the reset
 errors          candidates past block ends, counted and too short after truncation, then ``ERRORS`` cleared, then the ``far_short`` case
 ties            price tables with many equal-cost paths, random gaps and ``tok_ready``
 random          random tables, streams and timing, with encodings that mean no candidate
@@ -675,6 +675,8 @@ The directed steps for the cases S1 to S5 of the *lzp_slice Design Review* were 
 
 The lines not covered are the saturation of ``ERRORS`` at 0xFFFF, which needs 65,535 blocks with errors, and the default of the bus state machine, which cannot be reached.
 
-In release 1.2 the ``core_reset`` run ends ``rst_n`` under one access at a time, a ``STATUS`` read, a ``CTRL`` write of 0 and a ``LENPRICE`` write of 0x1234 to lane 1, with ``hclk`` realigned to rise 0.3 ns after a ``clk`` edge and the release moved in 240 steps of 14 ps (about three ``clk`` periods). The bench counts from its own ``clk`` the edge at which the core leaves reset. A ``STATUS`` read and a ``CTRL`` write are refused only by the reset, so the last edge that still serves them is the one at which the core acts, and a release that ends the reset there puts the access in the first cycle after it. The step fails unless the sweep crosses the reset, both kinds agree on that edge, some release lands in that cycle, every answer in it is OKAY, every OKAY ``STATUS`` reads 0xF and every written price reads back. On the release 1.2 RTL without the idle change it failed (80 of 240 releases wrong for the read and for the write), and the release 1.1 bench had passed there. A probe outside the bench, bound to the register block, confirmed that releases 73 to 152 are the ones that act in that cycle. The gate-level reset check below has the same sweep, on ports only. The sweep uses one phase of the two clocks, covers the end of ``rst_n`` but not of ``hresetn``, and its window is set for the 1.111 and 2.5 ns periods.
+In release 1.2 the ``core_reset`` run ends ``rst_n`` under one access at a time, a ``STATUS`` read, a ``CTRL`` write of 0 and a ``LENPRICE`` write of 0x1234 to lane 1, with ``hclk`` realigned to rise 0.3 ns after a ``clk`` edge and the release moved in 240 steps of 14 ps (about three ``clk`` periods). The bench counts from its own ``clk`` the edge at which the core leaves reset. A ``STATUS`` read and a ``CTRL`` write are refused only by the reset, so the last edge that still serves them is the one at which the core acts, and a release that ends the reset there puts the access in the first cycle after it. The step fails unless the sweep crosses the reset, both kinds agree on that edge, some release lands in that cycle, every answer in it is OKAY, every OKAY ``STATUS`` reads 0xF and every written price reads back. On the release 1.2 RTL without the idle change it failed (80 of 240 releases wrong for the read and for the write), and the release 1.1 bench had passed there. A probe outside the bench, bound to the register block, confirmed that releases 73 to 152 are the ones that act in that cycle. The gate-level reset check below has the same sweep, on ports only. The sweep uses one phase of the two clocks, and its window is set for the 1.111 and 2.5 ns periods.
+
+The ``fabric_reset`` run begins with a sweep of the end of ``hresetn`` on idle lanes. A ``STATUS`` read, a ``SWAP`` write to lane 2 and a ``LENPRICE`` write are queued one at a time at a fixed ``hclk`` edge, while the release moves in 64 steps over seven ``hclk`` periods. Every other release ends a pulse of 2.2 periods, which is over before the crossing reset's echo is back, and the phase of ``hclk`` against ``clk`` moves by an eighth of a ``clk`` period every second release. The bench counts ``hclk`` edges from the rise of ``hresetn`` and takes the end of the fabric reset from the first edge after which ``hreadyout`` is high on an idle bus. The step fails unless all releases agree on that edge, it is no later than the third, ``hreadyout``, ``hresp`` and ``hrdata`` stay low before it, some address phase completes in the reset and some in the first cycle after it, and every access is answered OKAY without a hang and acts exactly once (``STATUS`` exact, ``BANK`` flipped once, price read back). That edge is the third. Releases 55 to 63 complete the address phase at the second edge, in the reset, 46 to 54 at the third, in the first cycle after it, and the others one to five cycles later. On a copy of the release 1.2 RTL that records no address phase during the fabric reset, the step failed for all three kinds (9 of 64 releases answered OKAY without acting), and older steps of the run failed as well. The mutant and coverage results of release 1.2 are the same with the step as without it.
 
 The final netlist has two checks of its own. ``make scan-sim`` traces every chain from ``scan_in`` to ``scan_out`` through the netlist (``flow/scan_chains.py``), fails on a broken chain, a flop in no chain, a chain across clocks or one that ends on a synchronizer's first stage, and then shifts a pattern longer than the longest chain through all eight chains at the 10 ns shift period, checking every bit against the traced length and inversion. ``make gls-reset`` runs the netlist in Icarus with every flop unknown at start, holds both resets, releases them and then loads tables, runs a stream on lane 0 and resets the core alone in traffic, and fails if any ready, valid, ``hreadyout`` or ``hresp`` output is unknown at a sampled edge once the synchronized reset has acted. This covers R6 and, for the first block after reset, R8. In release 1.2 it ends with the first-cycle sweep of the ``core_reset`` run, which failed on the synthesized release 1.2 netlist without the idle change (80 of 240 releases wrong for the read and for the write) and passed with it, and which makes the check take about 340 s in place of 30 s. Both pass on the clock-tree netlist of run r05, and each was seen to fail on corrupted copies (a cut or crossed chain, a gate enable without its reset, an undriven ``hresp``).

@@ -18,7 +18,7 @@ Release 1.2 is a functional ECO on release 1.1's routed layout (*lzp_slice Speci
 
 The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/` and `constraints/` stay release 1.1's. The flow's later changes leave the result of release 1.1's stages as it was, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest. `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round with its hold chains, run again on its own result while hold endpoints are left below the 10 ps margin, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks. `views/` holds release 1.2's views.
 
-Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents only.
+Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents, and add the bench's `hresetn` step to `eco/function.patch`.
 
 | Figure | Release 1.1 (r19) | Release 1.2 (r23) |
 |---|---|---|
@@ -102,7 +102,7 @@ Open:
 
 - Release 1.2's release run: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`. The chain takes about 8 to 9 hours on this machine at 8 threads and has not been run.
 - The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
-- The bench's step for the first cycle after a reset uses one phase of the two clocks and the end of `rst_n`; the end of `hresetn` has no such step, and the landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist).
+- The bench's step for the first cycle after `rst_n` uses one phase of the two clocks, and its landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist). The step for `hresetn` was added after run r23, has not run on the netlists, and has no counterpart in `make gls-reset`.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The proof of the window-end queue's overflow assertion has not closed; its bookkeeping is proved and the bound's two tasks time out at 900 s with k-induction and at 5,400 s with `abc pdr` (`formal/queue_bound.sby`, not in `make formal`).
 - The window-end queue keeps one entry a lane more than needed.
