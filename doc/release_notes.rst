@@ -15,7 +15,7 @@ Changes
 * ``STATUS.IDLE`` reads 1 for every lane from the first ``clk`` cycle after the core reset, and a ``LENPRICE`` or ``BKTPRICE`` write served in that cycle is done. In release 1.1 the lanes read busy in that cycle and such a write got ERROR.
 * The ``shift`` constraints keep the setup and hold checks of every path between ``clk`` and ``hclk``, which are in phase in that mode, and the layout meets them (+10.6 ps of hold at FF), so a capture pulse on both clocks is timed. Release 1.1's dropped the hold checks into the core half of the crossing (47 endpoints), so its test program must pulse one clock domain in each capture cycle.
 * Ports, outline, pins, throughput, the latency bound, the stall rule and the register map do not change, and the abstract is byte-equal to release 1.1's. The largest change of any timing model arc is 100.92 ps, ``hready``'s setup at SS (321.3 to 422.2 ps), because its worst path now runs through the version bits' logic (``runs/views_1_1_to_1_2.txt``).
-* The bench adds the rule's directed items and checks every token against the rule in every run, the fabric-reset run sweeps ``hresetn`` across a write's first data cycle, and the core-reset run and the gate-level reset check sweep the end of ``rst_n`` so that accesses are served in the first cycle after it.
+* The bench adds the rule's directed items and checks every token against the rule in every run, the fabric-reset run sweeps ``hresetn`` across a write's first data cycle, the core-reset run and the gate-level reset check sweep the end of ``rst_n`` so that accesses are served in the first cycle after it, and the fabric-reset run sweeps the end of ``hresetn`` in the same way (added after run r23, whose sign-off ran the bench without it).
 
 Contents
 ~~~~~~~~
