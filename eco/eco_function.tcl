@@ -509,14 +509,9 @@ dict for {net_name reason} $changed {
 }
 proc free_nets {freed reason} {
   global block changed changed_guides route_file
-  # The freed nets get new guides from a global route of those nets alone. Their stored guides
-  # are the start's, which leave some of their pins uncovered (DRT-0215), and the router refuses
-  # them (DRT-0218 in run r20's trial and in a second trial with guides drawn along the old
-  # wires); an incremental global route keeps them unchanged, since the nets' pins have not moved.
-  # Their pins' access points are cleared as well. Freed before the router's first call, nets so
-  # treated route (a test of five nets on the start), but a second router call in the same
-  # session still stopped on DRT-0215 and DRT-0218 with them in three runs, so nets found in the
-  # way by an earlier run are listed in free_nets.tsv and freed before the first call.
+  # The freed nets get new guides from a global route of those nets alone (eco_free_net). A
+  # second router call in one session still stops on DRT-0215 and DRT-0218 with freed nets, so
+  # nets found in the way are listed in free_nets.tsv and freed before the first call.
   foreach net_name $freed {
     set net [$block findNet $net_name]
     dict set changed $net_name $reason
