@@ -665,9 +665,31 @@ Two control mutants survive:
 * The crossing's request flop no longer held off by the fabric reset. It only adds two or three wait states to the first access after a short fabric reset, and the interface leaves the number of wait states free.
 * Bit 5 of the emitter's token length forced to 0. A token spans at most ``WINDOW`` positions, 28, so bit 5 of its length is never set.
 
-``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion has not closed, so it is not part of ``make formal``.
+``make formal`` (``formal/emitter.sby``) proves the second mutant equal at the emitter's outputs with abc pdr, under the assumption on the emitter's ports that the next start mark never lies more than ``WINDOW`` positions after a token's start (task ``token_length_bit5_prove``). The assumption follows from the traceback, which marks every token's start, and from windows of at most ``WINDOW`` positions, but it is not proved on the traceback and emitter together. It is checked on every read of the unit testbench below. Without it the same miter finds a difference (task ``token_length_bit5_unconstrained``), a 28-position match stays reachable under it (``longest_token_cover``), and the miter catches the bit-4 mutant, which does change the outputs (``token_length_bit4_caught``). The clock gate is a plain wire in the miter, and the same proof shows that no emitter flop changes in a cycle in which the gate would be closed. ``formal/traceback.sby`` still proves that ``window_start`` need not be updated when a trace finishes, with free inputs (k-induction of depth 2 with Yices), and catches the mutant that leaves it stale. A task that ends in a time-out or an error fails the target. The proof of the window-end queue's overflow assertion below is left out of ``make formal`` because of its run time.
 
-``formal/queue_bound.sby`` holds the attempt. Its environment states the cost ring's guarantees at the traceback's inputs: at most one final position a cycle, each one after the last and position 1 first after a core reset, a forced position at most ``WINDOW`` positions after the previous one, and a survivor step of at least one position that reaches back no further than the forced position that opened its window. These are assumptions taken from the ring and the packer, not proved on them. The proof is split into three tasks of k-induction with Yices that share ghost state, each assuming the others' lemmas only in earlier cycles. The queue's bookkeeping is proved (``queue_structure_prove``, 36 s). The start-delay argument, at most ceil(``WINDOW`` / 2) + 1 cycles of tracing owed (``queue_work_prove``), and the unit's own assertions with the progress of the trace (``queue_bound_prove``) each timed out at 900 s. Both tasks run again with ABC's property-directed reachability (``abc pdr``) in place of k-induction timed out at 5,400 s, with no counterexample and no proof; that run used a copy of the file with the engine changed and is not part of the repository. The ordering lemmas of the waiting ends compare 8-bit differences against references that move on every push, and the solver did not discharge them in that form. The two checks on the token backlog compare with the emitter's read position, which is free in this environment, and are left out. With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60.
+``formal/queue_bound.sby`` proves the window-end queue's overflow assertion together with the traceback's other assertions, apart from the two checks on the token backlog. Its environment states the cost ring's guarantees at the traceback's inputs: at most one final position a cycle, each one after the last and position 1 first after a core reset, a forced position at most ``WINDOW`` positions after the previous one, and a survivor step of at least one position that reaches back no further than the forced position that opened its window. These are assumptions taken from the ring and the packer, not proved on them. The two checks on the token backlog compare with the emitter's read position, which is free in this environment, and are left out.
+
+The harness keeps its own copy of the waiting windows in queue order, oldest first. Each entry holds the window's full end position, its length and the running total of tracing cycles up to it, and the entries move down when a trace starts. The lemmas therefore compare values that stay put at fixed places, and only the link to the unit's queue uses its pointers. They state that the unit's queue agrees with the copy, that every later window lies beyond an earlier one with one to two cycles of work for every two positions between their ends, that at most ceil(``WINDOW`` / 2) + 1 cycles of tracing are owed, and that every survivor of a window still to be traced steps back by at least one position and no further than the window's start. The lemmas are proved in stages, in the order of the table, each by 1-step induction or ``abc pdr``. A task assumes the stages above it in the same cycle. Where a step needs a later stage, that stage is assumed in earlier cycles only: the bookkeeping takes the overflow check, the work bound takes the cursor and progress stages, the cursor stage takes the progress stage, and each survivor entry takes the progress and span stages. No task therefore rests on a later stage in the same cycle.
+
+=========================================== ================================================================= ============= =========
+Task                                        Lemmas                                                            Engine        Time
+=========================================== ================================================================= ============= =========
+``queue_structure_prove``                   pointers, count and head of the queue against the copy            smtbmc yices  44 s
+``queue_rebuild_prove``                     rebuilt end of the next window, window closed by a push           smtbmc yices  2 s
+``queue_work_prove``                        cycles of tracing owed, at most 15                                smtbmc yices  2 s
+``queue_pairs_prove``                       positions and work between every two waiting windows              abc pdr       496 s
+``queue_behind_prove``                      each window against the newest forced position and the head       abc pdr       91 s
+``queue_total_prove``                       span and count of the queue against its work                      smtbmc yices  3 s
+``queue_cursor_prove``                      cursor within the traced window, marks of the last steps          smtbmc yices  4 s
+``queue_survivor_00_prove`` to ``_63_``     one survivor store entry each                                     smtbmc yices  28 to 190 s
+``queue_progress_prove``                    both steps of a cycle land behind the cursor                      smtbmc yices  12 s
+``queue_fill_prove``                        final positions within 2 x ``WINDOW`` of the traced start         smtbmc yices  9 s
+``queue_bound_prove``                       the traceback's assertions, the overflow check among them         smtbmc yices  11 s
+=========================================== ================================================================= ============= =========
+
+All 74 tasks pass, in 35 minutes when run three at a time. Their times add up to 6,168 s, of which the survivor entries take 5,487 s. ``make formal`` takes about 3 minutes without them, so they are run on their own from ``formal/queue_bound.sby``. The earlier form of the harness kept the windows by queue slot and compared 8-bit differences against the newest forced position and the running totals, which move on every push. Its induction step did not finish: with a single group of its lemmas asserted, Yices, Z3 and ABC's k-induction each ran past 300 s, and no counterexample to induction appeared. The lemmas held but were too hard for the solvers in that form. The survivor lemma of all 64 entries in one task did not finish in 900 s either, while one entry takes at most 190 s.
+
+With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60. A harness copy that asks one more cycle of work behind every waiting window fails ``queue_behind_prove`` at step 2, and a bounded check of all stages on a traceback copy that ignores the second step's arrival at the window's start fails the cursor and progress lemmas at step 5. Neither copy is in the repository.
 
 ``make unit`` (``tests/unit/lane_back_tb.sv``, in CI) drives the traceback and the emitter with the cost ring's outputs for chosen parses and a model of the packer's stall rule and candidate SRAM writes, and checks every token. Its runs are ``queue_bound`` (a full window of literals, then one-byte blocks, which must fill the queue to its ``END_QUEUE_DEPTH`` of 15 entries), ``reset_in_match`` (core resets while a match is walked and a trace runs with ends waiting), ``full_stall`` (``tok_ready`` held low until the stall at 128 positions) and ``random``, 227,413 tokens in all. It failed on a traceback copy with a 14-entry queue (the overflow assertion) and on an emitter copy whose reset keeps the open token. With the 14-entry copy built without assertions the tokens were still right: at the bound the 15th end is written in the cycle in which the oldest leaves, and the queue's count register reaches 14. The overflow assertion counts the write before the read, so the queue keeps one entry (6 flops a lane) more than a write into the slot being read would need.
 

@@ -119,19 +119,45 @@ module queue_bound_env
   assign queue_push = traceback.queue_push;
   assign start = traceback.start;
 
-  // every waiting window as written: its start modulo 64, full end position, length, cycles
-  // of tracing, and the running total of those cycles over all windows written so far. Only
-  // the two running totals move, so that the lemmas below compare values that stay put.
-  logic [END_QUEUE_DEPTH-1:0][5:0] queued_start;
-  logic [END_QUEUE_DEPTH-1:0][7:0] queued_end;
-  logic [END_QUEUE_DEPTH-1:0][7:0] queued_length;
-  logic [END_QUEUE_DEPTH-1:0][7:0] queued_work;
-  logic [END_QUEUE_DEPTH-1:0][7:0] queued_total;
+  // waiting windows in queue order, oldest first: full end position, length, and the running
+  // total of tracing cycles over all windows written so far. The entries move down when a
+  // trace starts, so that each lemma below finds its windows at fixed places and only the
+  // link to the unit's own queue deals with its pointers.
+  logic [END_QUEUE_DEPTH-1:0][7:0] waiting_end;
+  logic [END_QUEUE_DEPTH-1:0][7:0] waiting_length;
+  logic [END_QUEUE_DEPTH-1:0][7:0] waiting_total;
+  logic [END_QUEUE_DEPTH-1:0][7:0] waiting_work;
+  logic [END_QUEUE_DEPTH-1:0][5:0] waiting_start;
+  logic [END_QUEUE_DEPTH-1:0]      occupied;
+  logic [COUNT_BITS-1:0]           push_place;
+  logic [COUNT_BITS-1:0]           newest_place;
   logic [7:0]                      pushed_work;
   logic [7:0]                      started_work;
   logic [7:0]                      window_work;
 
   assign window_work = (window_fill + 8'd1) >> 1;
+  assign push_place = queue_count - COUNT_BITS'(start);
+  assign newest_place = queue_count - 1'b1;
+
+  for (genvar place = 0; place < END_QUEUE_DEPTH; place++) begin : waiting
+    localparam int ABOVE = (place + 1) % END_QUEUE_DEPTH;
+
+    assign waiting_work[place] = (waiting_length[place] + 8'd1) >> 1;
+    assign waiting_start[place] = waiting_end[place][5:0] - waiting_length[place][5:0];
+    assign occupied[place] = COUNT_BITS'(place) < queue_count;
+
+    always_ff @(posedge clk) begin
+      if (!reset && queue_push && push_place == COUNT_BITS'(place)) begin
+        waiting_end[place] <= final_position;
+        waiting_length[place] <= window_fill;
+        waiting_total[place] <= pushed_work + window_work;
+      end else if (!reset && start) begin
+        waiting_end[place] <= waiting_end[ABOVE];
+        waiting_length[place] <= waiting_length[ABOVE];
+        waiting_total[place] <= waiting_total[ABOVE];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,43 +165,25 @@ module queue_bound_env
       started_work <= '0;
     end else begin
       if (queue_push) begin
-        queued_start[queue_write] <= newest_forced[5:0];
-        queued_end[queue_write] <= final_position;
-        queued_length[queue_write] <= window_fill;
-        queued_work[queue_write] <= window_work;
-        queued_total[queue_write] <= pushed_work + window_work;
         pushed_work <= pushed_work + window_work;
       end
       if (start) begin
-        started_work <= queued_total[queue_read];
+        started_work <= waiting_total[0];
       end
     end
   end
 
-  // slots in queue order
-  logic [END_QUEUE_DEPTH-1:0][POINTER_BITS-1:0] order;
-  logic [END_QUEUE_DEPTH-1:0]                   occupied;
-  logic [POINTER_BITS-1:0]                      newest_slot;
-  logic [POINTER_BITS:0]                        write_expected;
-
-  for (genvar slot = 0; slot < END_QUEUE_DEPTH; slot++) begin : queue_order
-    assign order[slot] = (POINTER_BITS'(slot) >= queue_read) ? POINTER_BITS'(slot) - queue_read :
-        POINTER_BITS'(slot + END_QUEUE_DEPTH) - queue_read;
-    assign occupied[slot] = COUNT_BITS'(order[slot]) < queue_count;
-  end
-
-  assign newest_slot = (queue_write == '0) ? POINTER_BITS'(END_QUEUE_DEPTH - 1) : queue_write - 1'b1;
-  assign write_expected = {1'b0, queue_read} + (POINTER_BITS + 1)'(queue_count);
-
   // outstanding work
-  logic [7:0] trace_span;
-  logic [5:0] trace_left;
-  logic [7:0] trace_work;
-  logic [7:0] open_fill;
-  logic [7:0] queue_work;
-  logic [7:0] queue_span;
-  logic [9:0] work;
+  logic [POINTER_BITS:0] write_expected;
+  logic [7:0]            trace_span;
+  logic [5:0]            trace_left;
+  logic [7:0]            trace_work;
+  logic [7:0]            open_fill;
+  logic [7:0]            queue_work;
+  logic [7:0]            queue_span;
+  logic [9:0]            work;
 
+  assign write_expected = {1'b0, queue_read} + (POINTER_BITS + 1)'(queue_count);
   assign trace_span = window_end - window_start;
   assign trace_left = cursor - window_start[5:0];
   assign trace_work = tracing ? (8'(trace_left) + 8'd1) >> 1 : 8'(queue_count != '0);
@@ -184,190 +192,275 @@ module queue_bound_env
   assign queue_span = newest_forced - window_end;
   assign work = 10'(trace_work) + 10'(queue_work) + 10'((open_fill + 8'd1) >> 1);
 
-`ifdef QUEUE_HELD
-  `define QUEUE_CHECK assume
+  // proof stages. A task asserts the lemmas of its own stages and assumes those of every
+  // earlier stage in the same cycle. A stage whose step needs a later one takes that one as
+  // held in all earlier cycles only, so no task leans on a later stage in the same cycle.
+  localparam int QUEUE_STAGE = 0;
+  localparam int REBUILD_STAGE = 1;
+  localparam int WORK_STAGE = 2;
+  localparam int PAIR_STAGE = 3;
+  localparam int BEHIND_STAGE = 4;
+  localparam int TOTAL_STAGE = 5;
+  localparam int CURSOR_STAGE = 6;
+  localparam int TRACE_STAGE = 7;
+  localparam int PROGRESS_STAGE = 8;
+  localparam int FILL_STAGE = 9;
+  localparam int BOUND_STAGE = 10;
+  localparam int STAGES = 11;
+
+  localparam int FIRST_STAGE = `FIRST_STAGE;
+  localparam int LAST_STAGE = `LAST_STAGE;
+
+  // the survivor lemma is proved one store entry per task, because the solver does not finish
+  // it for all 64 entries at once
+`ifdef SURVIVOR_INDEX
+  localparam int SURVIVOR_INDEX = `SURVIVOR_INDEX;
 `else
-  `define QUEUE_CHECK assert
+  localparam int SURVIVOR_INDEX = -1;
 `endif
 
-  always_comb begin
-    if (started) begin
-      `QUEUE_CHECK (queue_read < POINTER_BITS'(END_QUEUE_DEPTH));
-      `QUEUE_CHECK (queue_write < POINTER_BITS'(END_QUEUE_DEPTH));
-      `QUEUE_CHECK ({1'b0, queue_write} == ((write_expected >= (POINTER_BITS + 1)'(END_QUEUE_DEPTH)) ?
-          write_expected - (POINTER_BITS + 1)'(END_QUEUE_DEPTH) : write_expected));
-      `QUEUE_CHECK (open_fill < 8'(WINDOW));
-      if (queue_count == '0) begin
-        `QUEUE_CHECK (window_end == newest_forced && pushed_work == started_work);
-      end else begin
-        `QUEUE_CHECK (queued_start[queue_read] == window_end[5:0]);
-        `QUEUE_CHECK (queued_end[queue_read] - window_end == queued_length[queue_read]);
-        `QUEUE_CHECK (queued_total[queue_read] - started_work == queued_work[queue_read]);
-        `QUEUE_CHECK (queued_end[newest_slot] == newest_forced && queued_total[newest_slot] == pushed_work);
-      end
-      if (tracing) begin
-        `QUEUE_CHECK (trace_span != '0 && trace_span <= 8'(WINDOW));
-      end else begin
-        `QUEUE_CHECK (window_start == window_end);
-        `QUEUE_CHECK (queue_count == '0 || (queue_count == COUNT_BITS'(1) && traceback.end_age == 2'd0));
-      end
+  function automatic logic [STAGES-1:0] later_needs(int stage);
+    case (stage)
+      QUEUE_STAGE: return STAGES'(1) << BOUND_STAGE;
+      WORK_STAGE: return STAGES'(1) << CURSOR_STAGE | STAGES'(1) << PROGRESS_STAGE;
+      CURSOR_STAGE: return STAGES'(1) << PROGRESS_STAGE;
+      TRACE_STAGE: return STAGES'(1) << PROGRESS_STAGE | STAGES'(1) << FILL_STAGE;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [STAGES-1:0] held_stages();
+    logic [STAGES-1:0] held = '0;
+    for (int stage = FIRST_STAGE; stage <= LAST_STAGE; stage++) begin
+      held |= later_needs(stage);
     end
+    return held;
+  endfunction
+
+  localparam logic [STAGES-1:0] HELD_STAGES = held_stages();
+
+`define CHECK(stage, ok) \
+  if (started) begin \
+    if ((stage) >= FIRST_STAGE && (stage) <= LAST_STAGE) assert (ok); \
+    else if ((stage) < FIRST_STAGE) assume (ok); \
   end
 
-  // each waiting window holds 1 to WINDOW positions and begins where the one before it ends
-  for (genvar slot = 0; slot < END_QUEUE_DEPTH; slot++) begin : queue_lemma
-    localparam int NEXT = (slot + 1) % END_QUEUE_DEPTH;
+  // queue bookkeeping, and each waiting window holds 1 to WINDOW positions, begins where the
+  // one before it ends and has its end in the unit's queue
+  logic                       pointers_ok;
+  logic                       head_ok;
+  logic                       trace_state_ok;
+  logic [END_QUEUE_DEPTH-1:0] entry_ok;
 
-    always_comb begin
-      if (started && occupied[slot]) begin
-        `QUEUE_CHECK (queued_length[slot] != '0 && queued_length[slot] <= 8'(WINDOW));
-        `QUEUE_CHECK (queued_work[slot] == (queued_length[slot] + 8'd1) >> 1);
-        `QUEUE_CHECK (queued_start[slot] + queued_length[slot][5:0] == traceback.end_queue[slot]);
-        `QUEUE_CHECK (queued_end[slot][5:0] == traceback.end_queue[slot]);
-        if (POINTER_BITS'(slot) != newest_slot) begin
-          `QUEUE_CHECK (queued_start[NEXT] == traceback.end_queue[slot]);
-          `QUEUE_CHECK (queued_end[NEXT] - queued_end[slot] == queued_length[NEXT]);
-          `QUEUE_CHECK (queued_total[NEXT] - queued_total[slot] == queued_work[NEXT]);
-        end
-      end
+  assign pointers_ok = queue_read < POINTER_BITS'(END_QUEUE_DEPTH) && queue_write < POINTER_BITS'(END_QUEUE_DEPTH) &&
+      {1'b0, queue_write} == ((write_expected >= (POINTER_BITS + 1)'(END_QUEUE_DEPTH)) ?
+      write_expected - (POINTER_BITS + 1)'(END_QUEUE_DEPTH) : write_expected) && open_fill < 8'(WINDOW);
+  assign head_ok = (queue_count == '0) ? window_end == newest_forced && pushed_work == started_work :
+      waiting_end[0] - window_end == waiting_length[0] && waiting_total[0] - started_work == waiting_work[0] &&
+      waiting_end[newest_place] == newest_forced && waiting_total[newest_place] == pushed_work;
+  assign trace_state_ok = tracing ? trace_span != '0 && trace_span <= 8'(WINDOW) :
+      window_start == window_end && (queue_count == '0 || (queue_count == COUNT_BITS'(1) && traceback.end_age == 2'd0));
+
+  for (genvar place = 0; place < END_QUEUE_DEPTH; place++) begin : queue_entry
+    logic [POINTER_BITS:0]   slot_sum;
+    logic [POINTER_BITS-1:0] slot;
+    logic                    next_ok;
+
+    assign slot_sum = {1'b0, queue_read} + (POINTER_BITS + 1)'(place);
+    assign slot = (slot_sum >= (POINTER_BITS + 1)'(END_QUEUE_DEPTH)) ? POINTER_BITS'(slot_sum - END_QUEUE_DEPTH) :
+        POINTER_BITS'(slot_sum);
+
+    if (place == END_QUEUE_DEPTH - 1) begin : last
+      assign next_ok = 1'b1;
+    end else begin : inner
+      assign next_ok = !occupied[place + 1] ||
+          (waiting_end[place + 1] - waiting_end[place] == waiting_length[place + 1] &&
+           waiting_total[place + 1] - waiting_total[place] == waiting_work[place + 1]);
     end
+
+    assign entry_ok[place] = !occupied[place] ||
+        (waiting_length[place] != '0 && waiting_length[place] <= 8'(WINDOW) &&
+         traceback.end_queue[slot] == waiting_end[place][5:0] && next_ok);
   end
 
-`ifdef QUEUE_ONLY
-  // the queue's bookkeeping needs only that no earlier end overflowed the queue, which the
-  // bound proof shows from this bookkeeping in turn
-  logic overflow_seen = 1'b0;
+  // the next window's end as the unit rebuilds it, and the window that a push closes
+  logic rebuilt_ok;
+  logic push_ok;
 
-  always_ff @(posedge clk) begin
-    if (!reset && queue_push && queue_count >= COUNT_BITS'(END_QUEUE_DEPTH)) begin
-      overflow_seen <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    assume (!overflow_seen);
-  end
-`else
-`ifdef WORK_HELD
-  `define WORK_CHECK assume
-`else
-  `define WORK_CHECK assert
-`endif
+  assign rebuilt_ok = queue_count == '0 || traceback.next_end == waiting_end[0];
+  assign push_ok = reset || !final_valid || (window_fill == open_fill + 8'd1 && window_work <= 8'(WINDOW / 2));
 
   // later windows lie beyond earlier ones, with one to two cycles of work for every two
   // positions between their ends
-  for (genvar slot = 0; slot < END_QUEUE_DEPTH; slot++) begin : queue_pairs
+  logic [END_QUEUE_DEPTH-1:0][END_QUEUE_DEPTH-1:0] pair_ok;
+  logic [END_QUEUE_DEPTH-1:0]                      behind_ok;
+
+  for (genvar place = 0; place < END_QUEUE_DEPTH; place++) begin : queue_pairs
     logic [7:0] work_behind;
     logic [7:0] span_behind;
 
-    assign work_behind = pushed_work - queued_total[slot];
-    assign span_behind = newest_forced - queued_end[slot];
-
-    always_comb begin
-      if (started && occupied[slot]) begin
-        `WORK_CHECK (work_behind <= queue_work && span_behind <= queue_span);
-        `WORK_CHECK (9'(span_behind) <= {work_behind, 1'b0});
-      end
-    end
+    assign work_behind = pushed_work - waiting_total[place];
+    assign span_behind = newest_forced - waiting_end[place];
+    assign behind_ok[place] = !occupied[place] ||
+        (work_behind <= queue_work && work_behind >= 8'(newest_place) - 8'(place) &&
+         span_behind <= queue_span && 9'(span_behind) <= {work_behind, 1'b0} &&
+         waiting_end[place] - window_end >= waiting_length[place]);
 
     for (genvar later = 0; later < END_QUEUE_DEPTH; later++) begin : pair
-      if (later != slot) begin : distinct
+      if (later <= place) begin : none
+        assign pair_ok[place][later] = 1'b1;
+      end else begin : ordered
         logic [7:0] positions;
         logic [7:0] cycles;
 
-        assign positions = queued_end[later] - queued_end[slot];
-        assign cycles = queued_total[later] - queued_total[slot];
-
-        always_comb begin
-          if (started && occupied[slot] && occupied[later] && order[slot] < order[later]) begin
-            `WORK_CHECK (positions >= queued_length[later]);
-            `WORK_CHECK (cycles >= 8'(order[later] - order[slot]) && cycles <= 8'(2 * WORK_BOUND));
-            `WORK_CHECK (9'(positions) <= {cycles, 1'b0});
-          end
-        end
+        assign positions = waiting_end[later] - waiting_end[place];
+        assign cycles = waiting_total[later] - waiting_total[place];
+        assign pair_ok[place][later] = !occupied[later] ||
+            (positions >= waiting_length[later] && cycles >= 8'(later - place) && cycles <= 8'(2 * WORK_BOUND) &&
+             9'(positions) <= {cycles, 1'b0});
       end
     end
   end
 
-  always_comb begin
-    if (started) begin
-      `WORK_CHECK (newest_final - window_start <= 8'(2 * WINDOW));
-      `WORK_CHECK (9'(queue_span) <= {queue_work, 1'b0});
-      `WORK_CHECK (9'(queue_work) >= 9'(queue_count));
-      `WORK_CHECK (work <= 10'(WORK_BOUND));
-    end
-  end
+  // totals
+  logic span_ok;
+  logic count_ok;
+  logic work_ok;
+  logic fill_ok;
+
+  assign span_ok = 9'(queue_span) <= {queue_work, 1'b0};
+  assign count_ok = 9'(queue_work) >= 9'(queue_count);
+  assign work_ok = work <= 10'(WORK_BOUND);
+  assign fill_ok = newest_final - window_start <= 8'(2 * WINDOW);
 
   // every survivor of a window still to be traced steps back by at least one position and no
   // further than the window's start, and the cursor lies within the traced window
   logic [63:0] survivor_ok;
-  logic        trace_ok;
+  logic        cursor_ok;
 
   for (genvar index = 0; index < 64; index++) begin : survivor_lemma
     logic [5:0]                 step;
     logic [5:0]                 trace_place;
     logic [5:0]                 open_place;
-    logic [END_QUEUE_DEPTH-1:0] queued_ok;
+    logic [END_QUEUE_DEPTH-1:0] waiting_ok;
 
     assign step = 6'(index) - traceback.survivor_source[index];
     assign trace_place = 6'(index) - window_start[5:0];
     assign open_place = 6'(index) - newest_forced[5:0];
 
-    for (genvar slot = 0; slot < END_QUEUE_DEPTH; slot++) begin : queued
-      logic [5:0] place;
+    for (genvar place = 0; place < END_QUEUE_DEPTH; place++) begin : queued
+      logic [5:0] offset;
 
-      assign place = 6'(index) - queued_start[slot];
-      assign queued_ok[slot] = !(occupied[slot] && place != '0 && 8'(place) <= queued_length[slot]) ||
-          (step != '0 && step <= place);
+      assign offset = 6'(index) - waiting_start[place];
+      assign waiting_ok[place] = !(occupied[place] && offset != '0 && 8'(offset) <= waiting_length[place]) ||
+          (step != '0 && step <= offset);
     end
 
-    assign survivor_ok[index] = &queued_ok &&
+    assign survivor_ok[index] = &waiting_ok &&
         (!(tracing && trace_place != '0 && trace_place <= trace_left) || (step != '0 && step <= trace_place)) &&
         (!(open_place != '0 && 8'(open_place) <= open_fill) || (step != '0 && step <= open_place));
   end
 
-  assign trace_ok = &survivor_ok && (!tracing || (trace_left != '0 && 8'(trace_left) <= trace_span));
+  assign cursor_ok = !tracing || (trace_left != '0 && 8'(trace_left) <= trace_span);
 
-`ifdef TRACE_DELAYED
-  // the work bound needs the trace's progress only in earlier cycles, which the bound proof
-  // shows from the work bound in turn
-  logic trace_broken = 1'b0;
+  // both steps of a tracing cycle land behind the cursor, and no further back than the start
+  logic [5:0] first_left;
+  logic [5:0] second_left;
+  logic       progress_ok;
 
-  always_ff @(posedge clk) begin
-    if (started && !trace_ok) begin
-      trace_broken <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    assume (!trace_broken);
-  end
-`else
-  always_comb begin
-    if (started) begin
-      assert (trace_ok);
-    end
-  end
+  assign first_left = traceback.first_source - window_start[5:0];
+  assign second_left = traceback.second_source - window_start[5:0];
+  assign progress_ok = !tracing || (first_left < trace_left && (first_left == '0 || second_left < first_left));
 
   // marks of the previous cycle's steps lie within the traced window
   logic [7:0] first_mark_offset;
   logic [7:0] second_mark_offset;
   logic [7:0] final_offset;
+  logic [1:0] mark_ok;
 
   assign first_mark_offset = traceback.first_token_position - traceback.token_window_start;
   assign second_mark_offset = traceback.second_token_position - traceback.token_window_start;
   assign final_offset = newest_final - traceback.token_window_start;
+  assign mark_ok[0] = !traceback.first_token_valid ||
+      (first_mark_offset < final_offset && final_offset <= 8'(2 * WINDOW + 1));
+  assign mark_ok[1] = !traceback.second_token_valid ||
+      (second_mark_offset < final_offset && final_offset <= 8'(2 * WINDOW + 1));
 
+  // the unit's overflow assertion, repeated so that it can be held
+  logic overflow_ok;
+
+  assign overflow_ok = reset || !queue_push || queue_count < COUNT_BITS'(END_QUEUE_DEPTH);
+
+  // stage checks
   always_comb begin
-    if (started && traceback.first_token_valid) begin
-      assert (first_mark_offset < final_offset && final_offset <= 8'(2 * WINDOW + 1));
+    `CHECK(QUEUE_STAGE, pointers_ok)
+    `CHECK(QUEUE_STAGE, head_ok)
+    `CHECK(QUEUE_STAGE, trace_state_ok)
+    `CHECK(REBUILD_STAGE, rebuilt_ok)
+    `CHECK(REBUILD_STAGE, push_ok)
+    `CHECK(TOTAL_STAGE, span_ok)
+    `CHECK(TOTAL_STAGE, count_ok)
+    `CHECK(WORK_STAGE, work_ok)
+    `CHECK(FILL_STAGE, fill_ok)
+    `CHECK(CURSOR_STAGE, cursor_ok)
+    `CHECK(CURSOR_STAGE, mark_ok[0])
+    `CHECK(CURSOR_STAGE, mark_ok[1])
+    `CHECK(PROGRESS_STAGE, progress_ok)
+    `CHECK(BOUND_STAGE, overflow_ok)
+  end
+
+  for (genvar place = 0; place < END_QUEUE_DEPTH; place++) begin : place_check
+    always_comb begin
+      `CHECK(QUEUE_STAGE, entry_ok[place])
+      `CHECK(BEHIND_STAGE, behind_ok[place])
     end
-    if (started && traceback.second_token_valid) begin
-      assert (second_mark_offset < final_offset && final_offset <= 8'(2 * WINDOW + 1));
+
+    for (genvar later = place + 1; later < END_QUEUE_DEPTH; later++) begin : pair_check
+      always_comb begin
+        `CHECK(PAIR_STAGE, pair_ok[place][later])
+      end
     end
   end
-`endif
-`endif
+
+  for (genvar index = 0; index < 64; index++) begin : survivor_check
+    if (SURVIVOR_INDEX < 0 || index == SURVIVOR_INDEX) begin : own
+      always_comb begin
+        `CHECK(TRACE_STAGE, survivor_ok[index])
+      end
+    end else begin : other
+      always_comb begin
+        if (started && TRACE_STAGE < FIRST_STAGE) begin
+          assume (survivor_ok[index]);
+        end
+      end
+    end
+  end
+
+  // lemmas held in all earlier cycles
+  logic [STAGES-1:0] stage_ok;
+  logic              held = 1'b1;
+
+  assign stage_ok[QUEUE_STAGE] = pointers_ok && head_ok && trace_state_ok && &entry_ok;
+  assign stage_ok[PAIR_STAGE] = &pair_ok;
+  assign stage_ok[BEHIND_STAGE] = &behind_ok;
+  assign stage_ok[TOTAL_STAGE] = span_ok && count_ok;
+  assign stage_ok[REBUILD_STAGE] = rebuilt_ok && push_ok;
+  assign stage_ok[WORK_STAGE] = work_ok;
+  assign stage_ok[FILL_STAGE] = fill_ok;
+  assign stage_ok[CURSOR_STAGE] = cursor_ok && &mark_ok;
+  assign stage_ok[TRACE_STAGE] = &survivor_ok;
+  assign stage_ok[PROGRESS_STAGE] = progress_ok;
+  assign stage_ok[BOUND_STAGE] = overflow_ok;
+
+  always_ff @(posedge clk) begin
+    if (started && !(&(stage_ok | ~HELD_STAGES))) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    assume (held);
+  end
 `endif
 
 endmodule
