@@ -308,3 +308,33 @@ formal:
 	for run in $(FORMAL_CAUGHT); do \
 	  grep -q 'DONE (FAIL' $(FORMAL_BUILD)/$${run#*:}/logfile.txt || { echo "$${run#*:}: the miter missed a mutant that changes the outputs"; exit 1; }; \
 	done
+
+# the window-end queue's overflow proof, every task of its .sby file or those named in
+# FORMAL_QUEUE_TASKS, FORMAL_QUEUE_JOBS at a time (about 35 minutes at 3). Tasks named *_prove
+# must pass and the short queue's task must fail.
+FORMAL_QUEUE_BUILD := $(abspath $(BUILD))/formal_queue
+FORMAL_QUEUE_SBY ?= formal/queue_bound.sby
+FORMAL_QUEUE_JOBS ?= 3
+FORMAL_QUEUE_TASKS ?=
+
+.PHONY: formal-queue
+formal-queue:
+	rm -rf $(FORMAL_QUEUE_BUILD) && mkdir -p $(FORMAL_QUEUE_BUILD)
+	$(if $(FORMAL_QUEUE_TASKS),printf '%s\n' $(FORMAL_QUEUE_TASKS),sed -n '/^\[tasks\]/,/^$$/{/^\[/d;/^$$/d;s/ .*//;p;}' \
+	  $(FORMAL_QUEUE_SBY)) > $(FORMAL_QUEUE_BUILD)/tasks.txt
+	test -s $(FORMAL_QUEUE_BUILD)/tasks.txt
+	cd $(dir $(FORMAL_QUEUE_SBY)) && xargs -P $(FORMAL_QUEUE_JOBS) -I TASK sh -c \
+	  'sby -f -d $(FORMAL_QUEUE_BUILD)/TASK $(notdir $(FORMAL_QUEUE_SBY)) TASK > $(FORMAL_QUEUE_BUILD)/TASK.log 2>&1 || true' \
+	  < $(FORMAL_QUEUE_BUILD)/tasks.txt
+	while read task; do \
+	  log=$(FORMAL_QUEUE_BUILD)/$$task/logfile.txt; \
+	  echo "$$task: $$(grep -h -o 'DONE ([A-Z]*' $$log | cut -c7-), $$(grep -h -o 'Elapsed clock time.*' $$log | grep -o '([0-9]*)' | tr -d '()') s"; \
+	done < $(FORMAL_QUEUE_BUILD)/tasks.txt | tee $(FORMAL_QUEUE_BUILD)/summary.txt
+	while read task; do \
+	  case $$task in \
+	    *_prove) grep -q 'DONE (PASS' $(FORMAL_QUEUE_BUILD)/$$task/logfile.txt || { echo "$$task did not pass"; exit 1; } ;; \
+	    *_caught) grep -q 'DONE (FAIL' $(FORMAL_QUEUE_BUILD)/$$task/logfile.txt || { echo "$$task: the short queue was not caught"; exit 1; } ;; \
+	    *) echo "$$task is neither a proof nor a caught task"; exit 1 ;; \
+	  esac; \
+	done < $(FORMAL_QUEUE_BUILD)/tasks.txt
+	echo "formal-queue: $$(wc -l < $(FORMAL_QUEUE_BUILD)/tasks.txt) tasks as expected"

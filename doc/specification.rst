@@ -674,20 +674,20 @@ The harness keeps its own copy of the waiting windows in queue order, oldest fir
 =========================================== ================================================================= ============= =========
 Task                                        Lemmas                                                            Engine        Time
 =========================================== ================================================================= ============= =========
-``queue_structure_prove``                   pointers, count and head of the queue against the copy            smtbmc yices  44 s
+``queue_structure_prove``                   pointers, count and head of the queue against the copy            smtbmc yices  39 s
 ``queue_rebuild_prove``                     rebuilt end of the next window, window closed by a push           smtbmc yices  2 s
-``queue_work_prove``                        cycles of tracing owed, at most 15                                smtbmc yices  2 s
-``queue_pairs_prove``                       positions and work between every two waiting windows              abc pdr       496 s
-``queue_behind_prove``                      each window against the newest forced position and the head       abc pdr       91 s
-``queue_total_prove``                       span and count of the queue against its work                      smtbmc yices  3 s
-``queue_cursor_prove``                      cursor within the traced window, marks of the last steps          smtbmc yices  4 s
-``queue_survivor_00_prove`` to ``_63_``     one survivor store entry each                                     smtbmc yices  28 to 190 s
+``queue_work_prove``                        cycles of tracing owed, at most 15                                smtbmc yices  3 s
+``queue_pairs_prove``                       positions and work between every two waiting windows              abc pdr       317 s
+``queue_behind_prove``                      each window against the newest forced position and the head       abc pdr       72 s
+``queue_total_prove``                       span and count of the queue against its work                      smtbmc yices  2 s
+``queue_cursor_prove``                      cursor within the traced window, marks of the last steps          smtbmc yices  3 s
+``queue_survivor_00_prove`` to ``_63_``     one survivor store entry each                                     smtbmc yices  32 to 192 s
 ``queue_progress_prove``                    both steps of a cycle land behind the cursor                      smtbmc yices  12 s
 ``queue_fill_prove``                        final positions within 2 x ``WINDOW`` of the traced start         smtbmc yices  9 s
-``queue_bound_prove``                       the traceback's assertions, the overflow check among them         smtbmc yices  11 s
+``queue_bound_prove``                       the traceback's assertions, the overflow check among them         smtbmc yices  9 s
 =========================================== ================================================================= ============= =========
 
-All 74 tasks pass, in 35 minutes when run three at a time. Their times add up to 6,168 s, of which the survivor entries take 5,487 s. ``make formal`` takes about 3 minutes without them, so they are run on their own from ``formal/queue_bound.sby``. The earlier form of the harness kept the windows by queue slot and compared 8-bit differences against the newest forced position and the running totals, which move on every push. Its induction step did not finish: with a single group of its lemmas asserted, Yices, Z3 and ABC's k-induction each ran past 300 s, and no counterexample to induction appeared. The lemmas held but were too hard for the solvers in that form. The survivor lemma of all 64 entries in one task did not finish in 900 s either, while one entry takes at most 190 s.
+``make formal-queue`` runs every task of the file, three at a time, and fails unless each ``*_prove`` task passes and ``queue_short_caught`` fails. It passed on commit f264eb6 in 42 minutes, beside a layout run, with the task times of the table, whose sum is 6,369 s (5,896 s for the survivor entries). ``make formal`` takes about 3 minutes without these tasks, so they have a target of their own. The lemmas are staged because with the windows kept by queue slot, compared as 8-bit differences against references that move on every push, the solvers did not finish the induction step, and the survivor lemma of all 64 entries in one task did not finish in 900 s, while one entry takes at most 192 s.
 
 With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60. A harness copy that asks one more cycle of work behind every waiting window fails ``queue_behind_prove`` at step 2, and a bounded check of all stages on a traceback copy that ignores the second step's arrival at the window's start fails the cursor and progress lemmas at step 5. Neither copy is in the repository.
 
