@@ -285,12 +285,19 @@ unit:
 # equal under the lane's bound on token length, the traceback's window_start mutant and the
 # cost ring's landing_length mutant with free inputs. The emitter proof must fail without its
 # assumption, the longest token must stay reachable under it, and each miter must catch a
-# mutant that changes the outputs. A task that ends in a time-out or error fails the target.
+# mutant that changes the outputs. The token_span tasks prove that bound on the traceback and
+# emitter together and must fail with windows one position longer. A task that ends in a
+# time-out or error fails the target.
 FORMAL_BUILD := $(abspath $(BUILD))/formal
+QUEUE_PLACES := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+MARK_GROUPS := $(QUEUE_PLACES) 15
+TOKEN_SPAN_PROVED := $(foreach group,queue length slot pair work live trace open traced,token_span_$(group)_prove) \
+  $(foreach place,$(QUEUE_PLACES),token_span_behind$(place)_prove token_span_steps$(place)_prove) \
+  $(foreach group,$(MARK_GROUPS),token_span_marks$(group)_prove) token_span_prove
 FORMAL_PROVED := emitter:token_length_bit5_prove emitter:longest_token_cover traceback:window_start_kept_prove \
-  ring:landing_length_bit4_prove
+  ring:landing_length_bit4_prove $(addprefix token_span:,$(TOKEN_SPAN_PROVED))
 FORMAL_CAUGHT := emitter:token_length_bit4_caught emitter:token_length_bit5_unconstrained \
-  traceback:window_start_stale_caught ring:landing_length_slot3_caught
+  traceback:window_start_stale_caught ring:landing_length_slot3_caught token_span:token_span_long_window_caught
 
 .PHONY: formal
 formal:

@@ -48,7 +48,7 @@ Known misses and weaknesses of 1.2
 * Not released: the release run from a clean checkout is open.
 * The unchanged nets that the ECO routes again because they stood in the way of new cells come from lists of an earlier run's markers (``eco/free_nets.tsv``, ``eco/round_free_nets.tsv``), since the ECO script's second router call in one session stops on DRT-0218. A change that moves the new cells needs the lists renewed.
 * The repair round needed a second pass on its own result: its route moved wires beside the changed ones, which took three packer flops below the 10 ps hold margin, and its chains gave about 10.5 ps a buffer at FF where 11 ps was planned.
-* The emitter's surviving mutant is still proved only under an assumption on its ports (``make formal`` passed in run r23 on the units, which release 1.2's patch leaves unchanged).
+* The emitter's surviving mutant is proved equal under an assumption on its ports (``make formal`` passed in run r23 on the units, which release 1.2's patch leaves unchanged). ``formal/token_span.sby``, added after run r23, proves that assumption on the traceback and emitter together, from the cost ring's and packer's behaviour at the traceback's inputs, which is itself assumed.
 * The misses of 1.1 below that concern the queue's extra entry, the cell count, the SRAM view, the GDS pins, the handed-over SDCs and the models' input checks hold for 1.2 as well. The queue's overflow proof now closes on the unchanged traceback (``make formal-queue``, added after run r23), under the cost ring's and packer's guarantees, which it assumes.
 
 Release 1.1

@@ -104,7 +104,7 @@ Open:
 - The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
 - The bench's step for the first cycle after `rst_n` uses one phase of the two clocks, and its landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist). The step for `hresetn` was added after run r23. It passed sign-off's `gatesim` check on r23's synthesized and final netlists (`signoff run --only gatesim` on commit b64719d, 24 of 24 items), and has no counterpart in `make gls-reset`.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
-- The emitter's surviving mutant is proved equal only under an assumption on the emitter's ports, which the unit testbench checks but no proof covers. The window-end queue's overflow proof (`make formal-queue`, 75 tasks, 42 minutes three at a time) rests on the cost ring's and packer's guarantees at the traceback's inputs, which are assumed, not proved on those units.
+- The emitter's surviving mutant is proved equal under an assumption on the emitter's ports, and `formal/token_span.sby` (in `make formal`) proves that assumption on the traceback and emitter together. That proof and the window-end queue's overflow proof (`make formal-queue`, 75 tasks, 42 minutes three at a time) rest on the cost ring's and packer's behaviour at the traceback's inputs, which is assumed, not proved on those units. The emitter proof takes the stall rule as no position becoming final more than 128 positions after the emitter's next read, while the specification's section Traceback derives positions up to r + 127; the difference has not been resolved.
 - The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,733 after synthesis, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
@@ -129,7 +129,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make picture` | draws `runs/layout_placed.png` from the placed database (`PICTURE_ODB` and `PICTURE` for another) |
 | `make unit` | the unit testbench of the traceback and emitter (`tests/unit/`), every token checked, in CI |
-| `make formal` | the formal miters: proves the emitter's `token_length` mutant equal under the lane's bound on token length, and the traceback's `window_start` mutant and the cost ring's `landing_length` mutant with free inputs, and must catch a mutant that changes the outputs in each |
+| `make formal` | the formal miters: proves the emitter's `token_length` mutant equal under the lane's bound on token length, and the traceback's `window_start` mutant and the cost ring's `landing_length` mutant with free inputs, and must catch a mutant that changes the outputs in each; proves that bound on the traceback and emitter together (`formal/token_span.sby`) |
 | `make formal-queue` | the window-end queue's overflow proof in 74 staged tasks, three at a time, and the 14-entry queue that it must catch |
 | `make views` | the hand-off views in `build/views`: abstract LEF, late and early timing models at SS, TT and FF (one corner to a session), stand-alone SDCs of both modes, netlist, GDS, SPEF, removed-cell list and manifest; `make views-commit` copies the committed ones to `views/` |
 | `make views-qa`, `make acceptance`, `make acceptance-views` | the views QA test, the chip top's acceptance test against flat timing of the build folder's layout, and its part that needs no build folder |
