@@ -1,5 +1,5 @@
 Full rebuild with the SRAM supply grid, no row slivers and repair margins
-=======================================================================
+=========================================================================
 
 This run rebuilt the design in an empty build folder (``BUILD=build/r13``, 12 threads) from commits d86ee43 to 98fa808, with the sign-off configuration of f270d19: ``make route``, then ``make final``, then ``make -j2 signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``, which found every stage up to date and ran the sign-off run and the own checks. Against r12 it changes five things, each from a figure of r12:
 

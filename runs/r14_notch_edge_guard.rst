@@ -1,5 +1,5 @@
 Global and detailed route again with the notch edges closed along their length
-=============================================================================
+==============================================================================
 
 This run copied r13's build folder to ``build/r14`` and ran ``make final`` with commit 1d61a60 (12 threads). The commit changes only ``flow/scripts/route_pre_grt.tcl``, so the stage hashes redid global route, detailed route and the final stage, and kept r13's synthesis, floorplan, placement and clock tree.
 
