@@ -18,7 +18,7 @@ Release 1.2 is a functional ECO on release 1.1's routed layout (*lzp_slice Speci
 
 The change's RTL, shift constraints, model, cases and bench are `eco/function.patch`, which `make` applies to a copy in `build/eco/src`. `rtl/` and `constraints/` stay release 1.1's. The flow's later changes leave the result of release 1.1's stages as it was, so the Makefile's stages rebuild release 1.1's final database as the ECO's start, and `make eco-start` fails unless the start's netlist and GDS equal release 1.1's views manifest. `make signoff` runs the whole chain: the start, the ECO's logic, placement and routing (`eco/`), the repair round with its hold chains, run again on its own result while hold endpoints are left below the 10 ps margin, finish, GDS and views in `build/eco`, sign-off of the ECO's layout with `signoff/lzp_slice.toml` (frozen against the start, with release 1.2's constraints) and the own checks. `views/` holds release 1.2's views.
 
-Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents, and add the bench's `hresetn` step to `eco/function.patch`.
+Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the start's final stage, `eco-start`, `eco-logic` and the ECO's repair round and finish), `make views` on b36c49b, and the sign-off part of `make signoff` (`signoff-run signoff-own` with `SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`) on 2da808c, which adds r23's views. The start of r23 was built from an empty folder in run r22 (`make droute` on 1e369e0) and its final stage ran again in r23. The sign-off run gave **SIGNOFF PASS** (31 groups pass, `[frozen]` included; antenna, levels and record not applicable), and `runs/signoff.csv` holds its figures. The own checks pass: scan flush, four-state reset, restricted cells, the floorplan check (73 of 73, spare cells within 21.1 um of every logic cell), the clock report, views QA and the acceptance test. Later commits change records and documents, add the bench's `hresetn` step to `eco/function.patch` and the formal proofs below, and move the net procedures of the repair round and the ECO logic into one file (run r24 repeated r23's start and ECO logic with it).
 
 | Figure | Release 1.1 (r19) | Release 1.2 (r23) |
 |---|---|---|
@@ -35,7 +35,7 @@ Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the 
 | Repair round | 4 port buffers, one hold buffer an endpoint | pass 1: 65 swaps and 670 hold buffers (47 chains of 15 or 16 before the shift mode's capture endpoints), routed with 20 freed unchanged nets, 0 markers after router pass 3; 11 endpoints left at +6.7 to +10.0 ps at FF. Pass 2: 7 swaps, 2 buffers, 0 markers, worst hold +10.01 ps |
 | Hand-off views | | abstract byte-equal to release 1.1's; largest change of any model arc 100.92 ps (`hready` setup at SS, through the version bits' logic); models within -4.4 to +7.5 ps of flat timing |
 
-Open for release 1.2: its release run. That is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`; the chain takes about 8 to 9 hours at 8 threads and has not been run. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: its release run, run r24 (`runs/r24_release_1_2_release_run.rst`). In a fresh clone with `build` linked to an empty folder, `make droute` (commit ab61386) and `make eco-logic` (f264eb6) repeated r22's and r23's start and ECO logic, and `make eco-start` found the start equal to release 1.1's manifest. The repair round, finish, views, the sign-off run with `--record`, the own checks and `signoff run signoff/lzp_slice.toml --release` are still to run in that folder. Commits after r23 change the net procedures that the final stage and the ECO logic share (with the same results), the bench (the `hresetn` step), the formal proofs and documents, so r24's sign-off will run a bench that r23's did not. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -96,11 +96,11 @@ Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both 
 
 Closed in release 1.1 (r19, release run on commit 0befc8d): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, the acceptance test of the timing models against flat timing, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
 
-Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function change with its bench items, the spare cells and the version bits, the lane's idle register set by the core reset, the shift constraints with every hold check between the clocks kept and met, the start check that fails on a start unlike release 1.1's, the ECO on release 1.1's layout with SIGNOFF PASS and `[frozen]`, the own checks, views and their change against release 1.1, the spare-cell map and the hand-off report excerpts in `runs/handoff/`.
+Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function change with its bench items, the spare cells and the version bits, the lane's idle register set by the core reset, the shift constraints with every hold check between the clocks kept and met, the start check that fails on a start unlike release 1.1's, the ECO on release 1.1's layout with SIGNOFF PASS and `[frozen]`, the own checks, views and their change against release 1.1, the spare-cell map and the hand-off report excerpts in `runs/handoff/`. After r23: the window-end queue's overflow proof (`make formal-queue` passed on f264eb6), the proof of the emitter's port assumption on the traceback and emitter together (`formal/token_span.sby` in `make formal`), the bench's first-cycle step for `hresetn`, and one set of net procedures for the repair round and the ECO logic (`flow/scripts/eco_nets.tcl`).
 
 Open:
 
-- Release 1.2's release run: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout with `build` linked to an empty folder, then `signoff run signoff/lzp_slice.toml --release`. The chain takes about 8 to 9 hours on this machine at 8 threads and has not been run.
+- Release 1.2's release run (r24): the start and ECO logic are done; the repair round, finish, views, sign-off with `--record`, own checks and `--release` run are not.
 - The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
 - The bench's step for the first cycle after `rst_n` uses one phase of the two clocks, and its landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist). The step for `hresetn` was added after run r23. It passed sign-off's `gatesim` check on r23's synthesized and final netlists (`signoff run --only gatesim` on commit b64719d, 24 of 24 items), and has no counterpart in `make gls-reset`.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
