@@ -687,11 +687,11 @@ Task                                        Lemmas                              
 ``queue_bound_prove``                       the traceback's assertions, the overflow check among them         smtbmc yices  9 s
 =========================================== ================================================================= ============= =========
 
-``make formal-queue`` runs every task of the file, three at a time, and fails unless each ``*_prove`` task passes and ``queue_short_caught`` fails. It passed on commit f264eb6 in 42 minutes, beside a layout run, with the task times of the table, whose sum is 6,369 s (5,896 s for the survivor entries). ``make formal`` takes about 28 minutes without these tasks, so they have a target of their own. The lemmas are staged because with the windows kept by queue slot, compared as 8-bit differences against references that move on every push, the solvers did not finish the induction step, and the survivor lemma of all 64 entries in one task did not finish in 900 s, while one entry takes at most 192 s.
+``make formal-queue`` runs every task of the file, three at a time, and fails unless each ``*_prove`` task passes and ``queue_short_caught`` fails. It passed on commit f264eb6 in 42 minutes, beside a layout run, with the task times of the table, whose sum is 6,369 s (5,896 s for the survivor entries). ``make formal`` takes about 32 minutes without these tasks, so they have a target of their own. The lemmas are staged because with the windows kept by queue slot, compared as 8-bit differences against references that move on every push, the solvers did not finish the induction step, and the survivor lemma of all 64 entries in one task did not finish in 900 s, while one entry takes at most 192 s.
 
 With the queue cut to 14 entries, the bound case (a full window of literals, then blocks of one byte) fails the overflow assertion at cycle 44 (``queue_short_caught``), and with 15 entries the same case passes a bounded check to depth 60. A harness copy that asks one more cycle of work behind every waiting window fails ``queue_behind_prove`` at step 2, and a bounded check of all stages on a traceback copy that ignores the second step's arrival at the window's start fails the cursor and progress lemmas at step 5. Neither copy is in the repository.
 
-The proof in ``formal/token_span.sby`` takes the environment of ``formal/queue_bound.sby`` at the traceback's inputs, the packer's stall rule (no position becomes final more than 128 positions after the emitter's next read) and a free ``tok_ready``. The environment and the stall rule are assumed from the ring and the packer, not proved on them. Ghost state keeps the waiting windows in queue order by end position and marks the survivor entries of final positions after ``window_start``. The lemmas state that the waiting windows follow ``window_end`` in order, hold 1 to ``WINDOW`` positions each and lie in their ring slots, that twice the tracing cycles owed plus the waiting positions and ends never exceed ``WINDOW`` + 3, so that the queue holds at most 14 ends before a write, that every survivor still to be traced steps back by at least one position and not past its window's start, that a trace marks its window's start in the cycle in which the traced end moves past it, and that every position from the emitter's next read to the traced end has a start mark or the traced end within ``WINDOW`` positions after it. Each group of lemmas is proved by k-induction of depth 1 with Yices and takes the other groups from earlier cycles. The groups over the 15 queue places and the 128 mark positions are proved one place or eight positions at a time, because tasks for whole groups ran for eight minutes or more without a result. The 56 tasks (``token_span_*_prove``) took 1,393 s in all, the longest 99 s, and ``make formal`` with them took 28 minutes. With windows of ``WINDOW`` + 1 positions, each a single match, a bounded check fails the assertion at step 60 (``token_span_long_window_caught``, 9 s). The lemmas include the condition of the window-end queue's overflow assertion under the ring's assumptions alone, but the assertion itself is not among the checks proved.
+The proof in ``formal/token_span.sby`` takes the environment of ``formal/queue_bound.sby`` at the traceback's inputs, the packer's stall rule (no position becomes final more than 128 positions after the emitter's next read) and a free ``tok_ready``. The environment and the stall rule are assumed from the ring and the packer, not proved on them. Ghost state keeps the waiting windows in queue order by end position and marks the survivor entries of final positions after ``window_start``. The lemmas state that the waiting windows follow ``window_end`` in order, hold 1 to ``WINDOW`` positions each and lie in their ring slots, that twice the tracing cycles owed plus the waiting positions and ends never exceed ``WINDOW`` + 3, so that the queue holds at most 14 ends before a write, that every survivor still to be traced steps back by at least one position and not past its window's start, that a trace marks its window's start in the cycle in which the traced end moves past it, and that every position from the emitter's next read to the traced end has a start mark or the traced end within ``WINDOW`` positions after it. Each group of lemmas is proved by k-induction of depth 1 with Yices and takes the other groups from earlier cycles. The groups over the 15 queue places and the 128 mark positions are proved one place or eight positions at a time, because tasks for whole groups ran for eight minutes or more without a result. ``make formal`` with them passed on commit c27c904 in 32 minutes, the 56 tasks (``token_span_*_prove``) taking 1,489 s in all, the longest 124 s. With windows of ``WINDOW`` + 1 positions, each a single match, a bounded check fails the assertion at step 60 (``token_span_long_window_caught``, 8 s). The lemmas include the condition of the window-end queue's overflow assertion under the ring's assumptions alone, but the assertion itself is not among the checks proved.
 
 ``make unit`` (``tests/unit/lane_back_tb.sv``, in CI) drives the traceback and the emitter with the cost ring's outputs for chosen parses and a model of the packer's stall rule and candidate SRAM writes, and checks every token. Its runs are ``queue_bound`` (a full window of literals, then one-byte blocks, which must fill the queue to its ``END_QUEUE_DEPTH`` of 15 entries), ``reset_in_match`` (core resets while a match is walked and a trace runs with ends waiting), ``full_stall`` (``tok_ready`` held low until the stall at 128 positions) and ``random``, 227,413 tokens in all. It failed on a traceback copy with a 14-entry queue (the overflow assertion) and on an emitter copy whose reset keeps the open token. With the 14-entry copy built without assertions the tokens were still right: at the bound the 15th end is written in the cycle in which the oldest leaves, and the queue's count register reaches 14. The overflow assertion counts the write before the read, so the queue keeps one entry (6 flops a lane) more than a write into the slot being read would need.
 

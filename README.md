@@ -70,7 +70,7 @@ All figures are release 1.2's, run r23, from the sign-off run with `SIGNOFF_RECO
 | Throughput | 4 positions per cycle, no stall between windows | 4.000 (`bench_positions_per_cycle`) | `signoff run`, workload run |
 | Bench | every run passes | 16 of 16 items | same |
 | Coverage | 90% lines and branches | 99.39% lines, 99.22% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20, 1 more proved equivalent by `signoff`). The survivors are the cost ring's `landing_length` mutant, which `make formal` proves equal with free inputs, and the emitter's `token_length` bit-5 mutant, which it proves equal under an assumption on the emitter's ports (specification, section Verification); `make formal` passed on commit ae185ac (run r23), on units that release 1.2's patch leaves unchanged | `signoff run`; `make formal` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20, 1 more proved equivalent by `signoff`). The survivors are the cost ring's `landing_length` mutant, which `make formal` proves equal with free inputs, and the emitter's `token_length` bit-5 mutant, which it proves equal under an assumption on the emitter's ports that `formal/token_span.sby` proves on the traceback and emitter together (specification, section Verification); `make formal` passed on commit c27c904, on units that release 1.2's patch leaves unchanged | `signoff run`; `make formal` |
 | Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | `signoff run` |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | pass (11,535 registers, 170 outputs, 1,168 macro inputs) | same |
 | Core clock at SS | 1.111 ns, 33 ps uncertainty, 5% derate | setup +18.5 ps (func, SS), +262.1 ps at TT, +320.2 ps at FF | same |
@@ -96,7 +96,7 @@ Closed in release 1.0 (r15, commit 88222ed): a clean rebuild signed off in both 
 
 Closed in release 1.1 (r19, release run on commit 0befc8d): the specification with the re-derived traceback storage and its review, the RTL at WINDOW 28 with the locked bench, `make unit` and `make formal` passing, the size targets (74,101 cells, traceback units 25,158), the new outline and floorplan with the floorplan check passing with no pending row, the clock slew of the gated leaves, the repair round's buffer step, the views of both modes, the acceptance test of the timing models against flat timing, a clean rebuild with SIGNOFF PASS in both modes at every corner and with `--release`, the hand-off report excerpts in `runs/handoff/` and the integration notes of that layout.
 
-Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function change with its bench items, the spare cells and the version bits, the lane's idle register set by the core reset, the shift constraints with every hold check between the clocks kept and met, the start check that fails on a start unlike release 1.1's, the ECO on release 1.1's layout with SIGNOFF PASS and `[frozen]`, the own checks, views and their change against release 1.1, the spare-cell map and the hand-off report excerpts in `runs/handoff/`. After r23: the window-end queue's overflow proof (`make formal-queue` passed on f264eb6), the proof of the emitter's port assumption on the traceback and emitter together (`formal/token_span.sby` in `make formal`), the bench's first-cycle step for `hresetn`, and one set of net procedures for the repair round and the ECO logic (`flow/scripts/eco_nets.tcl`).
+Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function change with its bench items, the spare cells and the version bits, the lane's idle register set by the core reset, the shift constraints with every hold check between the clocks kept and met, the start check that fails on a start unlike release 1.1's, the ECO on release 1.1's layout with SIGNOFF PASS and `[frozen]`, the own checks, views and their change against release 1.1, the spare-cell map and the hand-off report excerpts in `runs/handoff/`. After r23: the window-end queue's overflow proof (`make formal-queue` passed on f264eb6), the proof of the emitter's port assumption on the traceback and emitter together (`formal/token_span.sby`; `make formal` with it passed on c27c904 in 32 minutes), the bench's first-cycle step for `hresetn`, and one set of net procedures for the repair round and the ECO logic (`flow/scripts/eco_nets.tcl`).
 
 Open:
 
