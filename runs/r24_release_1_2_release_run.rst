@@ -1,5 +1,5 @@
-Run r24: release 1.2's release run, start and ECO logic
-=======================================================
+Run r24: release 1.2's release run, start, ECO logic and repair round
+=====================================================================
 
 A fresh clone of the repository in ``/var/cache/lzp_rel12``, with ``build`` linked to an empty folder, at 8 threads:
 
@@ -7,7 +7,7 @@ A fresh clone of the repository in ``/var/cache/lzp_rel12``, with ``build`` link
 * ``make eco-logic NUM_CORES=8`` on f264eb6: the start's final stage, ``eco-start`` and the ECO logic. The commits in between change the final stage's and the ECO logic's scripts (the shared net procedures of ``flow/scripts/eco_nets.tcl``), the bench in ``eco/function.patch``, the formal harness and documents, so the earlier stages held.
 * ``make eco NUM_CORES=8`` on c27c904, which adds formal tasks and documents only: the ECO's synthesis, repair round, finish and GDS.
 
-The outputs copied into ``r24/`` are the detailed route's marker counts, the start round's router lines, the start check's table and the ECO logic's route record.
+The outputs copied into ``r24/`` are the detailed route's marker counts, the start round's router lines, the start check's table, the ECO logic's route record and the repair round's report of pass 2 with its pass count.
 
 Start
 -----
@@ -22,6 +22,11 @@ ECO logic
 
 ``make eco-logic`` repeated r22's and r23's result: the change record is byte-equal to ``r22/5_eco_function_changes.tsv``, and the route record has the same rows, with router passes of 1,683, 423, 4, 3, 3 and 0 markers (1,334 s). The route record now gives each pass's time, as the repair round's does.
 
+Repair round
+------------
+
+``make eco`` ran the repair round in two passes, as in r23. Pass 1 gave a report equal to r23's apart from its times: 65 swaps in five sessions (15, 20, 11, 19 and 0 changes), 670 buffers, the 20 listed nets freed, 77,053 nets held with 142,832 patches, router passes of 249, 71, 1 and 0 markers (864 s), and the same 11 endpoints left between +6.70 and +10.0 ps at FF. Pass 2 (``r24/5_eco_round_2.rpt``) also equals r23's apart from its times: 7 swaps, 2 buffers, router pass 0 with no marker, and worst hold +10.01 ps at FF in both modes, +27.82 ps at SS, worst setup +18.47 ps at SS.
+
 Checks of the shared procedures before the run
 ----------------------------------------------
 
@@ -30,4 +35,4 @@ Before this run, on run r23's start database, the old inline code of ``eco_route
 Not run yet
 -----------
 
-The views, the sign-off run with ``--record``, the own checks and ``signoff run signoff/lzp_slice.toml --release`` follow in the same build folder.
+The ECO's finish and GDS were running when this record was written. The views, the sign-off run with ``--record``, the own checks and ``signoff run signoff/lzp_slice.toml --release`` follow in the same build folder.
