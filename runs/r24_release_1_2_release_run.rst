@@ -1,5 +1,5 @@
-Run r24: release 1.2's release run, start, ECO logic and repair round
-=====================================================================
+Run r24: release 1.2's release run, start to the ECO's GDS
+==========================================================
 
 A fresh clone of the repository in ``/var/cache/lzp_rel12``, with ``build`` linked to an empty folder, at 8 threads:
 
@@ -32,7 +32,7 @@ Checks of the shared procedures before the run
 
 Before this run, on run r23's start database, the old inline code of ``eco_route.tcl`` and the new procedures were run on the same 51 nets as the changed set, and gave byte-equal DEF files and dumps of every net's guides, special wires and state after holding, after setting the guides aside and after giving back. The ECO logic then ran on a copy of r23's ECO folder and gave a change record and a ``5_route_pre_eco.odb`` (compared as DEF) equal to r23's. The repair round on the same copy repeated r23's first pass up to the router's pass 0 (20 freed nets, 77,053 nets held with 142,832 patches, 76,916 guides set aside, 249 markers) and was then killed for memory, because it ran beside this run's detailed route (two processes of about 25 GB on a 47 GB machine). A later layout step must not run beside a detailed route here.
 
-Not run yet
------------
+Finish, and what is not run yet
+-------------------------------
 
-The ECO's finish and GDS were running when this record was written. The views, the sign-off run with ``--record``, the own checks and ``signoff run signoff/lzp_slice.toml --release`` follow in the same build folder.
+Finish and GDS followed. The final netlist (``6_final.v``, sha256 14359191...) is byte-equal to r23's. The views, the sign-off run with ``--record``, the own checks and ``signoff run signoff/lzp_slice.toml --release`` follow in the same build folder.

@@ -35,7 +35,7 @@ Run r23 (`runs/r23_release_1_2_signoff.rst`): `make eco` on commit 766e66e (the 
 | Repair round | 4 port buffers, one hold buffer an endpoint | pass 1: 65 swaps and 670 hold buffers (47 chains of 15 or 16 before the shift mode's capture endpoints), routed with 20 freed unchanged nets, 0 markers after router pass 3; 11 endpoints left at +6.7 to +10.0 ps at FF. Pass 2: 7 swaps, 2 buffers, 0 markers, worst hold +10.01 ps |
 | Hand-off views | | abstract byte-equal to release 1.1's; largest change of any model arc 100.92 ps (`hready` setup at SS, through the version bits' logic); models within -4.4 to +7.5 ps of flat timing |
 
-Open for release 1.2: its release run, run r24 (`runs/r24_release_1_2_release_run.rst`). In a fresh clone with `build` linked to an empty folder, `make droute` (commit ab61386), `make eco-logic` (f264eb6) and the repair round of `make eco` (c27c904) repeated r22's and r23's start, ECO logic and both round passes, and `make eco-start` found the start equal to release 1.1's manifest. The ECO's finish and GDS, views, the sign-off run with `--record`, the own checks and `signoff run signoff/lzp_slice.toml --release` are still to run in that folder. Commits after r23 change the net procedures that the final stage and the ECO logic share (with the same results), the bench (the `hresetn` step), the formal proofs and documents, so r24's sign-off will run a bench that r23's did not. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
+Open for release 1.2: its release run, run r24 (`runs/r24_release_1_2_release_run.rst`). In a fresh clone with `build` linked to an empty folder, `make droute` (commit ab61386), `make eco-logic` (f264eb6) and the repair round of `make eco` (c27c904) repeated r22's and r23's start, ECO logic and both round passes, with a final netlist byte-equal to r23's, and `make eco-start` found the start equal to release 1.1's manifest. The views, the sign-off run with `--record`, the own checks and `signoff run signoff/lzp_slice.toml --release` are still to run in that folder. Commits after r23 change the net procedures that the final stage and the ECO logic share (with the same results), the bench (the `hresetn` step), the formal proofs and documents, so r24's sign-off will run a bench that r23's did not. **Release 1.1 stays the released version** until that run passes, and it is rebuilt and signed off from commit 0befc8d with its own configuration.
 
 ## Release 1.1
 
@@ -100,7 +100,7 @@ Closed for release 1.2 (run r23, sign-off run on commit 2da808c): the function c
 
 Open:
 
-- Release 1.2's release run (r24): the start, ECO logic and repair round are done; the ECO's finish and GDS, views, sign-off with `--record`, own checks and `--release` run are not.
+- Release 1.2's release run (r24): `make eco` is done (start, ECO logic, repair round, finish and GDS); views, sign-off with `--record`, own checks and the `--release` run are not.
 - The unchanged nets that the ECO routes again because they stood in the way of new cells are lists from an earlier run's markers (`eco/free_nets.tsv` for the ECO logic, `eco/round_free_nets.tsv` for the repair round), since the ECO script's second router call in one session stops (DRT-0218 in four runs, DRT-0053 in one). A change that moves the new cells can put them under other wires: the step then fails, and the repair round writes the unchanged nets in its markers out in the list's form.
 - The bench's step for the first cycle after `rst_n` uses one phase of the two clocks, and its landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist). The step for `hresetn` was added after run r23. It passed sign-off's `gatesim` check on r23's synthesized and final netlists (`signoff run --only gatesim` on commit b64719d, 24 of 24 items), and has no counterpart in `make gls-reset`.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
