@@ -105,6 +105,7 @@ Open:
 - The bench's step for the first cycle after `rst_n` uses one phase of the two clocks, and its landing cycle is inferred from the bus answers (a probe outside the bench confirmed it on the 1.2 RTL and netlist). The step for `hresetn` was added after run r23. It passed sign-off's `gatesim` check on r23's synthesized and final netlists (`signoff run --only gatesim` on commit b64719d, 24 of 24 items), and has no counterpart in `make gls-reset`.
 - The models' input checks are single values at the slew of the budget's driver; a top that drives an input with a much different edge is not covered by the acceptance test (*lzp_slice Integration Notes*, section Open items).
 - The emitter's surviving mutant is proved equal under an assumption on the emitter's ports, and `formal/token_span.sby` (in `make formal`) proves that assumption on the traceback and emitter together. That proof and the window-end queue's overflow proof (`make formal-queue`, 75 tasks, 42 minutes three at a time) rest on the cost ring's and packer's behaviour at the traceback's inputs, which is assumed, not proved on those units. The emitter proof takes the stall rule as no position becoming final more than 128 positions after the emitter's next read, while the specification's section Traceback derives positions up to r + 127; the difference has not been resolved.
+- A `signoff run --only lock,design,bench,mutants,coverage` on commit c27c904, made while a layout run loaded the machine, left control mutant 94 (the traceback's `finishing` stuck at 0) as a survivor, where r23's sign-off had proved it equivalent; the check passed at 18 of 20. `make formal` proves that mutant equal (`window_start_kept_prove`).
 - The window-end queue keeps one entry a lane more than needed.
 - The cell count, 74,733 after synthesis, is still above the requirements' estimate of about 54,000.
 - Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10% derate and is an estimate. The SRAMs have no layout in the GDS.
